@@ -1,0 +1,199 @@
+..
+   ============================================================================
+   design_review.rst  review findings and their fixes
+   ============================================================================
+
+==========================
+Longan-RRU design review
+==========================
+
+1 Scope
+=======
+
+Before any design work, the architecture plan of Longan-RRU was read against
+the requirements by reviewers who had no part in it and who had only the
+requirements and the plan. They worked concrete cases through the plan, and
+reported only faults that they could show with a failing case. The plan was
+then fixed, and the specification carries every fix. No requirement was eased.
+
+A second reading of the plan later raised four more cases. They are listed in
+section 3 with the project's answer to each.
+
+Severity is serious where the case breaks a requirement, loses data or hangs
+the block, and minor where it loses an error count or a margin. Bench runs are
+named by their plusargs (``+test=NAME``).
+
+2 First review
+==============
+
+2.1 Serious findings
+--------------------
+
+The table below lists the serious findings, each with the test or run that
+shows the failing case passing.
+
++------+------------------------------------+----------+--------------------------------+---------------------------------+
+| ID   | Failing case                       | Severity | Fix, or reason for none        | Test or run                     |
++======+====================================+==========+================================+=================================+
+| R1   | Two sectors can leave a slice      | serious  | ``in_credit[1:0]`` returns 0   | ``+test=credits``: both sectors |
+|      | queue in one cycle, but a one-bit  |          | to 2 credits a cycle           | of every flit in one slice on   |
+|      | in_credit returned one credit for  |          | (specification, section 4.3).  | different banks, then a burst   |
+|      | them. A flit with lines 3 and 9    |          |                                | of four such flits after idle   |
+|      | for slice 2 lost a credit, and     |          |                                | issues without a gap.           |
+|      | after seven such flits the link    |          |                                |                                 |
+|      | deadlocked.                        |          |                                |                                 |
++------+------------------------------------+----------+--------------------------------+---------------------------------+
+| R2   | One stream could send only two     | serious  | Each stream has a next entry,  | ``+test=one_slice``,            |
+|      | beats in four cycles, because its  |          | filled ahead, and a fill goes  | single-stream phase, and the    |
+|      | head entry was read from the tag   |          | straight into an emptying head | pipeline model.                 |
+|      | RAM only after the line's second   |          | entry (specification, section  |                                 |
+|      | beat.                              |          | 6).                            |                                 |
++------+------------------------------------+----------+--------------------------------+---------------------------------+
+| R3   | One beat per cycle turns over half | serious  | The single-slice runs use a    | ``+test=one_slice`` and the     |
+|      | a line per cycle, so 128 lines     |          | memory return time of at most  | ECO's stride run, each printing |
+|      | cover only 256 cycles. At the 1 us |          | 200 cycles over all lines of   | its return time.                |
+|      | round trip a single-slice run      |          | the slice (specification,      |                                 |
+|      | reads 256 beats per 1,000 cycles   |          | section 8.2).                  |                                 |
+|      | whatever the design does.          |          |                                |                                 |
++------+------------------------------------+----------+--------------------------------+---------------------------------+
+| R4   | A reserved-status sector for a     | serious  | Status 2 and 3 are delivered   | ``+test=errors``: status 1, 2   |
+|      | head line was dropped, so its      |          | as poisoned and counted apart. | and 3 on head lines and on      |
+|      | stream stopped until a core reset. |          | Two poison bits per line set   | waiting lines.                  |
+|      | A poisoned half that waited in a   |          | ``ret_error`` (specification,  |                                 |
+|      | bank lost its poison.              |          | section 5.3).                  |                                 |
++------+------------------------------------+----------+--------------------------------+---------------------------------+
+| R5   | A core reset alone left the link   | serious  | The link layer and the request | ``+test=reset_core`` and        |
+|      | with its old credits plus four new |          | side share ``core_rst_n``, so  | ``+test=reset_both`` in         |
+|      | pulses, and the request side with  |          | their credits and tags clear   | mid-traffic, then traffic from  |
+|      | tags of dropped lines. Flits then  |          | with the block (specification, | the first credit pulse.         |
+|      | overflowed the buffer and tags     |          | section 9.1).                  |                                 |
+|      | were lost.                         |          |                                |                                 |
++------+------------------------------------+----------+--------------------------------+---------------------------------+
+| R6   | CRIT_FIRST changed between the two | serious  | Two sent bits per line. The    | ``+test=control`` toggles       |
+|      | beats of line 9 (a fabric reset    |          | second beat is the half not    | CRIT_FIRST and                  |
+|      | restores it to 1). With only a     |          | yet sent (specification,       | ``+test=reset_fab`` resets the  |
+|      | first-beat flag, half 0 went out   |          | section 5.5).                  | fabric domain while lines are   |
+|      | twice and half 1 never.            |          |                                | half sent.                      |
++------+------------------------------------+----------+--------------------------------+---------------------------------+
+| R7   | The slice outline did not close at | serious  | Slice outline about 158 x 122  | Floorplan check (utilization)   |
+|      | 56%. The 5,900 flops as scan flops |          | um and block about 660 x 295   | at trial placement and at RTL   |
+|      | take 2,150 um2, which left 0.06    |          | um, fixed from the placed area | freeze.                         |
+|      | um2 for each other cell.           |          | at RTL freeze (specification,  |                                 |
+|      |                                    |          | section 12).                   |                                 |
++------+------------------------------------+----------+--------------------------------+---------------------------------+
+| R8   | With the flit buffer as a full     | serious  | A flit issues from T1 when the | ``+test=workload``              |
+|      | stage, a credit came back after    |          | buffer is empty, and its pulse | (``link_sectors_per_kcycle``),  |
+|      | five cycles with a one-cycle link  |          | is registered on that edge.    | and ``+test=credits`` with a    |
+|      | turnaround, so four credits        |          | The loop is three cycles       | two-cycle turnaround.           |
+|      | carried 1.6 sectors per cycle      |          | (specification, section 4.2).  |                                 |
+|      | against 2.                         |          |                                |                                 |
++------+------------------------------------+----------+--------------------------------+---------------------------------+
+| R9   | A head line whose non-critical     | serious  | The second beat's latency      | ``+test=latency``, both arrival |
+|      | half came 20 cycles before its     |          | counts from the later of its   | orders                          |
+|      | critical half sent its second beat |          | own and the first half's       | (``head_latency_cycles``).      |
+|      | 31 cycles after that sector        |          | arrival (specification,        |                                 |
+|      | arrived, failing a plain reading   |          | section 8.1).                  |                                 |
+|      | of the 13-cycle bound.             |          |                                |                                 |
++------+------------------------------------+----------+--------------------------------+---------------------------------+
+| R10  | The macro Liberty charges 1.345 pJ | serious  | Each macro clock, both clocks  | The project's macro power       |
+|      | on every clock edge. Free-running, |          | of a tag RAM, goes through a   | script on the activity of       |
+|      | a bank draws 2.8 mW against 2.5 mW |          | clock gate beside the macro,   | ``+test=workload``.             |
+|      | and a tag RAM 5.5 mW against 1.5   |          | enabled only for an access     |                                 |
+|      | mW.                                |          | (specification, section 10).   |                                 |
++------+------------------------------------+----------+--------------------------------+---------------------------------+
+
+2.2 Minor findings
+------------------
+
+The table below lists the minor findings.
+
++------+------------------------------------+----------+--------------------------------+---------------------------------+
+| ID   | Failing case                       | Severity | Fix, or reason for none        | Test or run                     |
++======+====================================+==========+================================+=================================+
+| M1   | An AHB-Lite transfer in the first  | minor    | A reset ends when its          | ``+test=reset_fab`` and         |
+|      | two cycles after ``fab_rst_n``     |          | synchronizer releases, and the | ``+test=reset_core``, each with |
+|      | rose met logic still held in       |          | first transfer may start in    | an access in the first cycle    |
+|      | reset, and a write was lost with   |          | the next cycle (specification, | out of reset.                   |
+|      | an OKAY response.                  |          | section 9.3).                  |                                 |
++------+------------------------------------+----------+--------------------------------+---------------------------------+
+| M2   | A core reset during a counter read | minor    | The holding register is not    | ``+test=reset_core``, with the  |
+|      | cleared the holding register while |          | cleared by the core reset.     | reset in each cycle of the      |
+|      | the fabric side captured it,       |          |                                | counter handshake.              |
+|      | giving a mix of old bits and       |          |                                |                                 |
+|      | zeros.                             |          |                                |                                 |
++------+------------------------------------+----------+--------------------------------+---------------------------------+
+| M3   | Two poisoned or unallocated        | minor    | The slices report 2-bit counts | ``+test=errors``, two faults in |
+|      | sectors in one cycle gave one      |          | (specification, section 4.5).  | one flit.                       |
+|      | error pulse, so one event went     |          |                                |                                 |
+|      | uncounted.                         |          |                                |                                 |
++------+------------------------------------+----------+--------------------------------+---------------------------------+
+| M4   | The top's estimate spent all       | minor    | The estimate carries about     | Sign-off size check at the      |
+|      | 17,000 cells before the scan shift |          | 2,500 repair cells at the top  | first synthesis of each level.  |
+|      | hold repair (about 1,700 buffers)  |          | and 3,000 in the slice.        |                                 |
+|      | and the input hold buffers.        |          |                                |                                 |
++------+------------------------------------+----------+--------------------------------+---------------------------------+
+
+2.3 Checked and found sound
+---------------------------
+
+The review also worked through the following and found no fault: the field
+and bus widths, the macro areas and their fit, the pin counts on every edge,
+the strip's routing tracks, the SRAM read path (about 590 of 1,000 ps), the
+wire from the strip to a column, the port budgets against the mean clock
+arrival, flop-to-flop hold at FF, the slice credit loop (six cycles for eight
+credits), the output buffer loop, an allocation in the same cycle as its
+first sector, tag reuse after the last beat, read priority over writes
+without deadlock, the 37 scan chains each within one domain, the 32 ns
+minimum reset, the IR split between the levels, and the ECO bank map (one to
+one, with the two halves of a line in different banks). The review also took
+the bound on prefetch delays for sound, which the second reading disproved
+(C2 in section 3).
+
+3 Second reading
+================
+
+The table below lists the cases of the second reading. C3 is not a fault of
+the design, and the table gives the reason.
+
++------+------------------------------------+----------+--------------------------------+---------------------------------+
+| ID   | Failing case                       | Severity | Fix, or reason for none        | Test or run                     |
++======+====================================+==========+================================+=================================+
+| C1   | Whether an idle flit uses a link   | serious  | A type 0 flit needs no credit  | ``+test=credits``: idle flits   |
+|      | credit was open. If the link       |          | and returns none. It is        | while the link holds no credit  |
+|      | spends credits on idles that the   |          | discarded at T1, never enters  | and during a slice stall.       |
+|      | block drops silently, four idles   |          | the buffer and is not counted  |                                 |
+|      | hang the link. If the link sends   |          | (specification, section 4.2).  |                                 |
+|      | idles freely and the block returns |          |                                |                                 |
+|      | a credit for each, the link gains  |          |                                |                                 |
+|      | credits and overflows the buffer   |          |                                |                                 |
+|      | at the next slice stall.           |          |                                |                                 |
++------+------------------------------------+----------+--------------------------------+---------------------------------+
+| C2   | Ingress lookups took both tag read | serious  | The tag table is read only to  | ``+test=prefetch``: one stream  |
+|      | ports for four back-to-back flits  |          | fill a stream's entry          | sends 48 complete lines while   |
+|      | with two other lines each, so the  |          | registers, so arriving sectors | back-to-back flits bring        |
+|      | fill for the line after next found |          | never compete with a fill, and | sectors of other streams, and   |
+|      | no port in time and a beat was     |          | a fill goes straight into an   | the bus may not idle. Also      |
+|      | lost. One such burst every eight   |          | emptying head entry            | ``+test=one_slice`` and the     |
+|      | beats gives at most 889 sectors    |          | (specification, section 6).    | pipeline model.                 |
+|      | per 1,000 cycles.                  |          |                                |                                 |
++------+------------------------------------+----------+--------------------------------+---------------------------------+
+| C3   | At SS the ``ret_`` outputs have    | none     | Port budgets count from the    | Sign-off timing: the sdc check  |
+|      | 1,000 - 550 - 30 = 420 ps, and the |          | mean clock arrival at the port | (budgets at the mean arrival),  |
+|      | top's clock insertion to the       |          | registers, as sign-off does,   | the clocks check (port register |
+|      | return registers of the far slices |          | so the top's insertion delay   | spread) and slack at SS on the  |
+|      | was estimated at 425 ps before     |          | is not inside the 420 ps. The  | routed top. Flat timing across  |
+|      | OCV.                               |          | sign-off clocks check bounds   | both levels.                    |
+|      |                                    |          | the spread of the port         |                                 |
+|      |                                    |          | registers around that mean     |                                 |
+|      |                                    |          | (specification, section 13.3). |                                 |
++------+------------------------------------+----------+--------------------------------+---------------------------------+
+| C4   | At one beat per cycle from one     | serious, | A tag RAM is read only to fill | The project's macro power       |
+|      | slice, half a line is allocated    | open     | an entry register, and the RAM | script on the activity of       |
+|      | each cycle and written to both tag |          | write is skipped for lines     | ``+test=one_slice``. Figure to  |
+|      | copies, and lookups read them as   |          | loaded straight into a head or | come.                           |
+|      | well: about 2.7 mW per tag RAM     |          | next entry (specification,     |                                 |
+|      | against 1.5 mW. Uniform traffic,   |          | section 6). The estimate at    |                                 |
+|      | at a quarter of the rate, hides    |          | the single-slice rate is still |                                 |
+|      | it.                                |          | 2.35 mW, which stays open      |                                 |
+|      |                                    |          | (specification, section 10).   |                                 |
++------+------------------------------------+----------+--------------------------------+---------------------------------+

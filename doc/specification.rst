@@ -1,0 +1,937 @@
+..
+   ============================================================================
+   specification.rst  design, pipelines, floorplan and budgets
+   ============================================================================
+
+==========================
+Longan-RRU specification
+==========================
+
+1 Design
+========
+
+Longan-RRU is the read-return unpacker of the host processor's memory link.
+The link layer delivers one 544-bit flit per cycle at 1.0 GHz. Each flit
+carries a header and up to two 256-bit sectors, and each sector is one half of
+a 64-byte line that memory returns out of order. The block stores the sectors,
+merges the two halves of each line and hands the line back to the core cluster
+that asked for it, in allocation order for each of four requester streams,
+with the critical 16-byte chunk first.
+
+The block is built in ASAP7 as one top level that instantiates eight copies of
+one hardened reorder slice. The top holds the flit register, a four-flit
+ingress buffer with link credit return, slot decode, steering of each sector to
+its slice, the tag-allocate input and the AHB-Lite configuration port with its
+error counters. Each slice owns 128 lines (``LINES``), a tag table in two
+128x64 register files, four 64x256 data banks and a 256-bit return bus to its
+cluster.
+
+The block sustains two sectors per cycle (64 GB/s) across the slices and one
+sector per cycle out of any one slice. Its 1,024 lines in flight cover a
+memory round trip of 1 us at the full link rate.
+
+1.1 Levels and names
+--------------------
+
+The names below are used by the sign-off limits, the constraints and the
+testbench, and are fixed.
+
+=====================  ====================================================
+Item                   Name
+=====================  ====================================================
+Top level              ``longan_rru``
+Slice level            ``rru_slice``, instances ``u_slice0`` to ``u_slice7``
+Core clock             port and clock ``core_clk``
+Fabric clock           port and clock ``fab_clk`` (top only)
+Resets, active low     ``core_rst_n``, ``fab_rst_n``
+Modes                  ``func``, ``shift``
+Sizing parameter       ``LINES``, lines per slice, 64 to 128, planned 128
+=====================  ====================================================
+
+The top contains the units listed below, from the west end of the strip to
+the east end.
+
+==================  =========================================================
+Unit                Content
+==================  =========================================================
+``flit_ingress``    flit register (T1), four-entry flit buffer (T2), link
+                    credit count and ``credit_return``
+``slot_decode``     decode of the oldest flit, slice credit counters, issue
+                    register (T3)
+``tag_alloc``       allocate port register
+``sector_column``   four copies, one column register (T4) for each column of
+                    two slices
+``error_counters``  the seven 32-bit error counters
+``ahb_regs``        AHB-Lite slave, CTRL and STATUS, and the crossings
+                    between the clocks
+==================  =========================================================
+
+The slice contains the units listed below, in the order of its pipeline.
+
+===================  ========================================================
+Unit                 Content
+===================  ========================================================
+``slice_ingress``    input register for sectors and allocations (S1)
+``sector_queue``     eight-entry in-order sector queue (S2), ``in_credit``
+``bank_control``     queue departure, write crossbar and bank arbitration (S3)
+``bank_map``         line and half to bank and row
+``line_state``       allocated, arrival and poison bits, stream links, checks
+                     and error counts
+``stream_table``     head, tail, head and next entries, sequence counters,
+                     tag table writes and fill reads
+``release_pick``     round-robin pick and pick register (S4)
+``return_buffer``    read mux, chunk swap, output register and buffer (S6)
+===================  ========================================================
+
+Memories, clock gates and synchronizers sit behind the wrappers
+``data_bank``, ``tag_ram``, ``clock_gate``, ``sync_2ff`` and ``reset_sync``.
+The slice's bank index comes from the module ``bank_map``, which holds no
+other logic, so that the ECO of section 16 changes one small cone.
+
+2 Clocks and modes
+==================
+
+The block has two clocks, which are asynchronous to each other. The table
+below gives their periods in each mode.
+
+============  ===========  ==================  ==============================
+Clock         ``func``     ``shift``           Reaches
+============  ===========  ==================  ==============================
+``core_clk``  1.0 ns       10 ns (100 MHz)     the whole datapath, all slices
+``fab_clk``   2.0 ns       10 ns (100 MHz)     AHB-Lite port, CTRL, STATUS
+============  ===========  ==================  ==============================
+
+Mode ``func`` is normal operation with ``scan_en`` low. Mode ``shift`` is
+scan shift with ``scan_en`` high, in which every clock gate is open and every
+chain shifts at 100 MHz.
+
+The clocks meet only at a few crossings, each through a two-flop synchronizer
+or a held value:
+
+- CTRL.CRIT_FIRST, from the fabric domain to the core domain
+- the counter read and clear handshake (request, acknowledge and the held
+  counter value)
+- the core domain's reset state, which the fabric side reads as
+  STATUS.CORE_READY
+- the two reset ports, each through its own ``reset_sync``
+
+CRIT_FIRST is quasi-static. Software changes it while no line is in flight,
+and section 5.5 states what happens to lines in flight if it does not.
+
+3 Flit and sector formats
+=========================
+
+A flit is ``flit_data[543:0]``, qualified by ``flit_valid``. The table below
+gives its fields.
+
+==========  ========  ========================================
+Field       Bits      Meaning
+==========  ========  ========================================
+type        31:28     flit type
+slot 1      27:14     descriptor of sector 1
+slot 0      13:0      descriptor of sector 0
+sector 0    287:32    256 data bits of slot 0
+sector 1    543:288   256 data bits of slot 1
+==========  ========  ========================================
+
+Each slot descriptor is 14 bits wide. The table below gives its fields, with
+bit numbers inside the descriptor.
+
+======  ======  ==============================================================
+Field   Bits    Meaning
+======  ======  ==============================================================
+valid   13      the sector is present
+tag     12:3    slice in tag[9:7], line in tag[6:0]
+half    2       half 0 holds chunks 0 and 1, half 1 holds chunks 2 and 3
+status  1:0     0 good, 1 poisoned by memory, 2 and 3 reserved
+======  ======  ==============================================================
+
+A sector holds two 16-byte chunks, the lower-numbered chunk in bits [127:0].
+
+The flit type decides what the block does with the flit. The table below
+lists the types.
+
+=====  ============  ========================================================
+Type   Name          Handling
+=====  ============  ========================================================
+0      idle          discarded at T1, uses no link credit, not counted
+1      read return   delivers its valid sectors, uses one link credit
+2-15   unknown       uses one link credit, dropped at issue and counted in
+                     CNT_TYPE, its credit returned
+=====  ============  ========================================================
+
+The strip decodes the slice field of each slot, so each slice receives a
+shared sector bus of 532 bits (for each slot: line 7, half 1, status 2, data
+256) and its own pair of slot valids. With the two slice fields, which turn
+into the valids, these are the 540 bits that fan out from the strip.
+
+4 Top pipeline
+==============
+
+4.1 Stages
+----------
+
+Cycle numbers count from the cycle in which a flit is on the block's
+``flit_`` port (cycle 0). Edge *n* is the rising edge of ``core_clk`` that
+ends cycle *n* - 1, and a register written at edge *n* shows its value in
+cycle *n*. The table below gives the top's stages for a flit that meets an
+empty buffer.
+
+=======  ======  ===================  =====================================
+Stage    Edge    Unit                 Work
+=======  ======  ===================  =====================================
+T1       1       ``flit_ingress``     flit register at the west edge
+T2       none    ``flit_ingress``     four-entry buffer, entered only when
+                                      the flit in T1 cannot issue
+T3       2       ``slot_decode``      oldest flit (buffer head, else T1)
+                                      decoded and issued when every slice
+                                      that it targets has credits, issue
+                                      register
+T4       3       ``sector_column``    column register under each column
+=======  ======  ===================  =====================================
+
+Flits issue in arrival order, at most one a cycle. A flit issues when every
+slice that it targets has a credit for each of its sectors to that slice, so a
+flit with both sectors for one slice needs two of that slice's credits. A
+read-return flit with no valid slot, and an unknown-type flit, need no slice
+credit and issue as soon as they are the oldest.
+
+4.2 Link credits
+----------------
+
+The link holds four credits. A non-idle flit uses one credit from its arrival
+at T1 until it issues, and ``credit_return`` pulses for one cycle for each
+issued flit, registered on the edge at which the flit issues. With the buffer
+empty, a flit on the port in cycle 0 is in T1 from edge 1, issues at edge 2,
+and its credit pulse is on the port in cycle 2. A link that sends on a credit
+in the cycle after it sees the pulse (a turnaround of one cycle) uses the
+credit again in cycle 3, so each credit carries a flit every three cycles and
+four credits carry one flit per cycle with a cycle to spare. With a two-cycle
+turnaround the loop is four cycles and the four credits still carry one flit
+per cycle.
+
+The block keeps its own count of the link's credits. The count is zero in
+reset, rises by one for each ``credit_return`` pulse from the cycle in which
+the pulse is on the port, and falls by one for each non-idle flit taken. After
+a core reset the block sends four pulses, one a cycle, which give the link its
+four credits.
+
+Idle flits (type 0) need no credit and return none. They are discarded at T1,
+never enter the buffer and are not counted, so the link may send them in any
+cycle, also while it holds no credit.
+
+A non-idle flit on the port while the block's count is zero is a flit without
+credit. It is dropped at T1, counted in CNT_NOCREDIT, and returns no credit.
+Its sectors are lost, which leaves their lines incomplete (section 9.4).
+
+4.3 Slice credits
+-----------------
+
+Each slice has an eight-entry sector queue, and the top keeps a credit counter
+for each slice that starts at 8 after reset. An issued flit takes one credit
+for each of its sectors to that slice. The slice returns ``in_credit[1:0]``,
+a registered count (0 to 2) of sectors that left its queue in a cycle, and the
+top adds it back. The count includes sectors that are dropped at S3, so every
+sector that enters a queue returns its credit.
+
+A credit taken at issue edge *k* is back in the counter for an issue at edge
+*k* + 6. The six-cycle loop is shown in the table below.
+
+=======  ==================================================================
+Edge     Event
+=======  ==================================================================
+*k*      flit issues, credit taken
+*k* + 1  column register (T4)
+*k* + 2  slice input register (S1)
+*k* + 3  sector enters the queue (S2)
+*k* + 4  sector leaves the queue (S3), ``in_credit`` registered
+*k* + 5  column register takes ``in_credit``
+*k* + 6  earliest issue that can use the credit
+=======  ==================================================================
+
+Eight credits over six cycles carry 1.33 sectors per cycle into one slice,
+which is more than the one sector per cycle that a slice can send out. A slice
+queue always drains into its banks, because every line has its own two rows
+there (section 7), so a slice whose return bus is stalled still takes sectors
+and returns its credits. A slice that is slow to drain holds the issue of
+later flits, which is acceptable because the hold is bounded by the queue's
+bank conflicts.
+
+4.4 Allocation path
+-------------------
+
+``tag_alloc`` registers the allocate port at edge 1, the column register
+forwards the allocation at edge 2 to the slice that ``alloc_tag[9:7]``
+names, and the slice input register takes it at edge 3. The slice sets the
+line's state at edge 4. A sector needs until S3 (edge 6) to reach the
+allocated check, so a sector may enter the block in the same cycle as the
+allocation of its line. The allocate port has no ready. Allocations are taken
+in every cycle out of reset and ignored in reset.
+
+4.5 Error counting
+------------------
+
+Each slice reports its events as registered 2-bit counts (``err_unalloc``,
+``err_duplicate``, ``err_busy``, ``err_poison``, ``err_status``), since two
+sectors can meet the same fault in one cycle. The top adds them, and its own
+CNT_TYPE and CNT_NOCREDIT events, into seven 32-bit saturating counters in
+the core domain. The Longan-RRU interface, section 7, lists the counters.
+
+5 Slice pipeline
+================
+
+5.1 Stages
+----------
+
+The sector path through the slice is a fixed pipeline. The table below gives
+its stages, with the edge at which each stage's register is written for a
+sector whose flit was on the port in cycle 0 and which meets no contention.
+
+=======  =====  ================  ==========================================
+Stage    Edge   Name              Work
+=======  =====  ================  ==========================================
+S1       4      input register    slot valids, lines, halves, status, data
+S2       5      queue             both sectors enter the eight-entry in-order
+                                  sector queue
+S3       6      bank write        up to two sectors leave the queue head,
+                                  each when its bank is free, write through
+                                  the 2-to-4 crossbar, allocated and arrival
+                                  bits checked and set, with forwarding
+                                  between the two sectors, poison bits set,
+                                  duplicate and unallocated sectors dropped
+S4       7      release pick      each ready stream requests, a round-robin
+                                  pick is registered
+S5       8      bank read         the pick reads its bank, with priority over
+                                  writes to that bank
+S6       9      output register   four-way read mux, chunk swap, four-beat
+                                  output buffer, ``ret_valid``
+=======  =====  ================  ==========================================
+
+The first beat of a line that heads its stream is therefore on the return bus
+in cycle 9, against the limit of 13 (section 8).
+
+5.2 Sector queue and banks
+--------------------------
+
+The queue is in order. Slot 0's sector of a flit is older than slot 1's. In
+each cycle the head sector leaves when its bank is free, and the sector behind
+it leaves in the same cycle when its own bank is free and differs from the
+first one's. A bank is busy for a write when the release reads it in that
+cycle. A sector that is dropped at S3 waits for its bank and leaves in order
+like a written one.
+
+The arrival check at S3 is a single-cycle loop. When both sectors leave in one
+cycle and belong to the same line, slot 1's check sees slot 0's update in that
+cycle (forwarding), so two equal halves in one flit are caught and two
+different halves of one line are both taken.
+
+5.3 Line state and allocation
+-----------------------------
+
+Each line has the flops below, besides its tag table entry.
+
+==============  =====  ======================================================
+Flop            Bits   Meaning
+==============  =====  ======================================================
+allocated       1      set at allocation, cleared when the line is freed
+arrived         2      one for each half, set when the half is written,
+                       cleared when the line is freed
+poison          2      one for each half, set from status 1, 2 or 3
+next            7      the next line of the same stream in allocation order
+==============  =====  ======================================================
+
+An allocation of a free line sets ``allocated``,
+links the line at the tail of its stream and gives it the stream's next
+sequence number. Each stream counts its allocations in an 8-bit sequence
+counter that starts at 0 after a core reset and wraps. An allocation of a line
+that is still allocated is ignored and counted in CNT_BUSY. The line, its
+stream and the sequence counter are then unchanged. With ``LINES`` below 128,
+an allocation of a line number at or above ``LINES`` is handled the same way,
+and a sector for such a line is unallocated.
+
+At S3 a sector is checked in this order, and counted at most once:
+
+#. The line is not allocated: dropped, counted in CNT_UNALLOC.
+#. The half has arrived already: dropped, counted in CNT_DUPLICATE. The stored
+   data and poison bit are unchanged.
+#. Otherwise the sector is written, its arrival bit set, and its poison bit
+   set from its status. Status 1 is counted in CNT_POISON, status 2 and 3 in
+   CNT_STATUS.
+
+5.4 Streams
+-----------
+
+The slice keeps four streams. Each has a head pointer, a tail pointer, a head
+entry register holding the tag table entry of its head line, two sent bits
+for the halves of the head line, a next entry register holding the entry of
+the line after it, and its sequence counter. The head line is the oldest
+allocated line of the stream. Only a head line can have a half sent, so the
+sent bits live with the stream.
+
+5.5 Release
+-----------
+
+A stream requests a pick when its head entry is loaded, the half that it must
+send next has arrived, and the output buffer can take the beat. The pick is
+round-robin among the requesting streams, one beat a cycle. The half to send
+is chosen as below.
+
+- First beat, with ``cfg_crit_first`` high: the half that holds the critical
+  chunk (``crit[1]``), with that chunk in ``ret_data[127:0]``. The sector's
+  two chunks are swapped when ``crit[0]`` is 1.
+- First beat, with ``cfg_crit_first`` low: half 0, in natural order.
+- Second beat: the half whose sent bit is still clear, in natural order.
+
+The second beat is chosen from the sent bits, not from the control bit, so a
+change of CRIT_FIRST between the two beats of a line, or a fabric reset that
+restores it, can neither repeat nor skip a half. The first beat of each line
+follows the value of ``cfg_crit_first`` at its pick.
+
+Picking the second beat frees the line, since both of its halves are then
+sent. The stream's sent bits clear and the next entry moves into the head
+entry, so one stream can send a beat every cycle. ``ret_chunk`` gives the
+chunk number in ``ret_data[127:0]``, ``ret_last`` marks the second beat, and
+``ret_error`` is the poison bit of the beat's half.
+
+5.6 Output buffer
+-----------------
+
+The output register and buffer hold four beats. A beat stays on the bus,
+unchanged, until ``ret_ready`` takes it. Picks stop while the buffer could not
+take the beats already picked and in flight (S4 and S5), so no beat is lost
+when ``ret_ready`` falls.
+
+6 Tag table and next-entry fills
+================================
+
+A tag table entry is 64 bits: stream (2), critical chunk (2), sequence number
+(8) and echoed address bits (52). The slice holds two copies, A and B, in two
+128x64 register files with one read and one write port each. Both copies
+receive the same write at allocation, so that any line can be read on either
+copy.
+
+The tag RAMs are read for one purpose only, to fill an entry register of a
+stream. A stream waits for a fill when its next entry is empty and a line is
+linked behind its head, or when its head entry is empty after the head moved
+on. The fills come from two sources:
+
+#. The allocation itself, when it links the new line directly behind the head
+   or into an empty stream. The entry goes straight into the next entry or the
+   head entry, with no read, and its RAM write is skipped.
+#. A fill read for a waiting stream. Copy A serves the lowest-numbered waiting
+   stream and copy B the next one, so up to two streams are served a cycle.
+
+Arriving sectors never read the tag table, so nothing competes with a fill
+read. A read's data arrives in the cycle after its address and is written into
+the next entry at the following edge. When the head entry empties at that same
+edge (the head line's second beat is picked), the data goes straight into the
+head entry instead. One stream can therefore send one beat every cycle: its
+head line gives two cycles of beats, which is the time that the read for the
+line after next needs.
+
+The rule has two reasons:
+
+- Throughput of one stream. A fill that had to share a read port with lookups
+  for arriving sectors could lose a cycle whenever back-to-back flits brought
+  sectors of other lines, and a lost beat on the return bus is never made up.
+- Tag RAM power. The Liberty charges every clock edge of a register file
+  (section 10), so every read that fills nothing, and every write of an entry
+  that is loaded at allocation, is pure loss.
+
+The Liberty's read of a register file during a write to the same row is not
+relied on. A line is read only once it is linked behind a head, which is at
+least one cycle after its entry was written.
+
+7 Bank map
+==========
+
+A slice stores 256 sectors, two for each of its 128 lines, in four banks of 64
+rows. Each line has its own two rows, so a sector never waits for space. The
+map, computed in ``bank_map``, is given below.
+
+========  =============================
+Output    Function
+========  =============================
+bank      ``line[1:0]``
+row       ``{line[6:2], half}``
+========  =============================
+
+Both halves of a line share a bank, and a stride of four lines puts all of a
+slice's traffic on one bank. The ECO of section 16 replaces the bank function
+with an XOR fold and keeps the row.
+
+8 Performance
+=============
+
+8.1 Latency
+-----------
+
+The latency of a beat is counted from the cycle in which its sector's flit is
+on the ``flit_`` port to the first cycle in which ``ret_valid`` is high with
+that beat on its return bus. The requirement applies to a sector whose line
+heads its stream, without contention. The testbench measures it thus:
+
+- The line heads its stream when every earlier line of its stream in that
+  slice has had both beats sent at the time the sector arrives.
+- Without contention means that the slice holds no sector of another line,
+  no other stream has a beat to send, and ``ret_ready`` is high. The line's
+  own two sectors may arrive in one flit.
+- The first beat counts from its own sector's arrival. The second beat counts
+  from the later of its own sector's arrival and that of the first half,
+  because the first half must go first.
+
+The table below gives the design's latency in cycles under these conditions,
+with the bank map of section 7 and after the ECO of section 16.
+
+===========================================================  ======  =========
+Case                                                         Map     After ECO
+===========================================================  ======  =========
+first beat                                                   9       9
+first beat, both halves in one flit, the first half in       10      9
+slot 1
+second beat, its half arriving after the first half          9       9
+second beat, its half arriving with or before the first      10      10
+second beat, both halves in one flit, the first half in      11      10
+slot 1
+===========================================================  ======  =========
+
+The first half is the one that the first beat carries (section 5.5).
+
+The second beat follows the first by at least one cycle, because the return
+bus carries one beat a cycle. Before the ECO both halves of a line share a
+bank, so a flit that carries both writes slot 1's half one cycle after slot
+0's. The bench prints ``FIGURE head_latency_cycles``, the largest latency
+measured over both arrival orders of a line's halves and both slot orders:
+11 with the frozen bank map and 10 after the ECO, against the limit of 13.
+
+8.2 Throughput
+--------------
+
+The bench measures throughput in two runs. The table below gives the figures
+and their targets.
+
+=================================  ========  ==============================
+Figure                             Target    Run
+=================================  ========  ==============================
+``link_sectors_per_kcycle``        2,000     ``+test=workload``
+``slice_sectors_per_kcycle``       1,000     ``+test=one_slice``
+=================================  ========  ==============================
+
+``link_sectors_per_kcycle`` counts the sectors taken from the link in each
+1,000 cycles of a steady window of uniform traffic (tags spread evenly over
+slices, streams and lines, and a backlog of returns at the link), with a link
+turnaround of one cycle. Two sectors per cycle (64 GB/s) give 2,000.
+
+``slice_sectors_per_kcycle`` counts the beats that leave one slice in each
+1,000 cycles, with all traffic sent to that slice over all its lines. The run
+has a single-stream phase and a four-stream phase and prints the lower of the
+two rates. One beat per cycle gives 1,000.
+
+One beat per cycle turns over half a line per cycle, so the slice's 128 lines
+cover only 256 cycles from allocation to last beat. The single-slice runs
+therefore use a memory return time (from the allocation's cycle on the port to
+the flit with the line's later half) of at most 200 cycles. The block's own
+latency of about 10 cycles and the spread of arrivals then keep about 110 of
+the 128 lines in flight, and the rest is margin. At a 1 us round trip
+the run would read 256 beats per 1,000 cycles whatever the design did. With
+``LINES`` = 64 the return time of these runs is at most 100 cycles.
+
+9 Resets
+========
+
+9.1 Reset of each domain
+------------------------
+
+Every register resets synchronously from the output of its domain's reset
+synchronizer, except the two ``reset_sync`` instances, which assert at once
+and release on the second rising clock edge after their port rises. A reset
+ends at that edge. Each domain's clock must run during its reset. Data
+registers that are read only under a valid bit have no reset. The core
+synchronizer's output reaches each column through one column reset register,
+and each slice registers its ``core_rst_n`` port once more.
+
+The table below gives what each reset clears and keeps.
+
+=============  ============================================================
+Reset          Effect
+=============  ============================================================
+core alone     Clears the flit register and buffer, the link credit count,
+               the slice credit counters (to 8), the column registers, every
+               slice's lines, queue, streams, sequence counters and output
+               buffer, and the seven error counters. ``ret_valid`` falls and
+               a beat not yet taken is lost. CTRL is unchanged. The counter
+               holding register is not cleared. After the reset, four
+               ``credit_return`` pulses follow in consecutive cycles.
+fabric alone   Returns CTRL to its reset value (CRIT_FIRST = 1), which
+               reaches the core domain through its synchronizer, and abandons
+               any counter handshake. The core domain, its lines and its
+               counters are unchanged.
+both           Each domain as above. The resets may assert and release in
+               any order and at any time relative to each other.
+=============  ============================================================
+
+The link layer and the request side share ``core_rst_n``. A core reset clears
+their credits and tags together with the block's state, and the link layer
+discards the returns of reads issued before it. A core reset alone therefore
+drops every line in flight without leaving stale credits or tags on either
+side.
+
+9.2 Minimum length
+------------------
+
+Both resets must be held low for at least 16 cycles of ``fab_clk`` (32 ns) in
+mode ``func``. The table below gives the longest chain that each reset must
+clear, with both clocks at their ``func`` periods and one extra edge for a
+synchronizer that goes metastable.
+
+===================================================  =====================
+Chain                                                Time
+===================================================  =====================
+core reset to slice state (column reset register,    3 core edges, 3 ns
+slice reset register, state)
+core reset seen by the fabric side (CORE_READY       3 fabric edges, 6 ns
+falls, a waiting counter transfer ends)
+fabric reset to an idle handshake (request flop      1 fabric edge, 4 core
+cleared, seen low by the core side, acknowledge      edges, 3 fabric edges,
+cleared, seen low by the fabric side)                12 ns
+===================================================  =====================
+
+The synchronizers assert their outputs at once, so the chains start at the
+port's falling edge. The longest chain takes 12 ns, so 32 ns clears every
+synchronizer, pipeline and handshake with a margin of more than two. The
+pipelines need no flush, because every valid bit of T1 to S6 resets directly
+and the data behind a valid bit is read only when it is set.
+
+9.3 First use of each port
+--------------------------
+
+A port may carry its first transfer in the cycle that begins at the edge where
+its domain's reset ends. The table below gives the rule for each port.
+
+=================  ========================================================
+Port               First use after its domain's reset ends
+=================  ========================================================
+``alloc_``         in the cycle that the releasing edge begins
+``flit_``          a non-idle flit once the link holds a credit, the first
+                   pulse counting from its own cycle, idle flits at any time
+``ret_``           ``ret_ready`` is ignored in reset and read from the first
+                   cycle, ``ret_valid`` is low until the first beat
+``ahb_``           an address phase in the cycle that the releasing edge of
+                   the fabric reset begins
+=================  ========================================================
+
+A request side that cannot see the block's synchronizer may wait for the first
+``credit_return`` pulse, which comes later than the release. No port accepts a
+transfer while the logic behind it is in reset. Flits and allocations during a
+core reset are ignored and not counted, and AHB-Lite transfers during a fabric
+reset are ignored.
+
+9.4 Lost sectors
+----------------
+
+A sector lost with a flit without credit or of unknown type leaves its line
+incomplete, which stops its stream until a core reset. This is a failure of
+the link, not of the block, and CNT_NOCREDIT and CNT_TYPE make it visible.
+
+10 Clock gating and macro power
+===============================
+
+Each macro's clock goes through a ``clock_gate`` beside the macro (both
+clocks of a tag RAM, each through its own gate) that is enabled only for an
+access. The gate's test enable is ``scan_en``.
+
+The macros' Liberty charges the energies below, which the power estimates of
+this section use. All figures are at 1.0 GHz.
+
+=======================================  ===========  =====================
+Item                                     Liberty      Per access or cycle
+=======================================  ===========  =====================
+clock pin, each edge                     1.345 pJ     2.69 pJ a clock pulse
+data, address or enable pin, each        0.013 pJ     1.7 pJ for random
+transition                                            256-bit data
+leakage                                  128.9 uW     0.13 mW
+=======================================  ===========  =====================
+
+A gated clock pulse for one access therefore costs 2.69 pJ, which is
+2.69 mW for one access per cycle. A free-running clock would cost 2.82 mW for
+a bank against its budget of 2.5 mW, and 5.51 mW for a tag RAM, whose two
+clocks both run, against 1.5 mW. The budgets allow at most 0.88 clock pulses
+per cycle on a bank and 0.51 on a tag RAM.
+
+The workload moves 0.25 sectors and 0.125 lines per cycle through each slice,
+and the single-slice rate moves one sector and half a line per cycle. The
+table below gives the accesses per cycle on each macro at both rates and the
+estimated power. Each sector is written once and read once. Each line is
+written into both tag copies and read at most once for a fill, shared between
+the copies.
+
+=============  ==============  ==================  ========  ========
+Macro          Rate            Accesses per cycle  Estimate  Budget
+=============  ==============  ==================  ========  ========
+64x256 bank    workload        0.125               0.88 mW   2.5 mW
+64x256 bank    single slice    0.5                 3.14 mW   2.5 mW
+128x64 tag     workload        0.19 to 0.25        0.85 mW   1.5 mW
+128x64 tag     single slice    0.75                2.35 mW   1.5 mW
+=============  ==============  ==================  ========  ========
+
+The write crossbar drives every bank's data pins from the queue head, so the
+bank figures count 1.66 pJ of data pin energy each time a sector leaves the
+queue (0.25 times a cycle at the workload and once a cycle at the single-slice
+rate). The tag figures count 0.42 pJ of data pin energy for each allocation,
+and the workload's figure takes all fills on one copy.
+
+Both budgets hold at the workload. Two items are open at the single-slice
+rate, and the project's power script measures the per-macro power there from
+the activity of ``+test=one_slice``. Its figures will replace these estimates.
+
+- **Tag RAMs.** Each is estimated at 2.35 mW against 1.5 mW. Even a design
+  that wrote each entry into one copy only and read it once would need
+  1.58 mW per tag RAM at that rate, since every line that passes through the
+  table costs one write and one read pulse.
+- **Banks.** Each is estimated at 3.14 mW against 2.5 mW, more than half of
+  it from data pin changes, three in four of them for sectors written to
+  other banks. Holding a bank's data pins between writes to it would bring
+  the estimate to 1.89 mW (0.57 mW at the workload).
+
+11 Scan
+=======
+
+The block has 37 scan chains, each within one clock domain. Chains are
+stitched by location after the first global placement. The table below gives
+their assignment.
+
+================  ========  =================================================
+Chains            Ports     Domain and place
+================  ========  =================================================
+0 to 31           [31:0]    core, four in each slice, slice *n* on
+                            [4n+3:4n], at most about 1,700 flops each
+32 to 35          [35:32]   core, strip
+36                [36]      fabric, east end of the strip
+================  ========  =================================================
+
+``scan_en`` drives the test enable of every clock gate and is buffered as a
+tree. No chain ends on the first stage of a synchronizer. In the RTL the scan
+outputs are tied low and the chains are added in the layout.
+
+12 Floorplan
+============
+
+12.1 Slice
+----------
+
+The slice's macros fix most of its area. The table below gives them.
+
+======================  =====  ================  ============  ============
+Macro                   Count  Size              Area          Use
+======================  =====  ================  ============  ============
+``fakeram7_64x256``     4      33.25 x 46.80 um  6,224.4 um2   data banks
+``fakeregfile_128x64``  2      8.36 x 33.60 um   561.8 um2     tag copies
+======================  =====  ================  ============  ============
+
+The slice's macro area is 6,786 um2. About 5,900 flops take 2,150 um2 as scan
+flops, and about 21,000 other cells take 1,750 um2, so the cells need about
+3,900 um2. At 56% utilization, which die cost sets, the slice needs
+(6,786 + 3,900) / 0.56 = 19,100 um2. The height is two banks (93.6 um), the
+ingress band (20 um) and a clearance of 8.4 um, which is 122 um, and the width
+follows as about 157 um. The outline is 158.004 x 122.040 um (2,926 sites of
+0.054 um, 452 rows of 0.270 um), 19,283 um2, which holds the macros and
+4,010 um2 of cells at 56%. It is set from the placed area after scan and hold
+repair and fixed at RTL freeze.
+
+The slice is laid out from its data flow, with the ingress edge (south in the
+slice's own frame) facing the strip and the return edge opposite:
+
+- banks 0 and 1 flush to the west edge (MY, pins facing the centre), banks 2
+  and 3 flush to the east edge (R0), each pair stacked down from the return
+  edge
+- tag RAMs A and B back to back on the centre line, just above the ingress
+  band
+- an ingress band of 20 um along the ingress edge for the input register and
+  sector queue
+- the centre column of 91.5 um between the banks for the write crossbar,
+  control and read mux, and the output buffer along the return edge
+
+12.2 Block
+----------
+
+The block has two rows of four slices with the top logic in a strip between
+them. Slices 0 to 3 form the north row (R0), west to east, and slices 4 to 7
+the south row, mirrored (MX), so that every ingress edge faces the strip and
+every return edge lies on the block edge. Column *c* holds slices *c* and
+*c* + 4. The strip holds, from west to east, the flit register, buffer,
+decode and allocate register, a column register bank under each column, and
+at the east end the AHB-Lite port, counters and synchronizers.
+
+The table below derives the block outline.
+
+==============================================  ==========================
+Item                                            Size
+==============================================  ==========================
+four slices in a row                            4 x 158.0 um = 632.0 um
+three channels between slices                   3 x 5 um = 15 um
+west and east bands (port buffers, pin wires)   2 x 6.5 um = 13 um
+**width**                                       **660 um**
+two slice rows                                  2 x 122.04 um = 244.1 um
+strip                                           40 um
+north and south port-buffer bands               2 x 4 um = 8 um
+edge clearance                                  2 x 1.5 um = 3 um
+**height**                                      **295 um**
+==============================================  ==========================
+
+The block is about 660 x 295 um (194,700 um2). The channels of 5 um, against
+the limit of 10 um, hold no standard cells.
+
+12.3 Pins and layers
+--------------------
+
+The table below gives the pin edges and layers of both levels.
+
+======  ===========================  ====================  =========
+Level   Edge                         Ports                 Layer
+======  ===========================  ====================  =========
+block   west                         ``flit_``,            M4, M6
+                                     ``alloc_``,
+                                     ``credit_return``,
+                                     ``core_clk``,
+                                     ``core_rst_n``
+block   north (slices 0 to 3),       ``ret_``              M5
+        south (slices 4 to 7)
+block   east                         ``ahb_``,             M4, M6
+                                     ``fab_clk``,
+                                     ``fab_rst_n``,
+                                     ``scan_``
+slice   ingress (facing the strip)   all but ``ret_``      M5
+slice   return                       ``ret_``              M5
+======  ===========================  ====================  =========
+
+The west edge carries 615 pins. At 0.192 um on each of M4 and M6 they take
+about 60 um, centred on the strip. Each north or south edge carries 1,328
+pins, a group of 332 along the return edge of each of its four slices.
+
+The slice routes signals on M1 to M6 and has its supply pins (VDD, VSS) on
+M6. The top routes signals on M1 to M7. M8 and M9 carry the power mesh over
+the whole block and join the slices' M6 supply pins. The block's supply pins
+are on M9.
+
+The static IR drop limit of 3% per rail is shared between the levels, since
+their drops add: 1.0% inside the slice and 2.0% in the top's grid.
+
+13 Port budgets
+===============
+
+13.1 Block
+----------
+
+The block's budgets come from the requirements. They count from the mean
+clock arrival at the port registers, and minimum delays are 0. The table below
+lists them for mode ``func``.
+
+=================  =========  ==========  ===============  ==============
+Ports              Direction  Clock       Max delay        Source
+=================  =========  ==========  ===============  ==============
+``flit_``          input      core_clk    400 ps           requirements
+``alloc_``         input      core_clk    450 ps           requirements
+``credit_return``  output     core_clk    400 ps           requirements
+``ret_`` outputs   output     core_clk    550 ps           requirements
+``ret_ready``      input      core_clk    550 ps           this section
+``ahb_``           both       fab_clk     1,000 ps         requirements
+``scan_``          both       its domain  40% of period    this section
+=================  =========  ==========  ===============  ==============
+
+The requirements leave ``ret_ready`` open, and it takes the return bus's
+550 ps. In mode ``shift`` every port has 40% of its clock's period. Every
+input is driven by ``BUFx4_ASAP7_75t_R`` and every output loads 10 fF.
+
+13.2 Slice
+----------
+
+One set of slice budgets holds for all eight instances, because every slice
+has the same neighbours at the same distances: the column registers in the
+strip on its ingress edge, and the block's port buffers on its return edge.
+The column registers drive the slice inputs and capture the slice outputs, so
+each strip crossing is one register, one wire of at most about 150 um with
+repeaters, and the slice's port buffer. The return bus crosses only the 4 um
+port-buffer band, so its slice budget is the block's budget plus that band.
+
+Every slice input goes to a register through its port buffer alone, and every
+slice output comes from a register, except ``ret_ready``, which reaches the
+output buffer's control through a few gates. This leaves most of the cycle to
+the top on the strip crossings, and to the slice on the return bus. The
+Longan-RRU timing budgets document, section 3, derives the figures from the
+top's stage delays and gives them for both modes. Minimum delays are 0, so
+the column register's clock-to-output and wire at FF must cover the spread of
+the port registers around their mean. The wire shares are estimates until
+flat timing with extracted parasitics across both levels confirms them at SS
+and FF.
+
+13.3 Clock insertion and the return bus
+---------------------------------------
+
+Port budgets count from the mean clock arrival at the port registers, as the
+sign-off timing check does. The top's clock insertion delay from the
+``core_clk`` pin to the slices' output registers is therefore not part of the
+``ret_`` output budget. From the mean arrival at the output registers to the
+data port, the period less the 550 ps output delay and the 30 ps uncertainty
+leaves 420 ps for the output register's clock-to-output, the slice's output
+path and the port buffer. The sign-off clocks check bounds the spread of the
+port registers' arrivals around that mean. The top's tree is balanced to the
+slices' internal insertion delay, read from their timing views, which keeps
+the output registers of all eight slices within that spread.
+
+14 Timing targets
+=================
+
+The table below gives the timing targets of both levels.
+
+==================================  ======================================
+Target                              Value
+==================================  ======================================
+setup corner                        SS, 0.63 V, 100 C, maximum RC
+hold corners                        FF with minimum RC, and SS
+core clock                          1.0 ns (``func``), 10 ns (``shift``)
+fabric clock                        2.0 ns (``func``), 10 ns (``shift``)
+clock uncertainty                   30 ps setup, 10 ps hold
+on-chip variation                   5% early and late, cells and nets
+SRAM macros (typical view only)     10% early and late
+SLVT share                          at most 28% of cells at each level
+clock-pin slew                      at most 60 ps at TT
+crossings between the clocks        at most 1.0 ns, no hold check
+==================================  ======================================
+
+Flat timing across both levels, with each slice's extracted parasitics, must
+close at SS and FF in both modes, for the frozen design and again after the
+ECO.
+
+15 Protocol models
+==================
+
+The message protocol and the slice pipeline are model-checked in Murphi.
+The message model covers allocate, sector,
+beat and tag free at two streams and three lines. The pipeline model follows
+the slice cycle by cycle with its queue, arrival, poison and sent bits, head
+and next entries, bank conflicts and credits. Both check ownership of lines,
+data, order and deadlock. The Longan-RRU protocol models document gives what
+they leave out, what they found and the choices their writer made. Each
+counterexample becomes a directed case of the testbench.
+
+16 ECO
+======
+
+After sign-off, the request side's tag stride of four lines piles onto one
+bank (section 7). The ECO changes the slice's bank function to an XOR fold of
+tag and half bits and keeps the row, as the table below shows.
+
+========  ===================================================================
+Output    Function after the ECO
+========  ===================================================================
+bank      ``line[1:0] ^ line[3:2] ^ line[5:4] ^ {line[6], half}``
+row       ``{line[6:2], half}`` (unchanged)
+========  ===================================================================
+
+The map stays one to one, since the row gives ``line[6:2]`` and ``half``,
+and the two halves of a line fall into different banks. The ECO is applied to
+the frozen slice database with the outline, pins and macro placement
+unchanged, and all eight instances take it. The frozen RTL and scripts stay as
+they are. The change to ``bank_map`` is a patch that the ECO flow applies to
+a copy. The stride pattern must then give one beat per cycle out of the slice
+that it targets, and flat timing must close again at both levels.
