@@ -1,0 +1,40 @@
+# ============================================================================
+# pins.tcl  slice pins on the strip and return edges
+# ============================================================================
+
+source flow/common/platform.tcl
+source flow/rru_slice/settings.tcl
+
+read_platform ss
+read_db [stage_path 2_4_pdn odb]
+read_sdc $::env(SDC_FILE)
+
+proc port_names {patterns} {
+    set names {}
+    foreach port [get_ports $patterns] {
+        lappend names [get_full_name $port]
+    }
+    return $names
+}
+
+# The ingress edge is the south edge of the master, the return edge the north.
+set return_names [port_names $return_ports]
+set strip_names  [port_names $strip_ports]
+set all_names    {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND}} {
+        lappend all_names [$bterm getName]
+    }
+}
+set placed [concat $return_names $strip_names]
+foreach name $all_names {
+    if {[lsearch -exact $placed $name] < 0} {
+        error "pins.tcl: port $name belongs to no edge"
+    }
+}
+
+set_io_pin_constraint -pin_names $strip_names -region bottom:*
+set_io_pin_constraint -pin_names $return_names -region top:*
+place_pins -hor_layers M4 -ver_layers $pin_layer -corner_avoidance 2 -min_distance 2 -min_distance_in_tracks
+
+save_stage 2_5_pins

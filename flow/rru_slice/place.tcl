@@ -1,0 +1,57 @@
+# ============================================================================
+# place.tcl  global placement, chain stitching and electrical repair
+# ============================================================================
+
+source flow/common/platform.tcl
+source flow/common/scan.tcl
+source flow/rru_slice/settings.tcl
+
+load_stage 3_1_scan
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $dont_use_cells
+
+# ----------------------------------------------------------------------------
+# First placement and scan chains
+# ----------------------------------------------------------------------------
+
+# A placement by wire length alone gives the flop places that the chains
+# follow. The timing-driven placement then goes on from there with the chains
+# in.
+global_placement -density $place_density -skip_io
+set lengths [stitch_scan_chains $scan_chains $scan_in_port $scan_out_port $sync_first_stage $scan_band]
+puts "scan: chains of $lengths flops"
+
+# ----------------------------------------------------------------------------
+# Timing-driven placement
+# ----------------------------------------------------------------------------
+
+global_placement -density $place_density -timing_driven -skip_initial_place
+
+# scan_en is held at 0 by case analysis in the functional constraints, and
+# repair leaves such ports unbuffered unless told, so its tree is built here.
+estimate_parasitics -placement
+repair_design -case_ports
+detailed_placement
+check_placement -verbose
+global_connect
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+set reports [file join $::env(BUILD_DIR) reports]
+file mkdir $reports
+estimate_parasitics -placement
+report_design_area
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_checks -path_delay max -group_path_count 5 > $reports/place_setup.txt
+report_checks -unconstrained -path_delay max > $reports/place_unconstrained.txt
+check_setup -verbose
+
+save_stage 3_2_place

@@ -1,0 +1,82 @@
+# ============================================================================
+# settings.tcl  slice floorplan and flow settings
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+
+# 3040 sites of 0.054 um by 470 rows of 0.270 um, 20,832 um2, sized for 56%
+# of the synthesized cells with scan flops, taps, a tenth more for repair and
+# hold buffers, and the six macros. The ingress edge faces the strip and is
+# the south edge of the master, the return edge is the north.
+set die_width          164.160
+set die_height         126.900
+set site_name          asap7sc7p5t
+set target_utilization 56.0
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+set bank_master        fakeram7_64x256
+set tag_master         fakeregfile_128x64
+set ingress_band       20.0
+set macro_halo         2.0
+set flush_tolerance    0.5
+
+# ----------------------------------------------------------------------------
+# Taps
+# ----------------------------------------------------------------------------
+
+set tap_master         TAPCELL_ASAP7_75t_R
+set tap_distance       25.0
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+set rail_width         0.018
+set m5_width           0.120
+set m5_spacing         0.072
+set m5_pitch           5.400
+set m5_offset          0.300
+set m6_width           0.288
+set m6_spacing         0.096
+set m6_pitch           5.400
+set m6_offset          0.513
+set supply_pin_layer   M6
+
+# ----------------------------------------------------------------------------
+# Pins and routing
+# ----------------------------------------------------------------------------
+
+set pin_layer          M5
+set return_ports       {ret_*}
+set strip_ports        {in_* alloc_* cfg_* err_* scan_* core_clk core_rst_n}
+set signal_layers      M2-M6
+set clock_layers       M4-M6
+set top_signal_layer   M6
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+set scan_chains        4
+set scan_enable_port   scan_en
+set scan_in_port       scan_in
+set scan_out_port      scan_out
+set scan_flop_map      {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set sync_first_stage   {*stage1*}
+set scan_band          2.70
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+set place_density      0.60
+set dont_use_cells     {DFFHQx4_* DFFLQx4_* *x1p*_ASAP7* *xp*_ASAP7*}
+
+# Points either side of the target that a placement before the clock tree and
+# hold repair may take.
+set utilization_slack  3.0
