@@ -1,0 +1,102 @@
+// ============================================================================
+// slot_decode.sv  issue decision, slice credits and issue register
+// ============================================================================
+
+module slot_decode (
+  input  logic               clk,
+  input  logic               rst_n,
+
+  // Oldest flit held
+  input  logic               head_valid,
+  input  logic [7:0]         head_hit0,
+  input  logic [7:0]         head_hit1,
+  input  logic               head_unknown,
+  input  logic [531:0]       head_bus,
+  output logic               issue,
+
+  // Sector credits returned by the slices
+  input  logic [7:0][1:0]    returned_credit,
+
+  // T3 issue register
+  output logic [7:0][1:0]    sector_valid,
+  output logic [531:0]       sector_bus,
+  output logic               type_event
+);
+
+  localparam logic [3:0] QUEUE_DEPTH = 4'd8;
+
+  // --------------------------------------------------------------------------
+  // Issue decision
+  // --------------------------------------------------------------------------
+
+  logic [7:0][3:0] sector_credit;
+  logic [7:0][1:0] sector_need;
+  logic [7:0]      slice_blocked;
+
+  always_comb begin
+    for (int s = 0; s < 8; s++) begin
+      sector_need[s]   = {1'b0, head_hit0[s]} + {1'b0, head_hit1[s]};
+      slice_blocked[s] = sector_credit[s] < {2'b00, sector_need[s]};
+    end
+  end
+
+  assign issue = head_valid && slice_blocked == 8'd0;
+
+  // --------------------------------------------------------------------------
+  // Slice credit counters
+  // --------------------------------------------------------------------------
+
+  logic [7:0][3:0] credit_kept;
+  logic [7:0][3:0] credit_spent;
+
+  // Both outcomes are formed ahead of the decision, which then only selects.
+  always_comb begin
+    for (int s = 0; s < 8; s++) begin
+      credit_kept[s]  = sector_credit[s] + {2'b00, returned_credit[s]};
+      credit_spent[s] = credit_kept[s] - {2'b00, sector_need[s]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sector_credit <= {8{QUEUE_DEPTH}};
+    end else if (issue) begin
+      sector_credit <= credit_spent;
+    end else begin
+      sector_credit <= credit_kept;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // T3 issue register
+  // --------------------------------------------------------------------------
+
+  // Unknown-type flits have no slice targets, so they leave with no sector
+  // valid and are only counted.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sector_valid <= '0;
+      type_event   <= 1'b0;
+    end else begin
+      for (int s = 0; s < 8; s++) begin
+        sector_valid[s] <= issue ? {head_hit1[s], head_hit0[s]} : 2'b00;
+      end
+      type_event <= issue && head_unknown;
+    end
+  end
+
+  // The bus register loads every cycle. Its readers only look at it under a
+  // sector valid, and the issue signal stays off its 532 bits.
+  always_ff @(posedge clk) begin
+    sector_bus <= head_bus;
+  end
+
+  // --------------------------------------------------------------------------
+  // Invariants
+  // --------------------------------------------------------------------------
+
+  for (genvar s = 0; s < 8; s++) begin : g_credit_check
+    credit_in_range: assert property (@(posedge clk) disable iff (!rst_n) credit_kept[s] <= QUEUE_DEPTH);
+  end
+
+endmodule
