@@ -1,6 +1,5 @@
 # ===========================================================================
-# model.mk
-# Build and run the protocol models
+# model.mk  build and run the protocol models
 # ===========================================================================
 
 MODEL_DIR     ?= model

@@ -1,6 +1,5 @@
 -- ===========================================================================
--- protocol.m
--- Read-return message protocol of one slice
+-- protocol.m  read-return message protocol of one slice
 -- ===========================================================================
 
 const

@@ -1,6 +1,5 @@
 -- ===========================================================================
--- slice_pipeline.m
--- Slice release pipeline, one rule per clock edge
+-- slice_pipeline.m  slice release pipeline, one rule per clock edge
 -- ===========================================================================
 
 const
