@@ -368,6 +368,13 @@ the line after it, and its sequence counter. The head line is the oldest
 allocated line of the stream. Only a head line can have a half sent, so the
 sent bits live with the stream.
 
+An allocation can link behind a stream's only line on the same edge at which
+that line's second beat is picked. The new line then becomes both head and
+tail, its entry is loaded straight into the head entry and the tag table is
+not written. The pipeline model of section 15 found that linking it behind the
+freed line instead leaves the stream without a head, so the line is never
+released.
+
 5.5 Release
 -----------
 
@@ -733,10 +740,16 @@ flops, and about 21,000 other cells take 1,750 um2, so the cells need about
 3,900 um2. At 56% utilization, which die cost sets, the slice needs
 (6,786 + 3,900) / 0.56 = 19,100 um2. The height is two banks (93.6 um), the
 ingress band (20 um) and a clearance of 8.4 um, which is 122 um, and the width
-follows as about 157 um. The outline is 158.004 x 122.040 um (2,926 sites of
-0.054 um, 452 rows of 0.270 um), 19,283 um2, which holds the macros and
-4,010 um2 of cells at 56%. It is set from the placed area after scan and hold
-repair and fixed at RTL freeze.
+follows as about 157 um.
+
+The first synthesis gave more cell area than this estimate. The synthesized
+slice has 3,838 um2 of cells, 4,423 um2 after the scan swap, and a tenth more
+for repair and hold buffers brings it to 4,865 um2. With 51 um2 of taps and
+the macros, 11,702 um2 at 56% needs about 20,900 um2. The outline is
+therefore 164.16 x 126.90 um (3,040 sites of 0.054 um, 470 rows of 0.270 um),
+20,832 um2. The planned 158 x 122 um gave 59.7% at trial placement. The
+outline is fixed at RTL freeze from the placed area after scan and hold
+repair.
 
 The slice is laid out from its data flow, with the ingress edge (south in the
 slice's own frame) facing the strip and the return edge opposite:
