@@ -177,7 +177,7 @@ module line_state #(
 
   // A line being freed has both halves in, so no sector can be taken for it.
   for (genvar slot = 0; slot < 2; slot++) begin : g_check
-    assert property (@(posedge clk) disable iff (!rst_n) ~(accept[slot] & free_valid & (free_line == sector_line[slot])));
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) ~(accept[slot] & free_valid & (free_line == sector_line[slot])));
   end
 
 endmodule

@@ -112,7 +112,7 @@ module release_pick (
     pick_addr   <= head_addr[grant_stream];
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) $onehot0(grant));
-  assert property (@(posedge clk) disable iff (!rst_n) slots <= 3'd4);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $onehot0(grant));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) slots <= 3'd4);
 
 endmodule

@@ -145,7 +145,7 @@ module return_buffer (
   assign ret_last   = out_meta[72];
   assign ret_error  = out_meta[73];
 
-  assert property (@(posedge clk) disable iff (!rst_n) ~(to_skid & (skid_count == 2'd3)));
-  assert property (@(posedge clk) disable iff (!rst_n) (ret_valid & ~ret_ready) |=> (ret_valid & $stable(ret_data)));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) ~(to_skid & (skid_count == 2'd3)));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (ret_valid & ~ret_ready) |=> (ret_valid & $stable(ret_data)));
 
 endmodule

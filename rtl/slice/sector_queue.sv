@@ -121,8 +121,8 @@ module sector_queue (
 
   // Queue bounds
   // The strip sends only against credits, so the queue never overflows.
-  assert property (@(posedge clk) disable iff (!rst_n) count + {2'b0, incoming} - {2'b0, leaving} <= 4'd8);
-  assert property (@(posedge clk) disable iff (!rst_n) leave[1] |-> leave[0]);
-  assert property (@(posedge clk) disable iff (!rst_n) {2'b0, leaving} <= count);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) count + {2'b0, incoming} - {2'b0, leaving} <= 4'd8);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) leave[1] |-> leave[0]);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) {2'b0, leaving} <= count);
 
 endmodule

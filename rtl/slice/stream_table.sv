@@ -273,15 +273,15 @@ module stream_table (
 
   // Fill checks
   for (genvar p = 0; p < 2; p++) begin : g_check
-    assert property (@(posedge clk) disable iff (!rst_n) fill_valid[p] |-> (tag_read_data[p][1:0] == fill_stream[p]));
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) fill_valid[p] |-> (tag_read_data[p][1:0] == fill_stream[p]));
   end
 
   for (genvar s = 0; s < 4; s++) begin : g_invariant
-    assert property (@(posedge clk) disable iff (!rst_n) head_loaded[s] |-> head_live[s]);
-    assert property (@(posedge clk) disable iff (!rst_n) next_loaded[s] |-> multiple[s]);
-    assert property (@(posedge clk) disable iff (!rst_n) grant[s] |-> head_loaded[s]);
-    assert property (@(posedge clk) disable iff (!rst_n) ~(fill_to_head[s] & head_loaded[s] & ~advance[s]));
-    assert property (@(posedge clk) disable iff (!rst_n) ~(fill_to_next[s] & next_loaded[s]));
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) head_loaded[s] |-> head_live[s]);
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) next_loaded[s] |-> multiple[s]);
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) grant[s] |-> head_loaded[s]);
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) ~(fill_to_head[s] & head_loaded[s] & ~advance[s]));
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) ~(fill_to_next[s] & next_loaded[s]));
   end
 
 endmodule

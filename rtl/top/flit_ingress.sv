@@ -212,10 +212,10 @@ module flit_ingress (
   // Invariants
   // --------------------------------------------------------------------------
 
-  credits_conserved: assert property (@(posedge clk) disable iff (!rst_n) credits_out <= 4'd4);
+  credits_conserved: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) credits_out <= 4'd4);
 
-  buffer_in_range: assert property (@(posedge clk) disable iff (!rst_n) buffer_count <= 3'd4);
+  buffer_in_range: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) buffer_count <= 3'd4);
 
-  queue_matches_data: assert property (@(posedge clk) disable iff (!rst_n) flits_held == buffer_count + 3'(t1_valid));
+  queue_matches_data: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) flits_held == buffer_count + 3'(t1_valid));
 
 endmodule

@@ -30,13 +30,17 @@ module slot_decode (
   // --------------------------------------------------------------------------
 
   logic [7:0][3:0] sector_credit;
+  logic [7:0][3:0] credit_kept;
   logic [7:0][1:0] sector_need;
   logic [7:0]      slice_blocked;
 
+  // Credits returned in this cycle count at once, which keeps the loop from
+  // issue to returned credit at six cycles.
   always_comb begin
     for (int s = 0; s < 8; s++) begin
+      credit_kept[s]   = sector_credit[s] + {2'b00, returned_credit[s]};
       sector_need[s]   = {1'b0, head_hit0[s]} + {1'b0, head_hit1[s]};
-      slice_blocked[s] = sector_credit[s] < {2'b00, sector_need[s]};
+      slice_blocked[s] = credit_kept[s] < {2'b00, sector_need[s]};
     end
   end
 
@@ -46,13 +50,11 @@ module slot_decode (
   // Slice credit counters
   // --------------------------------------------------------------------------
 
-  logic [7:0][3:0] credit_kept;
   logic [7:0][3:0] credit_spent;
 
   // Both outcomes are formed ahead of the decision, which then only selects.
   always_comb begin
     for (int s = 0; s < 8; s++) begin
-      credit_kept[s]  = sector_credit[s] + {2'b00, returned_credit[s]};
       credit_spent[s] = credit_kept[s] - {2'b00, sector_need[s]};
     end
   end
@@ -96,7 +98,7 @@ module slot_decode (
   // --------------------------------------------------------------------------
 
   for (genvar s = 0; s < 8; s++) begin : g_credit_check
-    credit_in_range: assert property (@(posedge clk) disable iff (!rst_n) credit_kept[s] <= QUEUE_DEPTH);
+    credit_in_range: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) credit_kept[s] <= QUEUE_DEPTH);
   end
 
 endmodule
