@@ -5,10 +5,12 @@
 include tools/tools.mk
 -include model/model.mk
 -include flow/longan_rru.mk
+-include scripts/checks.mk
 
 SHELL := /bin/bash
 
-.PHONY: all synth-slice floorplan-slice place-slice views-slice check-floorplan-slice clean-slice
+.PHONY: all synth-slice floorplan-slice place-slice cts-slice route-slice final-slice gds-slice \
+        views-slice picture-slice check-floorplan-slice clean-slice
 
 all: place-slice
 
@@ -35,6 +37,7 @@ corner_libs   = $(foreach vt,$(VT_FLAVOURS), \
 # The SRAM views are typical only and serve both corners.
 MACRO_LIBS   := $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
 LIBS_SS      := $(call corner_libs,SS) $(MACRO_LIBS)
+LIBS_TT      := $(call corner_libs,TT) $(MACRO_LIBS)
 LIBS_FF      := $(call corner_libs,FF) $(MACRO_LIBS)
 TECH_LEF     := $(LEF_DIR)/asap7_tech_1x_201209.lef
 CELL_LEFS    := $(foreach vt,$(VT_FLAVOURS),$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
@@ -44,7 +47,7 @@ MACRO_LEFS   := $(foreach macro,$(MACROS),$(LEF_DIR)/$(macro).lef)
 # smallest cells crowd the pins.
 DONT_USE     := DFFHQx4_* DFFLQx4_* SDF* *x1p*_ASAP7* *xp*_ASAP7*
 
-export PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS LIBS_SS LIBS_FF
+export PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS LIBS_SS LIBS_TT LIBS_FF
 
 # ----------------------------------------------------------------------------
 # Content stamps
@@ -53,6 +56,8 @@ export PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS LIBS_SS LIBS_FF
 # A stamp holds the hash of a stage's inputs and is rewritten only when that
 # hash changes, so a stage is redone when the content of its inputs changes,
 # never for a newer date alone. $(1): input files, $(2): settings as text.
+# The thread count stays out of the settings, since the results do not
+# depend on it.
 define write_stamp
 	@mkdir -p $(@D)
 	@{ printf '%s\n' '$(strip $(2))'; sha256sum $(1); } | sha256sum > $@.new
@@ -85,7 +90,7 @@ slice_sources = $(shell sed -e 's|//.*||' -e 's|\#.*||' $(SLICE_FILES) 2>/dev/nu
 # Synthesis
 $(SLICE_DIR)/1_synth.stamp: FORCE
 	$(call write_stamp,$(SLICE_FILES) $(slice_sources) $(SLICE_SDC) $(SYNTH_SCRIPT), \
-	  $(SYNTH_RUN) $(SLICE_LINES) $(LIBS_SS) $(DONT_USE))
+	  $(SYNTH) $(SLICE_LINES) $(LIBS_SS) $(DONT_USE))
 
 $(SLICE_DIR)/1_synth.v: $(SLICE_DIR)/1_synth.stamp
 	@mkdir -p $(SLICE_LOGS)
@@ -109,7 +114,7 @@ stage_output  = $(if $(filter 1_synth,$(1)),$(SLICE_DIR)/1_synth.v,$(SLICE_DIR)/
 define slice_stage
 $(SLICE_DIR)/$(call stage_name,$(2)).stamp: $(call stage_output,$(1)) FORCE
 	$$(call write_stamp,$(call stage_output,$(1)) $(call stage_script,$(2)) \
-	  $(SLICE_COMMON) $(SLICE_SDC),$(LAYOUT_RUN) $(LIBS_SS) $(CELL_LEFS))
+	  $(SLICE_COMMON) $(SLICE_SDC),$(LAYOUT) $(LIBS_SS) $(LIBS_FF) $(CELL_LEFS))
 
 $(SLICE_DIR)/$(call stage_name,$(2)).odb: $(SLICE_DIR)/$(call stage_name,$(2)).stamp
 	@mkdir -p $(SLICE_LOGS)
@@ -123,27 +128,94 @@ $(eval $(call slice_stage,2_3_taps,2_4_pdn:pdn))
 $(eval $(call slice_stage,2_4_pdn,2_5_pins:pins))
 $(eval $(call slice_stage,2_5_pins,3_1_scan:scan))
 $(eval $(call slice_stage,3_1_scan,3_2_place:place))
+$(eval $(call slice_stage,3_2_place,4_1_cts:cts))
+$(eval $(call slice_stage,4_1_cts,4_2_hold:hold))
+$(eval $(call slice_stage,4_2_hold,5_1_grt:grt))
+$(eval $(call slice_stage,5_1_grt,5_2_route:route))
+$(eval $(call slice_stage,5_2_route,6_final:final))
 
 $(SLICE_DIR)/%.def: $(SLICE_DIR)/%.odb ;
 
 floorplan-slice: $(SLICE_DIR)/2_5_pins.odb
 place-slice: $(SLICE_DIR)/3_2_place.odb
+cts-slice: $(SLICE_DIR)/4_2_hold.odb
+route-slice: $(SLICE_DIR)/5_2_route.odb
+final-slice: $(SLICE_DIR)/6_final.odb
 
-# Views of the placed slice for the top, one session for each corner
-SLICE_VIEWS  := $(SLICE_DIR)/views
-$(SLICE_VIEWS)/rru_slice.stamp: $(SLICE_DIR)/3_2_place.def FORCE
-	$(call write_stamp,$(SLICE_DIR)/3_2_place.def $(SLICE_FLOW)/views.tcl $(SLICE_COMMON) \
-	  $(SLICE_SDC),$(LAYOUT_RUN) $(LIBS_SS) $(LIBS_FF))
+# GDS of the routed slice: the cells stay instances of the kit's layouts, and
+# the SRAMs, which the kit draws in no GDS, stay empty cells.
+SLICE_CELL_GDS := $(foreach vt,$(VT_FLAVOURS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+SLICE_LYT      := $(PLATFORM_DIR)/KLayout/asap7.lyt
+
+$(SLICE_DIR)/6_final.gds.stamp: $(SLICE_DIR)/6_final.def FORCE
+	$(call write_stamp,$(SLICE_DIR)/6_final.def flow/common/stream_gds.py, \
+	  $(SLICE_CELL_GDS) $(SLICE_LYT) $(MACROS))
+
+$(SLICE_DIR)/6_final.gds: $(SLICE_DIR)/6_final.gds.stamp
+	@mkdir -p $(SLICE_LOGS)
+	klayout -zz -r flow/common/stream_gds.py -rd design=$(SLICE_DIR)/6_final.def -rd out=$@ \
+	  -rd lyt=$(SLICE_LYT) -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" \
+	  -rd cells="$(SLICE_CELL_GDS)" -rd empty="$(MACROS)" > $(SLICE_LOGS)/6_final_gds.log 2>&1 \
+	  || { tail -20 $(SLICE_LOGS)/6_final_gds.log; exit 1; }
+
+gds-slice: $(SLICE_DIR)/6_final.gds
+
+# Views of the routed slice for the top: abstract and netlist, and a timing
+# view and parasitics for each corner, each corner in a session of its own
+SLICE_VIEWS   := $(SLICE_DIR)/views
+SLICE_CORNERS := ss tt ff
+
+$(SLICE_VIEWS)/rru_slice.stamp: $(SLICE_DIR)/6_final.def FORCE
+	$(call write_stamp,$(SLICE_DIR)/6_final.def $(SLICE_FLOW)/views.tcl $(SLICE_COMMON) \
+	  $(SLICE_SDC),$(LAYOUT) $(LIBS_SS) $(LIBS_TT) $(LIBS_FF))
 
 $(SLICE_VIEWS)/rru_slice.lef: $(SLICE_VIEWS)/rru_slice.stamp
-	@mkdir -p $(SLICE_LOGS)
-	VIEW_CORNER=ss $(LAYOUT_RUN) -log $(SLICE_LOGS)/views_ss.log $(SLICE_FLOW)/views.tcl
-	VIEW_CORNER=ff $(LAYOUT_RUN) -log $(SLICE_LOGS)/views_ff.log $(SLICE_FLOW)/views.tcl
+	@mkdir -p $(SLICE_LOGS) $(SLICE_VIEWS)
+	for corner in $(SLICE_CORNERS); do \
+	  VIEW_CORNER=$$corner $(LAYOUT_RUN) -log $(SLICE_LOGS)/views_$$corner.log $(SLICE_FLOW)/views.tcl \
+	    || exit 1; \
+	done
 
 views-slice: $(SLICE_VIEWS)/rru_slice.lef
+
+# Picture of the routed slice
+$(SLICE_DIR)/rru_slice_routed.png: $(SLICE_DIR)/6_final.def $(SLICE_FLOW)/picture.tcl
+	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit $(SLICE_FLOW)/picture.tcl \
+	  > $(SLICE_LOGS)/picture.log 2>&1 || { tail -20 $(SLICE_LOGS)/picture.log; exit 1; }
+
+picture-slice: $(SLICE_DIR)/rru_slice_routed.png
 
 check-floorplan-slice: $(SLICE_DIR)/3_2_place.odb
 	openroad -no_splash -exit scripts/check_floorplan.tcl
 
 clean-slice:
-	rm -rf $(SLICE_DIR)/*.odb $(SLICE_DIR)/*.def $(SLICE_DIR)/*.stamp $(SLICE_DIR)/1_synth.v
+	rm -rf $(SLICE_DIR)/*.odb $(SLICE_DIR)/*.def $(SLICE_DIR)/*.stamp $(SLICE_DIR)/*.gds \
+	  $(SLICE_DIR)/1_synth.v $(SLICE_VIEWS)
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+SIGNOFF_JOBS ?= 8
+CI_OUT       := build/signoff
+
+.PHONY: ci ci-function ci-slice-flow ci-early
+
+ci: ci-function ci-slice-flow ci-early
+	@echo "ci: all steps passed"
+
+# Lock, design rules, the testbench and its mutants; the slice is tested
+# where it stands, through the top's bench
+ci-function:
+	signoff lock
+	signoff run signoff/longan_rru.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(CI_OUT)/ci_top_function
+	signoff run signoff/rru_slice.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(CI_OUT)/ci_slice_function
+
+# The slice through global placement, its floorplan check and the proof of
+# the placed netlist against the RTL
+ci-slice-flow: place-slice check-floorplan-slice equiv-slice
+
+# Constraints and taps of each level before routing
+ci-early: place-slice synth-top
+	signoff run signoff/rru_slice.toml --early $(SLICE_DIR)/3_2_place.def -j $(SIGNOFF_JOBS) --out $(CI_OUT)/ci_slice_early
+	signoff run signoff/longan_rru.toml --early build/longan_rru/1_synth.v -j $(SIGNOFF_JOBS) --out $(CI_OUT)/ci_top_early

@@ -42,7 +42,8 @@ set east_x [expr {$die_width - $bank_width}]
 foreach {upper lower} $banks x [list $west_x $east_x] orientation {MY R0} {
     place_macro -macro_name $upper -location [list $x [expr {$die_height - $bank_height}]] -orientation $orientation
     set upper_y [ord::dbu_to_microns [[[$block findInst $upper] getBBox] yMin]]
-    place_macro -macro_name $lower -location [list $x [expr {$upper_y - $bank_height}]] -orientation $orientation
+    place_macro -macro_name $lower -location [list $x [expr {$upper_y - $bank_stack_gap - $bank_height}]] \
+        -orientation $orientation
 }
 
 # ----------------------------------------------------------------------------

@@ -43,26 +43,35 @@ add_pdn_connect -grid macros -layers {M4 M5}
 
 pdngen
 
-# Rails that meet the die edge become pins on M1 and M2 as well. The pins are
-# drawn again from the M6 shapes alone, so that the top has one layer to join.
+# The grid makes pins only where rails meet the die edge, on M1 and M2 too.
+# The pins are drawn again as the whole M6 straps, so that the top has one
+# layer to join and can drop vias from M7 anywhere along them.
 foreach net_name {VDD VSS} {
-    foreach bterm [[[ord::get_db_block] findNet $net_name] getBTerms] {
-        set shapes {}
-        foreach bpin [$bterm getBPins] {
-            foreach box [$bpin getBoxes] {
-                set layer [$box getTechLayer]
-                if {[$layer getName] eq $supply_pin_layer} {
-                    lappend shapes [list $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-                }
+    set net [[ord::get_db_block] findNet $net_name]
+    set straps {}
+    foreach swire [$net getSWires] {
+        foreach sbox [$swire getWires] {
+            if {[$sbox isVia]} {
+                continue
             }
-            odb::dbBPin_destroy $bpin
-        }
-        foreach shape $shapes {
-            set bpin [odb::dbBPin_create $bterm]
-            odb::dbBox_create $bpin {*}$shape
-            $bpin setPlacementStatus FIRM
+            set layer [$sbox getTechLayer]
+            if {[$layer getName] eq $supply_pin_layer} {
+                lappend straps [list $layer [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+            }
         }
     }
+    foreach bterm [$net getBTerms] {
+        foreach bpin [$bterm getBPins] {
+            odb::dbBPin_destroy $bpin
+        }
+    }
+    set bterm [lindex [$net getBTerms] 0]
+    foreach strap $straps {
+        set bpin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $bpin {*}$strap
+        $bpin setPlacementStatus FIRM
+    }
+    puts "pdn: $net_name pins on [llength $straps] $supply_pin_layer straps"
 }
 
 check_power_grid -net VDD

@@ -23,6 +23,15 @@ set lengths [stitch_scan_chains $scan_chains $scan_in_port $scan_out_port $sync_
 puts "scan: chains of $lengths flops"
 
 # ----------------------------------------------------------------------------
+# Input buffers
+# ----------------------------------------------------------------------------
+
+# Every input that switches gets a buffer of its own at the pin, so the
+# top drives one known load. Clocks and scan_en, held by case analysis, are
+# left out here.
+buffer_ports -inputs -buffer_cell $port_buffer
+
+# ----------------------------------------------------------------------------
 # Timing-driven placement
 # ----------------------------------------------------------------------------
 

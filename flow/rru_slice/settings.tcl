@@ -25,6 +25,12 @@ set ingress_band       20.0
 set macro_halo         2.0
 set flush_tolerance    0.5
 
+# The lowest read data pin of an upper bank lies 0.048 um above its edge,
+# closer than the wide-metal spacing to the obstruction of a bank that
+# abuts it, so the lower bank is placed one row lower (0.240 um apart once
+# snapped to the M4 tracks).
+set bank_stack_gap     0.270
+
 # ----------------------------------------------------------------------------
 # Taps
 # ----------------------------------------------------------------------------
@@ -58,6 +64,11 @@ set signal_layers      M2-M6
 set clock_layers       M4-M6
 set top_signal_layer   M6
 
+# The register file's supply rails on M4 end 0.024 um inside its pin column,
+# so a via dropped onto a pin breaks the M4 end-of-line rules. M5 is kept off
+# the pin column, and each pin is left on M4 and turned up outside the macro.
+set pin_via_keepout    {M5 0.06 0.10}
+
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
@@ -75,8 +86,36 @@ set scan_band          2.70
 # ----------------------------------------------------------------------------
 
 set place_density      0.60
+set port_buffer        BUFx2_ASAP7_75t_R
 set dont_use_cells     {DFFHQx4_* DFFLQx4_* *x1p*_ASAP7* *xp*_ASAP7*}
 
 # Points either side of the target that a placement before the clock tree and
 # hold repair may take.
 set utilization_slack  3.0
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# LVT buffers keep the insertion delay, and with it the clock's share of the
+# OCV derate, small. The root takes the largest.
+set cts_buffers        {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set cts_root_buffer    BUFx12f_ASAP7_75t_L
+set clock_wire_layer   M5
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+
+set setup_margin       10.0
+set hold_margin        15.0
+set hold_corners       {ss ff}
+
+# ----------------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------------
+
+# Plain fillers only: decap cells placed after routing can break spacing to
+# the wires above them.
+set filler_cells       {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+                        FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

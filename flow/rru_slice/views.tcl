@@ -1,26 +1,51 @@
 # ============================================================================
-# views.tcl  abstract LEF and timing view of the placed slice
+# views.tcl  abstract, timing views and parasitics of the routed slice
 # ============================================================================
 
 source flow/common/platform.tcl
 source flow/rru_slice/settings.tcl
 
-# One corner a session: with two loaded, the fast view would take the slow
-# clock-to-output and hide hold misses at the top.
+# One corner a session: with several loaded, the fast view would take the
+# slow clock-to-output and hide hold misses at the top.
 set corner $::env(VIEW_CORNER)
 read_platform $corner
-read_db [stage_path 3_2_place odb]
+read_db [stage_path 6_final odb]
 
-# The view is written without the port drivers of the slice constraints,
-# because they would be counted into every arc of the model.
+# The views are written without the port drivers of the slice constraints,
+# because the driver would be counted into every arc of the model.
+set ::clock_tree_built 1
 set ::sdc_without_drivers 1
 read_sdc $::env(SDC_FILE)
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
 
 set views [file join $::env(BUILD_DIR) views]
 file mkdir $views
+
+# ----------------------------------------------------------------------------
+# Parasitics
+# ----------------------------------------------------------------------------
+
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef [file join $views rru_slice_$corner.spef]
+read_spef [file join $views rru_slice_$corner.spef]
+
+# ----------------------------------------------------------------------------
+# Clock insertion
+# ----------------------------------------------------------------------------
+
+# The top balances its tree to the mean arrival at the slice registers.
+set insertion [mean_clock_arrival core_clk]
+puts [format "views: %s mean clock arrival at registers %.1f ps" $corner $insertion]
+report_clock_latency
+set handle [open [file join $views rru_slice_$corner.insertion] w]
+puts $handle [format "%.1f" $insertion]
+close $handle
+
+# ----------------------------------------------------------------------------
+# Views
+# ----------------------------------------------------------------------------
+
 write_timing_model -library_name rru_slice_$corner -cell_name rru_slice [file join $views rru_slice_$corner.lib]
 if {$corner eq "ss"} {
     write_abstract_lef -bloat_occupied_layers [file join $views rru_slice.lef]
+    write_verilog [file join $views rru_slice.v]
 }

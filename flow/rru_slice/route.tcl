@@ -1,0 +1,17 @@
+# ============================================================================
+# route.tcl  slice detailed route
+# ============================================================================
+
+source flow/common/platform.tcl
+source flow/rru_slice/settings.tcl
+
+load_clocked_stage 5_1_grt $hold_corners $clock_wire_layer
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+set reports [file join $::env(BUILD_DIR) reports]
+file mkdir $reports
+
+detailed_route -output_drc $reports/route_drc.rpt -verbose 1
+check_placement -verbose
+
+save_stage 5_2_route
