@@ -1,0 +1,255 @@
+# ============================================================================
+# checks.mk  project checks beside the sign-off command
+# ============================================================================
+
+-include tools/check_commands.mk
+
+.PHONY: equiv-slice equiv-slice-bad check-reset-x check-reset-x-bad \
+        check-scan check-scan-slice check-scan-top check-scan-bad \
+        check-flat-timing check-flat-timing-bad check-targets check-targets-bad \
+        check-power-one-slice checks signoff
+
+# The Makefile sets the slice's paths after this file is read, so rule
+# lines here spell them out.
+CHECK_DIR       := build/checks
+CHECK_THREADS   ?= 4
+FLAT_JOBS       ?= $(CHECK_THREADS)
+SIGNOFF_LOCK    ?= /var/cache/longan/signoff.lock
+
+# Final layouts and what the sign-off runs write from them
+SIGNOFF_OUT     ?= build/signoff
+SLICE_FINAL_DEF ?= build/rru_slice/6_final.def
+TOP_FINAL_DEF   ?= build/longan_rru/8_final.def
+SLICE_FINAL_V   ?= $(SIGNOFF_OUT)/rru_slice/layout/final.v
+TOP_FINAL_V     ?= $(SIGNOFF_OUT)/longan_rru/layout/final.v
+SLICE_SPEF_DIR  ?= $(SIGNOFF_OUT)/rru_slice/parasitics
+TOP_SPEF_DIR    ?= $(SIGNOFF_OUT)/longan_rru/parasitics
+SLICE_VIEW_LEF  ?= build/rru_slice/views/rru_slice.lef
+
+check_std_libs   = $(filter-out $(MACRO_LIBS),$(LIBS_SS))
+check_libs_tt    = $(call corner_libs,TT) $(MACRO_LIBS)
+
+# ============================================================================
+# Equivalence of the placed slice
+# ============================================================================
+
+# The equivalence checker refuses a path through a symbolic link, and build/
+# is one.
+check_real_dir   = $(shell readlink -f build)/checks
+
+$(CHECK_DIR)/slice_placed.v: build/rru_slice/3_2_place.odb scripts/write_netlist.tcl
+	@mkdir -p $(@D)
+	NETLIST_DB=$< NETLIST_OUT=$@ $(LAYOUT_RUN) -log $(CHECK_DIR)/slice_placed.log scripts/write_netlist.tcl
+
+# $(1): folder under build/checks, $(2): netlist
+define equiv_run
+	rm -rf $(CHECK_DIR)/$(1)
+	mkdir -p $(CHECK_DIR)/$(1)/in
+	$(call equiv_slice_reference,$(SLICE_FILES),$(CHECK_DIR)/$(1)/in/reference.v) \
+	  > $(CHECK_DIR)/$(1)/reference.log 2>&1 || { tail -5 $(CHECK_DIR)/$(1)/reference.log; exit 1; }
+	python3 scripts/remove_ports.py $(2) $(CHECK_DIR)/$(1)/in/netlist.v scan_out
+	( $(call equiv_slice_prove,$(check_real_dir)/$(1),$(CHECK_THREADS)) ) > $(CHECK_DIR)/$(1)/proof.log 2>&1; \
+	  status=$$?; tail -n 1 $(CHECK_DIR)/$(1)/proof.log; echo "$(1): exit $$status"; exit $$status
+endef
+
+equiv-slice: $(CHECK_DIR)/slice_placed.v
+	$(call equiv_run,equiv_slice,$<)
+
+# One AND2 of the placed netlist swapped for an OR2
+equiv-slice-bad: $(CHECK_DIR)/slice_placed.v
+	mkdir -p $(CHECK_DIR)/bad
+	python3 scripts/doctor.py swap-gate $< $(CHECK_DIR)/bad/slice_placed.v
+	if $(MAKE) --no-print-directory equiv-slice-faulty; then \
+	  echo "equiv-slice-bad: the proof passed a faulty netlist"; exit 1; \
+	else echo "equiv-slice-bad: the proof failed on the faulty netlist, as it must"; fi
+
+.PHONY: equiv-slice-faulty
+equiv-slice-faulty:
+	$(call equiv_run,equiv_slice_bad,$(CHECK_DIR)/bad/slice_placed.v)
+
+# ============================================================================
+# Control outputs after reset
+# ============================================================================
+
+RESET_STARTS := together core fabric
+
+# $(1): folder, $(2): RTL file lists, $(3): starts
+define reset_run
+	mkdir -p $(CHECK_DIR)/$(1)
+	{ cat $(2); ls rtl/sram_models/*.sv; echo tests/cases/ICGx1_ASAP7_75t_R.sv; \
+	  echo scripts/reset_x_tb.sv; } > $(CHECK_DIR)/$(1)/files.f
+	status=0; for start in $(3); do \
+	  $(call check_sim_rtl,reset_x_tb,$(CHECK_DIR)/$(1)/files.f,+start=$$start) \
+	    > $(CHECK_DIR)/$(1)/$$start.log 2>&1 || status=1; \
+	  grep 'reset_x:' $(CHECK_DIR)/$(1)/$$start.log | tail -n 1; \
+	done; exit $$status
+endef
+
+check-reset-x:
+	$(call reset_run,reset_x,rtl/slice/files.f rtl/top/files.f,$(RESET_STARTS))
+
+# The reset value of credit_return taken out of a copy of flit_ingress
+check-reset-x-bad:
+	mkdir -p $(CHECK_DIR)/bad
+	python3 scripts/doctor.py remove-line rtl/top/flit_ingress.sv $(CHECK_DIR)/bad/flit_ingress.sv "credit_return <= 1'b0;"
+	sed 's|^rtl/top/flit_ingress.sv|$(CHECK_DIR)/bad/flit_ingress.sv|' rtl/top/files.f > $(CHECK_DIR)/bad/top_files.f
+	if $(MAKE) --no-print-directory reset-x-faulty; then \
+	  echo "check-reset-x-bad: the check passed a faulty reset"; exit 1; \
+	else echo "check-reset-x-bad: the check failed on the faulty reset, as it must"; fi
+
+.PHONY: reset-x-faulty
+reset-x-faulty:
+	$(call reset_run,reset_x_bad,rtl/slice/files.f $(CHECK_DIR)/bad/top_files.f,together)
+
+# ============================================================================
+# Scan shift through every chain
+# ============================================================================
+
+# $(1): folder, $(2): traced module, $(3): netlists, the top's first
+define scan_run
+	mkdir -p $(CHECK_DIR)/$(1)
+	for netlist in $(3); do test -f $$netlist || { echo "scan: $$netlist is missing"; exit 1; }; done
+	python3 scripts/liberty_models.py $(CHECK_DIR)/$(1)/cells.v $(check_std_libs) --netlist $(3)
+	python3 scripts/scan_chains.py $(2) $(3) --plan $(CHECK_DIR)/$(1)/plan.sv
+	{ echo $(CHECK_DIR)/$(1)/cells.v; ls rtl/sram_models/*.sv; printf '%s\n' $(3); \
+	  echo $(CHECK_DIR)/$(1)/plan.sv; echo scripts/scan_shift_tb.sv; } > $(CHECK_DIR)/$(1)/files.f
+	$(call check_sim_netlist,scan_shift_tb,$(CHECK_DIR)/$(1)/files.f,) > $(CHECK_DIR)/$(1)/sim.log 2>&1; \
+	  status=$$?; grep '^scan: [0-9]' $(CHECK_DIR)/$(1)/sim.log || tail -n 5 $(CHECK_DIR)/$(1)/sim.log; exit $$status
+endef
+
+check-scan: check-scan-slice check-scan-top
+
+check-scan-slice:
+	$(call scan_run,scan_slice,rru_slice,$(SLICE_FINAL_V))
+
+# The top's netlist with the slice's netlist standing for all eight copies
+check-scan-top:
+	$(call scan_run,scan_top,longan_rru,$(TOP_FINAL_V) $(SLICE_FINAL_V))
+
+# The clock pin of one scan flop tied low in a copy of the slice netlist
+check-scan-bad:
+	mkdir -p $(CHECK_DIR)/bad
+	python3 scripts/doctor.py cut-clock $(SLICE_FINAL_V) $(CHECK_DIR)/bad/slice_final.v
+	if $(MAKE) --no-print-directory scan-faulty; then \
+	  echo "check-scan-bad: the shift passed a faulty chain"; exit 1; \
+	else echo "check-scan-bad: the shift failed on the faulty chain, as it must"; fi
+
+.PHONY: scan-faulty
+scan-faulty:
+	$(call scan_run,scan_bad,rru_slice,$(CHECK_DIR)/bad/slice_final.v)
+
+# ============================================================================
+# Flat timing across both levels
+# ============================================================================
+
+FLAT_DIR     := $(CHECK_DIR)/flat_timing
+FLAT_SDC     ?= constraints/longan_rru.sdc
+FLAT_RUNS    := func_SS func_FF shift_SS shift_FF
+
+check-flat-timing: $(addprefix flat-timing-,$(FLAT_RUNS))
+
+# One sta session for each mode and corner; make -j runs them side by side.
+.PHONY: $(addprefix flat-timing-,$(FLAT_RUNS))
+$(addprefix flat-timing-,$(FLAT_RUNS)): flat-timing-%:
+	@mkdir -p $(FLAT_DIR)
+	rm -f $(FLAT_DIR)/$(call lc,$*)_*
+	FLAT_MODE=$(word 1,$(subst _, ,$*)) FLAT_CORNER=$(word 2,$(subst _, ,$*)) \
+	FLAT_LIBS="$(LIBS_$(word 2,$(subst _, ,$*)))" FLAT_SDC=$(FLAT_SDC) FLAT_OUT=$(FLAT_DIR) \
+	FLAT_SLICE_NETLIST=$(SLICE_FINAL_V) FLAT_TOP_NETLIST=$(TOP_FINAL_V) \
+	FLAT_SLICE_PARASITICS=$(SLICE_SPEF_DIR) FLAT_TOP_PARASITICS=$(TOP_SPEF_DIR) \
+	  sta -no_splash -exit scripts/flat_timing.tcl > $(FLAT_DIR)/$*.log 2>&1; \
+	  status=$$?; grep '^flat:' $(FLAT_DIR)/$*.log || tail -n 5 $(FLAT_DIR)/$*.log; exit $$status
+
+lc = $(subst S,s,$(subst F,f,$(1)))
+
+# The core clock at 250 ps in a copy of the constraints
+check-flat-timing-bad:
+	mkdir -p $(CHECK_DIR)/bad
+	python3 scripts/doctor.py replace $(FLAT_SDC) $(CHECK_DIR)/bad/longan_rru.sdc \
+	  'create_clock -name core_clk -period $$core_period' 'create_clock -name core_clk -period 250'
+	if $(MAKE) --no-print-directory flat-timing-func_SS FLAT_SDC=$(CHECK_DIR)/bad/longan_rru.sdc \
+	     FLAT_DIR=$(CHECK_DIR)/flat_timing_bad; then \
+	  echo "check-flat-timing-bad: flat timing passed a 250 ps clock"; exit 1; \
+	else echo "check-flat-timing-bad: flat timing failed on the 250 ps clock, as it must"; fi
+
+# ============================================================================
+# Targets that the sign-off command does not judge
+# ============================================================================
+
+POWER_DIR    := $(CHECK_DIR)/power
+
+# Macro power in the single-slice run: the bench on the RTL with the macro
+# pins dumped, their busiest 1,000 cycles, and sta on the final slice.
+check-power-one-slice:
+	mkdir -p $(POWER_DIR)
+	{ cat rtl/slice/files.f rtl/top/files.f; ls rtl/sram_models/*.sv; echo tests/cases/ICGx1_ASAP7_75t_R.sv; \
+	  cat tb/files.f; echo scripts/macro_dump.sv; } > $(POWER_DIR)/files.f
+	$(call check_sim_bench,$(POWER_DIR)/files.f,+test=one_slice +vcd=$(POWER_DIR)/one_slice.vcd) \
+	  > $(POWER_DIR)/bench.log 2>&1 || { tail -n 5 $(POWER_DIR)/bench.log; exit 1; }
+	python3 scripts/macro_activity.py $(POWER_DIR)/one_slice.vcd $(POWER_DIR)/activity.tcl > $(POWER_DIR)/activity.log
+	POWER_LIBS="$(check_libs_tt)" POWER_NETLIST=$(SLICE_FINAL_V) POWER_SPEF=$(SLICE_SPEF_DIR)/TT.spef \
+	POWER_ACTIVITY=$(POWER_DIR)/activity.tcl POWER_OUT=$(POWER_DIR)/instances.tsv \
+	  sta -no_splash -exit scripts/macro_power.tcl > $(POWER_DIR)/power.log 2>&1 \
+	  || { tail -n 5 $(POWER_DIR)/power.log; exit 1; }
+	grep '^power: u_' $(POWER_DIR)/power.log
+
+target_inputs = --tech-lef $(TECH_LEF) --lef $(CELL_LEFS) $(MACRO_LEFS) \
+  --slice-def $(SLICE_FINAL_DEF) --slice-lef $(SLICE_VIEW_LEF) --top-def $(TOP_FINAL_DEF) \
+  --slice-netlist $(SLICE_FINAL_V) --top-netlist $(TOP_FINAL_V) \
+  --slice-report $(SIGNOFF_OUT)/rru_slice/report.json --top-report $(SIGNOFF_OUT)/longan_rru/report.json \
+  --clocks-dir $(FLAT_DIR) --power-workload $(SIGNOFF_OUT)/rru_slice/power/instances.tsv \
+  --power-one-slice $(POWER_DIR)/instances.tsv --sdc constraints/longan_rru.sdc constraints/rru_slice.sdc
+
+# The clock tables come from check-flat-timing, which must run first.
+check-targets: check-power-one-slice
+	python3 scripts/check_targets.py $(target_inputs)
+
+# Each target once on a faulty copy of its input; every one must fail.
+check-targets-bad:
+	mkdir -p $(CHECK_DIR)/bad/clocks
+	python3 scripts/doctor.py widen-rows $(SLICE_FINAL_DEF) $(CHECK_DIR)/bad/slice.def
+	python3 scripts/doctor.py move $(TOP_FINAL_DEF) $(CHECK_DIR)/bad/top.def u_slice1 20
+	python3 scripts/doctor.py all-slvt $(SLICE_FINAL_V) $(CHECK_DIR)/bad/slice_slvt.v
+	for table in $(FLAT_DIR)/*_clocks.tsv; do \
+	  python3 scripts/doctor.py shift-clock $$table $(CHECK_DIR)/bad/clocks/$$(basename $$table) u_slice5 120 || exit 1; \
+	done
+	python3 scripts/doctor.py scale-power $(SIGNOFF_OUT)/rru_slice/power/instances.tsv \
+	  $(CHECK_DIR)/bad/workload.tsv fakeram7_64x256 10
+	python3 scripts/doctor.py scale-power $(POWER_DIR)/instances.tsv $(CHECK_DIR)/bad/one_slice.tsv fakeram7_64x256 10
+	python3 scripts/doctor.py limit-slew constraints/longan_rru.sdc $(CHECK_DIR)/bad/longan_rru.sdc
+	status=0; for run in \
+	  "utilization --slice-def $(CHECK_DIR)/bad/slice.def" \
+	  "channels --top-def $(CHECK_DIR)/bad/top.def" \
+	  "slvt --slice-netlist $(CHECK_DIR)/bad/slice_slvt.v" \
+	  "clocks --clocks-dir $(CHECK_DIR)/bad/clocks" \
+	  "power_workload --power-workload $(CHECK_DIR)/bad/workload.tsv" \
+	  "power_one_slice --power-one-slice $(CHECK_DIR)/bad/one_slice.tsv" \
+	  "clock_slew --sdc $(CHECK_DIR)/bad/longan_rru.sdc"; do \
+	  set -- $$run; \
+	  if python3 scripts/check_targets.py $(target_inputs) --only $$run; then \
+	    echo "check-targets-bad: $$1 passed a faulty input"; status=1; fi; \
+	done; exit $$status
+
+# ============================================================================
+# Sign-off of every level
+# ============================================================================
+
+checks: equiv-slice check-reset-x check-scan check-flat-timing check-targets
+
+# Every level to GDS, the whole sign-off run of the slice and then of the
+# top, one at a time under the machine's lock, and then the project's own
+# checks. Every step runs even after a failure, so that one run shows all
+# that is open; the exit status is 1 if any failed.
+signoff:
+	@status=0; \
+	step() { echo "== $$*"; "$$@" || { echo "== FAILED: $$*"; status=1; }; }; \
+	step $(MAKE) --no-print-directory gds-slice views-slice; \
+	step flock $(SIGNOFF_LOCK) signoff run signoff/rru_slice.toml -j $(SIGNOFF_JOBS); \
+	step $(MAKE) --no-print-directory gds-top; \
+	step flock $(SIGNOFF_LOCK) signoff run signoff/longan_rru.toml -j $(SIGNOFF_JOBS); \
+	step $(MAKE) --no-print-directory equiv-slice; \
+	step $(MAKE) --no-print-directory check-reset-x; \
+	step $(MAKE) --no-print-directory check-scan; \
+	step $(MAKE) --no-print-directory -j $(FLAT_JOBS) check-flat-timing; \
+	step $(MAKE) --no-print-directory check-targets; \
+	if [ $$status -ne 0 ]; then echo "signoff: some steps failed"; fi; exit $$status
