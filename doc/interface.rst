@@ -430,10 +430,13 @@ Case                                        Outcome
 ==========================================  ==========================================================
 beat read and sector write on one bank in   read first, the write waits in the queue
 one cycle
-two sectors at the queue head for one bank  the older one leaves, the younger leaves in a later cycle
-two sectors for different banks             both leave in one cycle
-dropped sector (unallocated or duplicate)   waits for its bank and leaves in order like a written
-                                            one
+two sectors in the queue for one bank       the older one leaves, the younger leaves in a later cycle
+two sectors for different banks             both leave in one cycle, unless an older sector for a
+                                            third bank is also ready
+older sector waiting for its bank, younger  the younger one may leave first. Order between banks is
+sector for another bank                     free
+dropped sector (unallocated or duplicate)   waits for its bank and leaves in order with the other
+                                            sectors for that bank, like a written one
 both halves of one line in one flit         one bank before the ECO, so slot 0's half is written
                                             first and slot 1's one cycle later. Different banks after
                                             the ECO, written in one cycle

@@ -72,8 +72,9 @@ The slice contains the units listed below, in the order of its pipeline.
 Unit                 Content
 ===================  ========================================================
 ``slice_ingress``    input register for sectors and allocations (S1)
-``sector_queue``     eight-entry in-order sector queue (S2), ``in_credit``
-``bank_control``     queue departure, write crossbar and bank arbitration (S3)
+``sector_queue``     eight-entry sector queue (S2), in order for each bank,
+                     queue departure and ``in_credit``
+``bank_control``     write crossbar and bank ports (S3)
 ``bank_map``         line and half to bank and row
 ``line_state``       allocated, arrival and poison bits, stream links, checks
                      and error counts
@@ -230,8 +231,8 @@ Its sectors are lost, which leaves their lines incomplete (section 9.4).
 Each slice has an eight-entry sector queue, and the top keeps a credit counter
 for each slice that starts at 8 after reset. An issued flit takes one credit
 for each of its sectors to that slice. The slice returns ``in_credit[1:0]``,
-a registered count (0 to 2) of sectors that left its queue in a cycle, and the
-top adds it back. The count includes sectors that are dropped at S3, so every
+a registered count (0 to 2) of queue entries freed in a cycle, and the top
+adds it back. The count includes sectors that are dropped at S3, so every
 sector that enters a queue returns its credit.
 
 A credit taken at issue edge *k* is back in the counter for an issue at edge
@@ -249,8 +250,14 @@ Edge     Event
 *k* + 6  earliest issue that can use the credit
 =======  ==================================================================
 
-Eight credits over six cycles carry 1.33 sectors per cycle into one slice,
-which is more than the one sector per cycle that a slice can send out. A slice
+A credit comes back only when its entry is freed, so the loop is six cycles
+plus the mean time *w* that a sector waits in the queue beyond its one cycle
+there. Eight credits carry 8 / (6 + *w*) sectors per cycle into one slice,
+and a slice must take one sector per cycle, so *w* must stay well below two
+cycles. Because a sector may pass older ones that wait for other banks
+(section 5.2), *w* is about 0.6 cycles at the single-slice rate and the
+limit is about 1.2 sectors per cycle. A queue that was in order for all
+banks waited about 1.7 cycles and carried only 0.96 sectors per cycle. A slice
 queue always drains into its banks, because every line has its own two rows
 there (section 7), so a slice whose return bus is stalled still takes sectors
 and returns its credits. A slice that is slow to drain holds the issue of
@@ -291,10 +298,10 @@ sector whose flit was on the port in cycle 0 and which meets no contention.
 Stage    Edge   Name              Work
 =======  =====  ================  ==========================================
 S1       4      input register    slot valids, lines, halves, status, data
-S2       5      queue             both sectors enter the eight-entry in-order
-                                  sector queue
-S3       6      bank write        up to two sectors leave the queue head,
-                                  each when its bank is free, write through
+S2       5      queue             both sectors enter the eight-entry sector
+                                  queue
+S3       6      bank write        up to two sectors for different free banks
+                                  leave the queue, write through
                                   the 2-to-4 crossbar, allocated and arrival
                                   bits checked and set, with forwarding
                                   between the two sectors, poison bits set,
@@ -313,17 +320,23 @@ in cycle 9, against the limit of 13 (section 8).
 5.2 Sector queue and banks
 --------------------------
 
-The queue is in order. Slot 0's sector of a flit is older than slot 1's. In
-each cycle the head sector leaves when its bank is free, and the sector behind
-it leaves in the same cycle when its own bank is free and differs from the
-first one's. A bank is busy for a write when the release reads it in that
-cycle. A sector that is dropped at S3 waits for its bank and leaves in order
-like a written one.
+The queue holds eight sectors in arrival order, and slot 0's sector of a flit
+is older than slot 1's. A sector is ready when no older sector in the queue is
+for the same bank and the release does not read its bank in that cycle. In
+each cycle the two oldest ready sectors leave, and they are always for
+different banks. Sectors for one bank therefore leave in arrival order, while
+a sector may pass an older one that waits for another bank. Since the bank is
+a function of line and half, two copies of one half always leave in arrival
+order, in any bank map. A sector that is dropped at S3 waits and leaves like
+a written one.
 
-The arrival check at S3 is a single-cycle loop. When both sectors leave in one
-cycle and belong to the same line, slot 1's check sees slot 0's update in that
-cycle (forwarding), so two equal halves in one flit are caught and two
-different halves of one line are both taken.
+An entry is reused, and its credit returned, only once every older entry has
+been freed. The queue frees at most two entries a cycle in this order, which
+keeps ``in_credit`` within 0 to 2.
+
+The arrival check at S3 is a single-cycle loop. Two sectors that leave in one
+cycle are for different banks, so they are never copies of one half. After
+the ECO they can be the two halves of one line, and both are taken.
 
 5.3 Line state and allocation
 -----------------------------
@@ -532,7 +545,9 @@ turnaround of one cycle. Two sectors per cycle (64 GB/s) give 2,000.
 ``slice_sectors_per_kcycle`` counts the beats that leave one slice in each
 1,000 cycles, with all traffic sent to that slice over all its lines. The run
 has a single-stream phase and a four-stream phase and prints the lower of the
-two rates. One beat per cycle gives 1,000.
+two rates. One beat per cycle gives 1,000. The rate holds only while the
+slice's ingress carries more than one sector per cycle, which section 4.3
+derives.
 
 One beat per cycle turns over half a line per cycle, so the slice's 128 lines
 cover only 256 cycles from allocation to last beat. The single-slice runs
@@ -681,7 +696,7 @@ Macro          Rate            Accesses per cycle  Estimate  Budget
 128x64 tag     single slice    0.75                2.35 mW   1.5 mW
 =============  ==============  ==================  ========  ========
 
-The write crossbar drives every bank's data pins from the queue head, so the
+The write crossbar drives every bank's data pins from the queue, so the
 bank figures count 1.66 pJ of data pin energy each time a sector leaves the
 queue (0.25 times a cycle at the workload and once a cycle at the single-slice
 rate). The tag figures count 0.42 pJ of data pin energy for each allocation,

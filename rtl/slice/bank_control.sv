@@ -1,16 +1,15 @@
 // ============================================================================
-// bank_control.sv  bank arbitration and sector write crossbar
+// bank_control.sv  bank read map and sector write crossbar
 // ============================================================================
 
 module bank_control (
-  // Two oldest sectors of the queue
-  input  logic [1:0]            head_valid,
-  input  logic [1:0][6:0]       head_line,
-  input  logic [1:0]            head_half,
-  input  logic                  head_lane,
-  input  logic [1:0][255:0]     lane_data,
+  // Sectors leaving the queue
+  input  logic [1:0]            leave,
+  input  logic [1:0][6:0]       leave_line,
+  input  logic [1:0]            leave_half,
+  input  logic [1:0][1:0]       leave_bank,
+  input  logic [1:0][255:0]     leave_data,
   input  logic [1:0]            sector_new,
-  output logic [1:0]            leave,
 
   // Beat read of the pick register
   input  logic                  pick_valid,
@@ -25,16 +24,16 @@ module bank_control (
   output logic [3:0][255:0]     bank_wdata
 );
 
-  // Bank and row of each access
-  logic [1:0][1:0] sector_bank;
+  // Rows of each access
+  logic [1:0][1:0] unused_bank;
   logic [1:0][5:0] sector_row;
   logic [5:0]      read_row;
 
   for (genvar slot = 0; slot < 2; slot++) begin : g_map
     bank_map u_map (
-      .line (head_line[slot]),
-      .half (head_half[slot]),
-      .bank (sector_bank[slot]),
+      .line (leave_line[slot]),
+      .half (leave_half[slot]),
+      .bank (unused_bank[slot]),
       .row  (sector_row[slot])
     );
   end
@@ -46,33 +45,23 @@ module bank_control (
     .row  (read_row)
   );
 
-  // Queue departure
-  // A read takes its bank first. Sectors leave in order, each when its bank
-  // is free, whether they are written or dropped.
-  logic [1:0] bank_free;
-
-  assign bank_free[0] = ~pick_valid | (sector_bank[0] != read_bank);
-  assign bank_free[1] = ~pick_valid | (sector_bank[1] != read_bank);
-
-  assign leave[0] = head_valid[0] & bank_free[0];
-  assign leave[1] = leave[0] & head_valid[1] & bank_free[1] & (sector_bank[1] != sector_bank[0]);
-
   // Write crossbar
-  // A dropped sector still clocks its bank, as a read whose data is never
-  // used, so that the clock gate enable does not wait for the arrival check.
+  // The queue never sends a sector to the bank being read. A dropped sector
+  // still clocks its bank, as a read whose data is never used, so that the
+  // clock gate enable does not wait for the arrival check.
   for (genvar b = 0; b < 4; b++) begin : g_bank
     logic read;
     logic older;
     logic younger;
 
     assign read    = pick_valid && (read_bank == b[1:0]);
-    assign older   = leave[0] && (sector_bank[0] == b[1:0]);
-    assign younger = leave[1] && (sector_bank[1] == b[1:0]);
+    assign older   = leave[0] && (leave_bank[0] == b[1:0]);
+    assign younger = leave[1] && (leave_bank[1] == b[1:0]);
 
     assign bank_enable[b] = read | older | younger;
     assign bank_write[b]  = ~read & (younger ? sector_new[1] : sector_new[0]);
     assign bank_addr[b]   = read ? read_row : (younger ? sector_row[1] : sector_row[0]);
-    assign bank_wdata[b]  = lane_data[head_lane ^ younger];
+    assign bank_wdata[b]  = leave_data[younger];
   end
 
 endmodule

@@ -109,30 +109,32 @@ module rru_slice #(
   // S2 sector queue
   // ==========================================================================
 
-  logic [1:0]        head_valid;
+  logic [1:0]        leave;
   logic [1:0][6:0]   queue_line;
   logic [1:0]        queue_half;
   logic [1:0][1:0]   queue_status;
-  logic              head_lane;
-  logic [1:0][255:0] lane_data;
-  logic [1:0]        leave;
+  logic [1:0][1:0]   queue_bank;
+  logic [1:0][255:0] queue_data;
+  logic              pick_valid;
+  logic [1:0]        pick_bank;
 
   sector_queue u_queue (
-    .clk         (core_clk),
-    .rst_n       (rst_n),
-    .in_valid    (sector_valid),
-    .in_line     (sector_line),
-    .in_half     (sector_half),
-    .in_status   (sector_status),
-    .in_data     (sector_data),
-    .head_valid  (head_valid),
-    .head_line   (queue_line),
-    .head_half   (queue_half),
-    .head_status (queue_status),
-    .head_lane   (head_lane),
-    .lane_data   (lane_data),
-    .leave       (leave),
-    .credit      (in_credit)
+    .clk          (core_clk),
+    .rst_n        (rst_n),
+    .in_valid     (sector_valid),
+    .in_line      (sector_line),
+    .in_half      (sector_half),
+    .in_status    (sector_status),
+    .in_data      (sector_data),
+    .read_valid   (pick_valid),
+    .read_bank    (pick_bank),
+    .leave        (leave),
+    .leave_line   (queue_line),
+    .leave_half   (queue_half),
+    .leave_status (queue_status),
+    .leave_bank   (queue_bank),
+    .leave_data   (queue_data),
+    .credit       (in_credit)
   );
 
   // ==========================================================================
@@ -141,7 +143,6 @@ module rru_slice #(
 
   logic [1:0]        sector_new;
   logic              alloc_take;
-  logic              pick_valid;
   logic [1:0]        pick_stream;
   logic [6:0]        pick_line;
   logic              pick_half;
@@ -149,7 +150,6 @@ module rru_slice #(
   logic [1:0]        pick_chunk;
   logic [7:0]        pick_seq;
   logic [51:0]       pick_addr;
-  logic [1:0]        pick_bank;
   logic              pick_poison;
   logic [3:0]        head_loaded;
   logic [3:0][6:0]   head_line;
@@ -169,13 +169,12 @@ module rru_slice #(
   logic [3:0][255:0] bank_rdata;
 
   bank_control u_bank_control (
-    .head_valid  (head_valid),
-    .head_line   (queue_line),
-    .head_half   (queue_half),
-    .head_lane   (head_lane),
-    .lane_data   (lane_data),
-    .sector_new  (sector_new),
     .leave       (leave),
+    .leave_line  (queue_line),
+    .leave_half  (queue_half),
+    .leave_bank  (queue_bank),
+    .leave_data  (queue_data),
+    .sector_new  (sector_new),
     .pick_valid  (pick_valid),
     .pick_line   (pick_line),
     .pick_half   (pick_half),
