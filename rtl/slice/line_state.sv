@@ -175,9 +175,22 @@ module line_state #(
     end
   end
 
+  // Checks armed by the first reset
+  // Gate-level runs start from a random state, so the assertions below wait
+  // until a reset has been seen. The register drives no logic.
+  logic checks_armed;
+
+  initial checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // A line being freed has both halves in, so no sector can be taken for it.
   for (genvar slot = 0; slot < 2; slot++) begin : g_check
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) ~(accept[slot] & free_valid & (free_line == sector_line[slot])));
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) ~(accept[slot] & free_valid & (free_line == sector_line[slot])));
   end
 
 endmodule

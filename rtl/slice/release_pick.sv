@@ -112,7 +112,20 @@ module release_pick (
     pick_addr   <= head_addr[grant_stream];
   end
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $onehot0(grant));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) slots <= 3'd4);
+  // Checks armed by the first reset
+  // Gate-level runs start from a random state, so the assertions below wait
+  // until a reset has been seen. The register drives no logic.
+  logic checks_armed;
+
+  initial checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) $onehot0(grant));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) slots <= 3'd4);
 
 endmodule

@@ -145,7 +145,20 @@ module return_buffer (
   assign ret_last   = out_meta[72];
   assign ret_error  = out_meta[73];
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) ~(to_skid & (skid_count == 2'd3)));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (ret_valid & ~ret_ready) |=> (ret_valid & $stable(ret_data)));
+  // Checks armed by the first reset
+  // Gate-level runs start from a random state, so the assertions below wait
+  // until a reset has been seen. The register drives no logic.
+  logic checks_armed;
+
+  initial checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) ~(to_skid & (skid_count == 2'd3)));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) (ret_valid & ~ret_ready) |=> (ret_valid & $stable(ret_data)));
 
 endmodule

@@ -244,10 +244,23 @@ module sector_queue (
   // Checks
   // ==========================================================================
 
+  // Checks armed by the first reset
+  // Gate-level runs start from a random state, so the assertions below wait
+  // until a reset has been seen. The register drives no logic.
+  logic checks_armed;
+
+  initial checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // The strip sends only against credits, so the queue never overflows.
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) count + {2'b0, incoming} - {2'b0, advance} <= 4'd8);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) ((fill0 | fill1) & valid) == '0);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $onehot0(first) && $onehot0(second));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(leave[0] && leave[1] && leave_bank[0] == leave_bank[1]));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) count + {2'b0, incoming} - {2'b0, advance} <= 4'd8);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) ((fill0 | fill1) & valid) == '0);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) $onehot0(first) && $onehot0(second));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) !(leave[0] && leave[1] && leave_bank[0] == leave_bank[1]));
 
 endmodule

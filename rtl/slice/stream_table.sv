@@ -271,17 +271,30 @@ module stream_table (
     assign head_addr[s] = head_entry[s][61:10];
   end
 
+  // Checks armed by the first reset
+  // Gate-level runs start from a random state, so the assertions below wait
+  // until a reset has been seen. The register drives no logic.
+  logic checks_armed;
+
+  initial checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Fill checks
   for (genvar p = 0; p < 2; p++) begin : g_check
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) fill_valid[p] |-> (tag_read_data[p][1:0] == fill_stream[p]));
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) fill_valid[p] |-> (tag_read_data[p][1:0] == fill_stream[p]));
   end
 
   for (genvar s = 0; s < 4; s++) begin : g_invariant
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) head_loaded[s] |-> head_live[s]);
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) next_loaded[s] |-> multiple[s]);
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) grant[s] |-> head_loaded[s]);
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) ~(fill_to_head[s] & head_loaded[s] & ~advance[s]));
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) ~(fill_to_next[s] & next_loaded[s]));
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) head_loaded[s] |-> head_live[s]);
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) next_loaded[s] |-> multiple[s]);
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) grant[s] |-> head_loaded[s]);
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) ~(fill_to_head[s] & head_loaded[s] & ~advance[s]));
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) ~(fill_to_next[s] & next_loaded[s]));
   end
 
 endmodule

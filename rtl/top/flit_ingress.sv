@@ -212,10 +212,23 @@ module flit_ingress (
   // Invariants
   // --------------------------------------------------------------------------
 
-  credits_conserved: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) credits_out <= 4'd4);
+  // Checks armed by the first reset
+  // Gate-level runs start from a random state, so the assertions below wait
+  // until a reset has been seen. The register drives no logic.
+  logic checks_armed;
 
-  buffer_in_range: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) buffer_count <= 3'd4);
+  initial checks_armed = 1'b0;
 
-  queue_matches_data: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) flits_held == buffer_count + 3'(t1_valid));
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  credits_conserved: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) credits_out <= 4'd4);
+
+  buffer_in_range: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) buffer_count <= 3'd4);
+
+  queue_matches_data: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) flits_held == buffer_count + 3'(t1_valid));
 
 endmodule

@@ -97,8 +97,21 @@ module slot_decode (
   // Invariants
   // --------------------------------------------------------------------------
 
+  // Checks armed by the first reset
+  // Gate-level runs start from a random state, so the assertions below wait
+  // until a reset has been seen. The register drives no logic.
+  logic checks_armed;
+
+  initial checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   for (genvar s = 0; s < 8; s++) begin : g_credit_check
-    credit_in_range: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) credit_kept[s] <= QUEUE_DEPTH);
+    credit_in_range: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) credit_kept[s] <= QUEUE_DEPTH);
   end
 
 endmodule
