@@ -204,11 +204,11 @@ CI_OUT       := build/signoff
 ci: ci-function ci-slice-flow ci-early
 	@echo "ci: all steps passed"
 
-# Lock, design rules, the testbench and its mutants; the slice is tested
+# Lock, design rules, the testbench, its coverage and its mutants; the slice is tested
 # where it stands, through the top's bench
 ci-function:
 	signoff lock
-	signoff run signoff/longan_rru.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(CI_OUT)/ci_top_function
+	signoff run signoff/longan_rru.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CI_OUT)/ci_top_function
 	signoff run signoff/rru_slice.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(CI_OUT)/ci_slice_function
 
 # The slice through global placement, its floorplan check and the proof of

@@ -197,3 +197,40 @@ the design, and the table gives the reason.
 |      | it.                                |          | 2.35 mW, which stays open      |                                 |
 |      |                                    |          | (specification, section 10).   |                                 |
 +------+------------------------------------+----------+--------------------------------+---------------------------------+
+
+4 Findings during the build
+===========================
+
+The models and the testbench found the cases below after the plan was fixed.
+Each is fixed in the specification and the RTL, as the table below shows.
+
++------+------------------------------------+----------+--------------------------------+---------------------------------+
+| ID   | Failing case                       | Severity | Fix, or reason for none        | Test or run                     |
++======+====================================+==========+================================+=================================+
+| P1   | An allocation that links behind a  | serious  | The new line becomes head and  | ``+test=prefetch`` replays the  |
+|      | stream's only line on the edge at  |          | tail and loads the head entry  | pipeline model's trace, with    |
+|      | which that line's last beat is     |          | (specification, section 5.4).  | the allocation delay swept over |
+|      | picked was linked behind the freed |          | The RTL already did so; the    | 1 to 12 cycles.                 |
+|      | line, so the stream lost its head  |          | plan did not say it.           |                                 |
+|      | and the new line was never         |          |                                |                                 |
+|      | released.                          |          |                                |                                 |
++------+------------------------------------+----------+--------------------------------+---------------------------------+
+| B1   | The issue decision read the credit | serious  | Returned credits count in the  | ``+test=credits`` (sustained    |
+|      | counter before the credits         |          | cycle they arrive.             | rate into one slice).           |
+|      | returned in that cycle were added, |          |                                |                                 |
+|      | so the loop from issue to returned |          |                                |                                 |
+|      | credit took seven cycles, not six. |          |                                |                                 |
+|      | Back-to-back flits into one slice  |          |                                |                                 |
+|      | carried 1,153 sectors per 1,000    |          |                                |                                 |
+|      | cycles against 1,333.              |          |                                |                                 |
++------+------------------------------------+----------+--------------------------------+---------------------------------+
+| B2   | The slice queue released sectors   | serious  | Sectors leave in order for     | ``+test=one_slice``, ``FIGURE   |
+|      | in order overall, so a head sector |          | each bank (specification,      | slice_sectors_per_kcycle``.     |
+|      | waiting for the bank being read    |          | section 5.2). Occupancy fell   |                                 |
+|      | held every younger sector. Queue   |          | to 1.6 and the rate reached    |                                 |
+|      | occupancy averaged 2.7, the credit |          | 1,000.                         |                                 |
+|      | loop stretched to about 7.7        |          |                                |                                 |
+|      | cycles, and one slice returned 959 |          |                                |                                 |
+|      | sectors per 1,000 cycles against   |          |                                |                                 |
+|      | 1,000.                             |          |                                |                                 |
++------+------------------------------------+----------+--------------------------------+---------------------------------+
