@@ -114,7 +114,7 @@ module stream_table (
   end
 
   // Fill read ports
-  // Copy A serves the lowest requesting stream and copy B the next one.
+  // The lowest requesting stream is served first and the next one second.
   logic [1:0]      port_valid;
   logic [1:0][1:0] port_stream;
   logic [3:0]      want_rest;
@@ -140,9 +140,27 @@ module stream_table (
     end
   end
 
+  // Copy alternation
+  // A lone fill goes to copy A and copy B in turn, so that each copy takes
+  // half the read energy when one stream sends a beat every cycle.
+  logic            port_swap;
+  logic [1:0]      read_valid;
+  logic [1:0][1:0] read_stream;
+
+  assign read_valid  = port_swap ? {port_valid[0], port_valid[1]} : port_valid;
+  assign read_stream = port_swap ? {port_stream[0], port_stream[1]} : port_stream;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      port_swap <= 1'b0;
+    end else if (port_valid[0]) begin
+      port_swap <= ~port_swap;
+    end
+  end
+
   for (genvar p = 0; p < 2; p++) begin : g_port
-    assign tag_read[p]      = port_valid[p];
-    assign tag_read_line[p] = target_line[port_stream[p]];
+    assign tag_read[p]      = read_valid[p];
+    assign tag_read_line[p] = target_line[read_stream[p]];
   end
 
   // Fills in flight
@@ -150,7 +168,7 @@ module stream_table (
     if (!rst_n) begin
       fill_valid <= 2'b00;
     end else begin
-      fill_valid <= port_valid;
+      fill_valid <= read_valid;
     end
   end
 
@@ -158,8 +176,8 @@ module stream_table (
   // belongs to the head entry.
   always_ff @(posedge clk) begin
     for (int p = 0; p < 2; p++) begin
-      fill_stream[p] <= port_stream[p];
-      fill_next[p]   <= ~want_head[port_stream[p]] & ~advance[port_stream[p]];
+      fill_stream[p] <= read_stream[p];
+      fill_next[p]   <= ~want_head[read_stream[p]] & ~advance[read_stream[p]];
     end
   end
 
