@@ -31,7 +31,7 @@ report_clock_skew
 # Setup repair
 # ----------------------------------------------------------------------------
 
-repair_design
+repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 check_placement -verbose

@@ -31,7 +31,7 @@ report_tns
 # ----------------------------------------------------------------------------
 
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

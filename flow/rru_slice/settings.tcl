@@ -109,6 +109,10 @@ set clock_wire_layer   M5
 
 set setup_margin       10.0
 set hold_margin        15.0
+
+# Slews estimated on global routes came out up to 1 ps over the Liberty
+# limit once extracted, so repair aims 10% under it.
+set slew_margin        10
 set hold_corners       {ss ff}
 
 # ----------------------------------------------------------------------------

@@ -97,18 +97,27 @@ module slot_decode (
   // Invariants
   // --------------------------------------------------------------------------
 
-  // Checks armed by the first reset
-  // Gate-level runs start from a random state, so the assertions below wait
-  // until a reset has been seen. The register drives no logic.
-  logic checks_armed;
+  // Checks armed by a full reset
+  // Gate-level runs start from a random state, in which the reset
+  // synchronizer can give a pulse of one cycle that leaves the column
+  // registers as they were. The assertions below wait for a reset held for
+  // four cycles. These registers drive no logic.
+  logic [2:0] reset_cycles;
+  logic       checks_armed;
 
-  initial checks_armed = 1'b0;
+  initial reset_cycles = 3'd0;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      checks_armed <= 1'b1;
+    if (reset_cycles != 3'd4) begin
+      if (!rst_n) begin
+        reset_cycles <= reset_cycles + 3'd1;
+      end else begin
+        reset_cycles <= 3'd0;
+      end
     end
   end
+
+  assign checks_armed = (reset_cycles == 3'd4);
 
   for (genvar s = 0; s < 8; s++) begin : g_credit_check
     credit_in_range: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) credit_kept[s] <= QUEUE_DEPTH);
