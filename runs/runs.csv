@@ -4,3 +4,10 @@ rru_slice_route_r2,rru_slice,9c09d22+,detailed route,,,,0,2,,wire from the lowes
 rru_slice_signoff_r1,rru_slice,9c09d22+,signoff,0.0174,0,0.0050,0,0,4995,four inputs without a port buffer; every input buffered in placement
 rru_slice_signoff_r2,rru_slice,d545106+,signoff,0.0119,0,0.0027,0,0,4972,all layout and timing checks pass; bench credits run and slice rate goal open
 rru_slice_signoff_r3,rru_slice,0ef4fc3+,signoff,0.0119,0,0.0027,0,0,4972,same layout on the new RTL; bench passes; gatesim from random start states fails in the top's flit_ingress
+longan_rru_place_arrays,longan_rru,0ef4fc3+,placement,0.0259,0,,,,,strip registers set down in arrays under their columns; fences had left the logic no room
+longan_rru_grt_first,longan_rru,0ef4fc3+,global route,-0.2457,-59.25,0.0032,0,,,sector bus on M2 and M3 behind chains of small buffers; long nets kept to M4 to M7
+longan_rru_route_grid,longan_rru,0ef4fc3+,detailed route,-0.0268,,-0.0306,0,31632,,slice obstruction past its outline and over its pins; pins opened in a copy of the abstract
+longan_rru_route_r1,longan_rru,0ef4fc3+,detailed route,0.0006,0,0.0041,0,0,5811,band straps held back from the slice edges; clean route and merged GDS
+rru_slice_signoff_r4,rru_slice,ff29e26,signoff,,,,0,0,,run stopped: the fill alternation changed the RTL under it
+rru_slice_signoff_r5,rru_slice,8ae9871,signoff,0.0105,0,0.0063,0,0,5298,five slews 1.2 ps over the limit; gate-level reset_both seed 1 on a one-cycle reset pulse
+rru_slice_signoff_r6,rru_slice,fcc88f2,signoff,0.0141,0,0.0055,0,0,5284,SIGNOFF PASS; utilization 58.2% against the 56% plan
