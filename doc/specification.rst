@@ -438,8 +438,9 @@ on. The fills come from two sources:
 #. The allocation itself, when it links the new line directly behind the head
    or into an empty stream. The entry goes straight into the next entry or the
    head entry, with no read, and its RAM write is skipped.
-#. A fill read for a waiting stream. Copy A serves the lowest-numbered waiting
-   stream and copy B the next one, so up to two streams are served a cycle.
+#. A fill read for a waiting stream. When two streams wait, the
+   lowest-numbered one and the next are both served, one on each copy. A lone
+   fill goes to copy A and copy B in turn.
 
 Arriving sectors never read the tag table, so nothing competes with a fill
 read. A read's data arrives in the cycle after its address and is written into
@@ -457,6 +458,10 @@ The rule has two reasons:
 - Tag RAM power. The Liberty charges every clock edge of a register file
   (section 10), so every read that fills nothing, and every write of an entry
   that is loaded at allocation, is pure loss.
+
+Heads move at most once a cycle, so fills seldom meet in one cycle. Without
+the alternation copy A took every fill and copy B, written at every
+allocation, was never read.
 
 The Liberty's read of a register file during a write to the same row is not
 relied on. A line is read only once it is linked behind a head, which is at
@@ -702,18 +707,27 @@ queue (0.25 times a cycle at the workload and once a cycle at the single-slice
 rate). The tag figures count 0.42 pJ of data pin energy for each allocation,
 and the workload's figure takes all fills on one copy.
 
-Both budgets hold at the workload. Two items are open at the single-slice
-rate, and the project's power script measures the per-macro power there from
-the activity of ``+test=one_slice``. Its figures will replace these estimates.
+Both budgets hold at the workload. The project's power script measures each
+macro at the single-slice rate from the activity of ``+test=one_slice`` (its
+busiest 1,000 cycles, typical corner, extracted parasitics of the routed
+slice). The table below gives its figures on the slice of commit 8ae9871 and
+later, which alternates lone fills between the tag copies.
 
-- **Tag RAMs.** Each is estimated at 2.35 mW against 1.5 mW. Even a design
-  that wrote each entry into one copy only and read it once would need
-  1.58 mW per tag RAM at that rate, since every line that passes through the
-  table costs one write and one read pulse.
-- **Banks.** Each is estimated at 3.14 mW against 2.5 mW, more than half of
-  it from data pin changes, three in four of them for sectors written to
-  other banks. Holding a bank's data pins between writes to it would bring
-  the estimate to 1.89 mW (0.57 mW at the workload).
+=============  ==================  ========  =================
+Macro          Measured            Budget    Outcome
+=============  ==================  ========  =================
+64x256 bank    1.51 to 1.53 mW     2.5 mW    within
+128x64 tag A   2.17 mW             1.5 mW    over, open
+128x64 tag B   2.16 mW             1.5 mW    over, open
+=============  ==================  ========  =================
+
+The banks come in well under the estimate above, because data pins change
+less than random data would. The tag RAMs stay over their budget at this
+rate, since every line that passes through the table costs one write pulse
+on each copy and one read pulse on one of them. Even a table that wrote each
+entry into one copy only and read it once would need about 1.6 mW per tag RAM
+at one beat per cycle. The item is open. Before the alternation, copy A took
+every fill and read 2.83 mW.
 
 11 Scan
 =======
