@@ -188,13 +188,15 @@ the design, and the table gives the reason.
 |      |                                    |          | (specification, section 13.3). |                                 |
 +------+------------------------------------+----------+--------------------------------+---------------------------------+
 | C4   | At one beat per cycle from one     | serious, | A tag RAM is read only to fill | The project's macro power       |
-|      | slice, half a line is allocated    | open     | an entry register, and the RAM | script on the activity of       |
-|      | each cycle and written to both tag |          | write is skipped for lines     | ``+test=one_slice``. Figure to  |
-|      | copies, and lookups read them as   |          | loaded straight into a head or | come.                           |
-|      | well: about 2.7 mW per tag RAM     |          | next entry (specification,     |                                 |
-|      | against 1.5 mW. Uniform traffic,   |          | section 6). The estimate at    |                                 |
-|      | at a quarter of the rate, hides    |          | the single-slice rate is still |                                 |
-|      | it.                                |          | 2.35 mW, which stays open      |                                 |
+|      | slice, half a line is allocated    | open     | an entry register, the RAM     | script on the activity of       |
+|      | each cycle and written to both tag |          | write is skipped for lines     | ``+test=one_slice``: 2.17 and   |
+|      | copies, and lookups read them as   |          | loaded straight into a head or | 2.16 mW on the two tag RAMs,    |
+|      | well: about 2.7 mW per tag RAM     |          | next entry, and lone fills     | 1.53 mW at most on a bank.      |
+|      | against 1.5 mW. Uniform traffic,   |          | alternate between the copies   |                                 |
+|      | at a quarter of the rate, hides    |          | (specification, section 6).    |                                 |
+|      | it.                                |          | The single-slice rate still    |                                 |
+|      |                                    |          | needs about 2.2 mW per tag     |                                 |
+|      |                                    |          | RAM, which stays open          |                                 |
 |      |                                    |          | (specification, section 10).   |                                 |
 +------+------------------------------------+----------+--------------------------------+---------------------------------+
 
