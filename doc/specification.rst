@@ -780,6 +780,12 @@ therefore 164.16 x 126.90 um (3,040 sites of 0.054 um, 470 rows of 0.270 um),
 outline is fixed at RTL freeze from the placed area after scan and hold
 repair.
 
+The queue that lets sectors leave in order per bank (section 5.2) added about
+6% of cells, and the routed slice of run rru_slice_signoff_r6 holds
+5,284 um2 of cells at 58.2% of this outline. At 56% the same cells, taps and
+macros need about 21,650 um2 (for example 167.4 x 129.3 um). The outline has
+not been changed yet, and the utilization target is open.
+
 The slice is laid out from its data flow, with the ingress edge (south in the
 slice's own frame) facing the strip and the return edge opposite:
 
