@@ -983,3 +983,25 @@ unchanged, and all eight instances take it. The frozen RTL and scripts stay as
 they are. The change to ``bank_map`` is a patch that the ECO flow applies to
 a copy. The stride pattern must then give one beat per cycle out of the slice
 that it targets, and flat timing must close again at both levels.
+
+17 RTL freeze
+=============
+
+The RTL is frozen at commit fcc88f2, the last commit that changed rtl/. The
+whole sign-off run of the slice on that RTL passed. A later change to the RTL
+needs a reason from a report, a review or a failing test, and is recorded in
+runs/.
+
+At freeze the slice's cells, taps and macros set the outlines below at 56%
+slice utilization. The layouts of this commit still use the smaller slice
+outline of section 12.1.
+
+=======  ==========================  ==============
+Level    Outline at 56%              Die area
+=======  ==========================  ==============
+slice    about 167.4 x 129.3 um      21,650 um2
+block    about 684.8 x 307.2 um      210,400 um2
+=======  ==========================  ==============
+
+The block outline keeps the 5.04 um channels and the 48.6 um of strip and
+port-buffer bands of the current layout.
