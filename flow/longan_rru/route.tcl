@@ -1,0 +1,139 @@
+# ============================================================================
+# route.tcl  global route, repair, fill and detailed route
+# ============================================================================
+
+set top_corners {ss ff}
+source flow/longan_rru/libraries.tcl
+read_db $::env(TOP_DIR)/6_cts.odb
+set ::clock_tree_built 1
+source flow/longan_rru/constraints.tcl
+
+set reports $::env(TOP_DIR)/reports
+
+# ============================================================================
+# Global route
+# ============================================================================
+
+# Nets whose pins lie over 40 um apart along the strip (the sector bus to the
+# column banks and its repeaters, allocations, credits, error counts and the
+# scan ports on the east edge) keep to M4 to M7. On M2 and M3 they take
+# twice the delay and draw chains of small repair buffers. The layers are
+# not kept in the database, so they are set here, where the routes are made,
+# and buffers that repair adds inherit them.
+set block [ord::get_db_block]
+set long_span [ord::microns_to_dbu 40]
+set long_nets 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set xs {}
+  foreach iterm [$net getITerms] {
+    lappend xs [[$iterm getBBox] xMin]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend xs [[$bterm getBBox] xMin]
+  }
+  if {[llength $xs] > 1 && [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] > $long_span} {
+    set_net_routing -layers M4-M7 [get_nets [$net getName]]
+    incr long_nets
+  }
+}
+puts "long nets on M4 to M7: $long_nets"
+
+# The core clock trunk keeps to M6 and M7. On the M4 that the router chose
+# for it the taps were reached 30 ps later.
+foreach net [$block getNets] {
+  if {[string match clock_* [$net getName]] && ![string match clock_tap* [$net getName]]} {
+    set_net_routing -layers M6-M7 [get_nets [$net getName]]
+  }
+}
+
+set_global_routing_layer_adjustment M2-M7 0.25
+global_route -congestion_report_file $reports/7_route_congestion.rpt
+
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# ============================================================================
+# Repair on global routes
+# ============================================================================
+
+global_route -start_incremental
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -setup_margin 0
+repair_timing -hold -hold_margin 10
+
+# Repair that rebuilds logic can tie a new gate straight to an input port,
+# which then has no buffer of its own. Such a port gets one again.
+set rebuffered 0
+foreach port [all_inputs -no_clocks] {
+  set loads [get_pins -quiet -of_objects [get_nets -of_objects $port] -filter "direction == input"]
+  if {[llength $loads] == 0} {
+    continue
+  }
+  if {[llength $loads] == 1 && [string match BUF* [get_property [get_cells -of_objects $loads] ref_name]]} {
+    continue
+  }
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_full_name [get_nets -of_objects $port]] \
+    -buffer_name port_buffer -net_name port_net
+  incr rebuffered
+}
+puts "input ports given their buffer again: $rebuffered"
+
+detailed_placement
+check_placement -verbose
+global_route -end_incremental
+
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
+  > $reports/7_route_grt_setup.txt
+report_checks -path_delay min -group_path_count 20 -format full_clock_expanded \
+  > $reports/7_route_grt_hold.txt
+
+# ============================================================================
+# Detailed route
+# ============================================================================
+
+detailed_route -output_drc $reports/7_route_drc.rpt -verbose 1
+
+# ============================================================================
+# Repair on extracted wires
+# ============================================================================
+
+# Hold at the slices' ret_ready pins lies in a window of a few picoseconds
+# between the slice's setup and hold times, which global route estimates
+# cannot place, so it is mended on the extracted routes. Logic is not
+# rebuilt from here on, so no gate reaches a port past its buffer.
+repair_routed_timing -hold_margin 5 -repair_args {-skip_remap} \
+  -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules]
+
+# ============================================================================
+# Fill
+# ============================================================================
+
+# Plain fillers only: decaps placed after routing can break spacing to
+# wires. Each threshold flavour needs its own fillers, which continue its
+# implant.
+set fillers {}
+foreach flavour {R L SL} {
+  lappend fillers FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
+}
+filler_placement $fillers
+global_connect
+check_placement -verbose
+check_wiring
+
+# ============================================================================
+# Result
+# ============================================================================
+
+write_db  $::env(TOP_DIR)/7_route.odb
+write_def $::env(TOP_DIR)/7_route.def
