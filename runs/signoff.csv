@@ -2,21 +2,21 @@ name,figure,value
 longan_rru,bench_cycles,5278
 longan_rru,bench_head_latency_cycles,10
 longan_rru,bench_link_sectors_per_kcycle,2000
-longan_rru,bench_slice_return_time_cycles,364
-longan_rru,bench_slice_sectors_per_kcycle,959
-longan_rru,cell_area_um2,5733.07
+longan_rru,bench_slice_return_time_cycles,323
+longan_rru,bench_slice_sectors_per_kcycle,1000
+longan_rru,cell_area_um2,5443.44
 longan_rru,core_area_um2,203157
 longan_rru,die_area_um2,203157
 longan_rru,excepted_endpoints,316
 longan_rru,exceptions,10
-longan_rru,hold_slack_ns,-0.00195
+longan_rru,hold_slack_ns,0.003217
 longan_rru,max_delays_ns,1
 longan_rru,period_ns,1
-longan_rru,power_mw,276.042
-longan_rru,setup_slack_ns,0.003497
+longan_rru,power_mw,277.156
+longan_rru,setup_slack_ns,0.016925
 longan_rru,synth_cells,20595
 longan_rru,timed_endpoints,40126
-longan_rru,wire_length_um,734568
+longan_rru,wire_length_um,744663
 rru_slice,bench_cycles,5278
 rru_slice,bench_head_latency_cycles,10
 rru_slice,bench_link_sectors_per_kcycle,2000
