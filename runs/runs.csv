@@ -12,3 +12,5 @@ rru_slice_signoff_r4,rru_slice,ff29e26,signoff,,,,0,0,,run stopped: the fill alt
 rru_slice_signoff_r5,rru_slice,8ae9871,signoff,0.0105,0,0.0063,0,0,5298,five slews 1.2 ps over the limit; gate-level reset_both seed 1 on a one-cycle reset pulse
 rru_slice_signoff_r6,rru_slice,fcc88f2,signoff,0.0141,0,0.0055,0,0,5284,SIGNOFF PASS; utilization 58.2% against the 56% plan
 longan_rru_route_r2,longan_rru,fcc88f2+,detailed route,0.0025,0,0.0077,0,34,5733,mesh 2.0 um every 10.8 um; ports rebuffered after repair; 34 M7 end-of-line markers at the north pins
+longan_rru_signoff_r1,longan_rru,0ef4fc3+,signoff,0.0035,0,-0.0020,0,14749,5733,20 checks pass; grid cut pitches, slice abstract, mesh width, a port buffer and the slice's bench fail
+longan_rru_signoff_r2,longan_rru,7723563,signoff,0.0169,0,0.0032,0,0,5443,28 checks pass; VSS drop 2.02% against 2.0%; bumps moved after it
