@@ -6,12 +6,11 @@
 # Outline
 # ----------------------------------------------------------------------------
 
-# 3040 sites of 0.054 um by 470 rows of 0.270 um, 20,832 um2, sized for 56%
-# of the synthesized cells with scan flops, taps, a tenth more for repair and
-# hold buffers, and the six macros. The ingress edge faces the strip and is
-# the south edge of the master, the return edge is the north.
+# 3040 sites of 0.054 um by 489 rows of 0.270 um, 21,674 um2, for 56% of
+# the routed cells, taps and macros at RTL freeze. The ingress edge faces the
+# strip and is the south edge of the master, the return edge is the north.
 set die_width          164.160
-set die_height         126.900
+set die_height         132.030
 set site_name          asap7sc7p5t
 set target_utilization 56.0
 
@@ -21,7 +20,7 @@ set target_utilization 56.0
 
 set bank_master        fakeram7_64x256
 set tag_master         fakeregfile_128x64
-set ingress_band       20.0
+set ingress_band       25.0
 set macro_halo         2.0
 set flush_tolerance    0.5
 
