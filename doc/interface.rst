@@ -339,7 +339,8 @@ Port                Core domain in reset                        Fabric domain in
 ``flit_``           ignored, not counted                        unaffected
 ``credit_return``   0, then four pulses after the reset         unaffected
 ``alloc_``          ignored, not counted                        unaffected
-``ret_``            ``ret_valid`` 0, ``ret_ready`` ignored      unaffected
+``ret_``            ``ret_valid`` 0 from the third core edge,   unaffected
+                    ``ret_ready`` ignored from then on
 ``ahb_``            CTRL and STATUS as usual, STATUS reads 0,   ``ahb_hreadyout`` 1, ``ahb_hrdata`` 0,
                     counter reads 0 and clears ignored with     every transfer ignored
                     no wait state
@@ -349,6 +350,11 @@ After the core reset the first allocation may be on the port in the first
 cycle out of reset. A request side that cannot see the releasing edge waits
 for the first ``credit_return`` pulse, one cycle later. After the fabric reset
 the first address phase may be in the first cycle out of reset.
+
+Each slice registers the core reset twice on its way, so a slice's return
+port runs on for the first three core edges after ``core_rst_n`` falls. Beats
+taken then belong to reads issued before the reset, which the link layer
+discards.
 
 9 Where requests meet
 =====================

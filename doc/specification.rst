@@ -262,7 +262,8 @@ queue always drains into its banks, because every line has its own two rows
 there (section 7), so a slice whose return bus is stalled still takes sectors
 and returns its credits. A slice that is slow to drain holds the issue of
 later flits, which is acceptable because the hold is bounded by the queue's
-bank conflicts.
+bank conflicts and by the release reads of those banks, which take priority
+over queue writes (section 5.2).
 
 4.4 Allocation path
 -------------------
@@ -431,9 +432,10 @@ receive the same write at allocation, so that any line can be read on either
 copy.
 
 The tag RAMs are read for one purpose only, to fill an entry register of a
-stream. A stream waits for a fill when its next entry is empty and a line is
-linked behind its head, or when its head entry is empty after the head moved
-on. The fills come from two sources:
+stream. A stream waits for a fill when its next entry is empty, no read for
+it is in flight, and a line is linked behind the line that the entries hold,
+or when its head entry is empty after the head moved on. A stream has at most
+one read in flight, so a line is never read twice for one fill. The fills come from two sources:
 
 #. The allocation itself, when it links the new line directly behind the head
    or into an empty stream. The entry goes straight into the next entry or the
@@ -499,8 +501,11 @@ heads its stream, without contention. The testbench measures it thus:
 - The line heads its stream when every earlier line of its stream in that
   slice has had both beats sent at the time the sector arrives.
 - Without contention means that the slice holds no sector of another line,
-  no other stream has a beat to send, and ``ret_ready`` is high. The line's
-  own two sectors may arrive in one flit.
+  no other stream has a beat to send, ``ret_ready`` is high, and the flit
+  meets an empty flit buffer, so that it issues at once. A flit that waits
+  behind others held back for credits of another slice waits for the link,
+  and that wait adds to its latency one for one. The line's own two sectors
+  may arrive in one flit.
 - The first beat counts from its own sector's arrival. The second beat counts
   from the later of its own sector's arrival and that of the first half,
   because the first half must go first.
@@ -514,7 +519,10 @@ Case                                                         Map     After ECO
 first beat                                                   9       9
 first beat, both halves in one flit, the first half in       10      9
 slot 1
-second beat, its half arriving after the first half          9       9
+second beat, its half arriving three or more cycles after    9       9
+the first half
+second beat, its half arriving two cycles after the first    10      9
+half, behind the first beat's read of the same bank
 second beat, its half arriving with or before the first      10      10
 second beat, both halves in one flit, the first half in      11      10
 slot 1
@@ -525,9 +533,13 @@ The first half is the one that the first beat carries (section 5.5).
 The second beat follows the first by at least one cycle, because the return
 bus carries one beat a cycle. Before the ECO both halves of a line share a
 bank, so a flit that carries both writes slot 1's half one cycle after slot
-0's. The bench prints ``FIGURE head_latency_cycles``, the largest latency
-measured over both arrival orders of a line's halves and both slot orders:
-11 with the frozen bank map and 10 after the ECO, against the limit of 13.
+0's. A second half that arrives exactly two cycles after the first wants to
+leave the queue in the cycle of the first beat's bank read, which takes
+priority (section 5.2), and is written one cycle later. The bench prints
+``FIGURE head_latency_cycles``, the largest latency measured over both
+arrival orders of a line's halves, both slot orders and arrival gaps of zero
+to four cycles: 11 with the frozen bank map and 10 after the ECO, against the
+limit of 13.
 
 8.2 Throughput
 --------------
@@ -575,7 +587,11 @@ and release on the second rising clock edge after their port rises. A reset
 ends at that edge. Each domain's clock must run during its reset. Data
 registers that are read only under a valid bit have no reset. The core
 synchronizer's output reaches each column through one column reset register,
-and each slice registers its ``core_rst_n`` port once more.
+and each slice registers its ``core_rst_n`` port once more. A slice therefore
+enters reset on the third core edge after ``core_rst_n`` falls. Until then its
+return port runs on, so ``ret_valid`` may stay high and beats may be taken on
+the first three edges of the reset. The link layer discards them with the
+rest of the reads in flight (see below).
 
 The table below gives what each reset clears and keeps.
 
@@ -771,20 +787,36 @@ flops, and about 21,000 other cells take 1,750 um2, so the cells need about
 ingress band (20 um) and a clearance of 8.4 um, which is 122 um, and the width
 follows as about 157 um.
 
-The first synthesis gave more cell area than this estimate. The synthesized
-slice has 3,838 um2 of cells, 4,423 um2 after the scan swap, and a tenth more
-for repair and hold buffers brings it to 4,865 um2. With 51 um2 of taps and
-the macros, 11,702 um2 at 56% needs about 20,900 um2. The outline is
-therefore 164.16 x 126.90 um (3,040 sites of 0.054 um, 470 rows of 0.270 um),
-20,832 um2. The planned 158 x 122 um gave 59.7% at trial placement. The
-outline is fixed at RTL freeze from the placed area after scan and hold
-repair.
+The first synthesis gave more cell area than this estimate, and the queue
+that lets sectors leave in order per bank (section 5.2) added about 6% of
+cells. At RTL freeze the routed slice held 5,284 um2 of cells and 51 um2 of
+taps, which with the macros make 12,124 um2. At 56% these need 21,650 um2.
 
-The queue that lets sectors leave in order per bank (section 5.2) added about
-6% of cells, and the routed slice of run rru_slice_signoff_r6 holds
-5,284 um2 of cells at 58.2% of this outline. At 56% the same cells, taps and
-macros need about 21,650 um2 (for example 167.4 x 129.3 um). The outline has
-not been changed yet, and the utilization target is open.
+The extra area goes into the height, for two reasons. The cells that grew
+are the sector queue's, which lie in the ingress band along the full width
+of the slice, so a taller band gives them room where they are placed, while
+the centre column between the banks keeps the width that the bank pins and
+the read mux were routed in. The block also stacks two slices in height and
+four in width, so a micron of slice height costs the block about half the
+area of a micron of width (section 12.2). The table below gives the outline.
+
+==============================  ===========================================
+Item                            Value
+==============================  ===========================================
+width                           3,040 sites of 0.054 um = 164.16 um
+height                          489 rows of 0.270 um = 132.03 um
+area                            21,674 um2
+utilization at freeze           12,124 / 21,674 = 55.9%
+two banks, stacked              2 x 46.80 + 0.27 um = 93.87 um
+ingress band                    25.0 um (20.0 um before the resize)
+space under the lower banks     132.03 - 93.87 - 25.0 = 13.16 um
+==============================  ===========================================
+
+The width is unchanged, so the pin columns along the ingress and return
+edges keep their positions and order (section 12.3). The power grid's M6
+straps keep their pitch of 5.4 um from an offset of 0.513 um, which gives 25
+straps over the new height, and the tap columns keep their distance of
+25 um. Each of these follows from the outline in the layout scripts.
 
 The slice is laid out from its data flow, with the ingress edge (south in the
 slice's own frame) facing the strip and the return edge opposite:
@@ -794,7 +826,7 @@ slice's own frame) facing the strip and the return edge opposite:
   edge
 - tag RAMs A and B back to back on the centre line, just above the ingress
   band
-- an ingress band of 20 um along the ingress edge for the input register and
+- an ingress band of 25 um along the ingress edge for the input register and
   sector queue
 - the centre column of 91.5 um between the banks for the write crossbar,
   control and read mux, and the output buffer along the return edge
@@ -810,24 +842,27 @@ every return edge lies on the block edge. Column *c* holds slices *c* and
 decode and allocate register, a column register bank under each column, and
 at the east end the AHB-Lite port, counters and synchronizers.
 
-The table below derives the block outline.
+The table below derives the block outline from the slice's.
 
 ==============================================  ==========================
 Item                                            Size
 ==============================================  ==========================
-four slices in a row                            4 x 158.0 um = 632.0 um
-three channels between slices                   3 x 5 um = 15 um
-west and east bands (port buffers, pin wires)   2 x 6.5 um = 13 um
-**width**                                       **660 um**
-two slice rows                                  2 x 122.04 um = 244.1 um
-strip                                           40 um
-north and south port-buffer bands               2 x 4 um = 8 um
-edge clearance                                  2 x 1.5 um = 3 um
-**height**                                      **295 um**
+four slices in a row                            4 x 164.16 um = 656.64 um
+three channels between slices                   3 x 5.04 um = 15.12 um
+rounding to the site grid and M5 tracks         0.05 um
+**width**                                       **671.81 um**
+two slice rows                                  2 x 132.03 um = 264.06 um
+strip                                           150 rows = 40.50 um
+north and south port-buffer bands               2 x 15 rows = 8.10 um
+**height**                                      **312.66 um**
 ==============================================  ==========================
 
-The block is about 660 x 295 um (194,700 um2). The channels of 5 um, against
-the limit of 10 um, hold no standard cells.
+The block is 671.81 x 312.66 um (210,049 um2, against the limit of
+211,000 um2). A channel is the slice pitch, a whole number of return-edge
+pin pitches, less the slice width, and its 5.04 um (against the limit of
+10 um) hold no standard cells. Had the slice gained its area in width
+(170.80 x 126.90 um), the block would be 698.32 x 302.40 um (211,172 um2),
+over its limit.
 
 12.3 Pins and layers
 --------------------
@@ -925,6 +960,28 @@ path and the port buffer. The sign-off clocks check bounds the spread of the
 port registers' arrivals around that mean. The top's tree is balanced to the
 slices' internal insertion delay, read from their timing views, which keeps
 the output registers of all eight slices within that spread.
+
+13.4 Clock balance across the levels
+------------------------------------
+
+The block's own timing run takes the port reference at the mean clock arrival
+of the strip's registers, because the slices enter it as timing views. Flat
+timing across both levels takes the mean over every register, and the
+slices hold 52,144 of the 58,353 (89%). If the strip's mean lies *d* after
+the mean of the slices', the flat reference lies 0.89 *d* before the block's,
+which takes that much from the hold slack of every input port and gives it to
+the output ports, and the other way round for a negative *d*.
+
+The tree builder balances each column tap against the slices' largest
+insertion delay in their timing views, which left the strip's registers
+17.8 ps (SS) and 4.6 ps (FF) after the slices' mean in the first placement
+of the taller slice. The layout therefore puts one buffer in front of each
+slice's clock pin and chooses its size so that *d* lies within 5 ps at both
+corners (the stage fails otherwise). The mean arrivals of the eight slices
+and of the strip then lie within 15 ps of each other, which flat timing
+reports. With *d* bounded by 5 ps the flat reference moves at most 4.5 ps,
+so the layout repairs the hold of every core-domain port with 5 ps more than
+the budget asks. The sign-off constraints are unchanged.
 
 14 Timing targets
 =================
