@@ -1,0 +1,121 @@
+# ============================================================================
+# rru_slice_eco.toml  sign-off configuration of the slice's bank map ECO
+# ============================================================================
+
+include = "signoff/rru_slice.limits.toml"
+design  = "designs/rru_slice_eco.json"
+
+# The netlist synthesized from the patched RTL is the reference of the
+# equivalence check.
+[files]
+synth = "build/eco/rru_slice/1_synth.v"
+def   = "build/eco/rru_slice/6_eco.def"
+gds   = "build/eco/rru_slice/6_eco.gds"
+
+# ----------------------------------------------------------------------------
+# Frozen database
+# ----------------------------------------------------------------------------
+
+# The ECO is laid out on the signed-off slice, whose ports, pin shapes, pin
+# order and outline it keeps, so that all eight instances take it.
+[frozen]
+start = "build/rru_slice/6_final.def"
+keep  = ["ports", "pins", "pin_order", "outline"]
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/rru_slice.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/rru_slice.sdc"]
+
+# ----------------------------------------------------------------------------
+# Port budgets of the slice, shared by all eight instances
+# ----------------------------------------------------------------------------
+
+[[timing.port]]
+name      = ["in_*", "alloc_*", "cfg_crit_first", "core_rst_n"]
+modes     = ["func"]
+input_ns  = [0.0, 0.35]
+
+[[timing.port]]
+name      = ["in_credit*", "err_*"]
+modes     = ["func"]
+output_ns = [0.0, 0.35]
+
+[[timing.port]]
+name      = ["ret_*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.62]
+output_ns = [0.0, 0.62]
+
+[[timing.port]]
+name      = ["scan_*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.80]
+output_ns = [0.0, 0.80]
+
+[[timing.port]]
+name       = ["scan_*"]
+modes      = ["shift"]
+input_ns   = [0.0, 4.4]
+output_ns  = [0.0, 4.4]
+
+[[timing.port]]
+name       = ["*"]
+modes      = ["shift"]
+input_pct  = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+[[timing.port]]
+name    = ["*"]
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+# The kit ships no model of the bank and a register file model with other
+# pins than its Liberty, so both use the project's own.
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["rtl/sram_models/fakeram7_64x256.sv"]
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["rtl/sram_models/fakeregfile_128x64.sv"]
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and chains stitched after global placement"
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+
+[power]
+workload = "test=workload"
+
+# ----------------------------------------------------------------------------
+# Targets of the ECO
+# ----------------------------------------------------------------------------
+
+[[goal]]
+figure = "bench_stride_sectors_per_kcycle"
+min    = 1000
+
+[[goal]]
+figure = "bench_head_latency_cycles"
+max    = 13
