@@ -20,6 +20,9 @@ SYNTH_RUN    = $(SYNTH) $(SYNTH_SCRIPT) threads=$(THREADS)
 LAYOUT       = laypnr
 LAYOUT_RUN   = $(LAYOUT) -threads $(THREADS) -no_splash -no_init -exit
 
+# Steps that need the router's own commands, sourced by the layout scripts
+export FLOW_HOOKS := tools/hooks
+
 # ----------------------------------------------------------------------------
 # Simulation and equivalence
 # ----------------------------------------------------------------------------
