@@ -253,3 +253,37 @@ signoff:
 	step $(MAKE) --no-print-directory -j $(FLAT_JOBS) check-flat-timing; \
 	step $(MAKE) --no-print-directory check-targets; \
 	if [ $$status -ne 0 ]; then echo "signoff: some steps failed"; fi; exit $$status
+
+# ============================================================================
+# Supply bumps of the block
+# ============================================================================
+
+.PHONY: bumps-top check-bumps-top check-bumps-top-bad
+
+BUMPS_DEF    ?= $(TOP_FINAL_DEF)
+BUMPS_CONFIG ?= signoff/longan_rru.toml
+
+bumps-top:
+	python3 scripts/bumps.py --def $(BUMPS_DEF) $(BUMPS_CONFIG)
+
+check-bumps-top:
+	python3 scripts/bumps.py --def $(BUMPS_DEF) --check $(BUMPS_CONFIG)
+
+# The first VDD strap group taken out of a copy of the configuration
+check-bumps-top-bad:
+	mkdir -p $(CHECK_DIR)/bad
+	sed '/^sources.VDD = \[/{n;d;}' $(BUMPS_CONFIG) > $(CHECK_DIR)/bad/longan_rru.toml
+	if $(MAKE) --no-print-directory check-bumps-top BUMPS_CONFIG=$(CHECK_DIR)/bad/longan_rru.toml; then \
+	  echo "check-bumps-top-bad: the check passed a list with a strap missing"; exit 1; \
+	else echo "check-bumps-top-bad: the check failed on the missing strap, as it must"; fi
+
+# ============================================================================
+# Slice power and IR drop at one beat per cycle
+# ============================================================================
+
+.PHONY: signoff-one-slice
+
+ONE_SLICE_OUT ?= $(SIGNOFF_OUT)/rru_slice_one_slice
+
+signoff-one-slice:
+	signoff run signoff/rru_slice_one_slice.toml --only power,ir -j $(CHECK_THREADS) --out $(ONE_SLICE_OUT)
