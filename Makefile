@@ -80,7 +80,7 @@ SLICE_SDC    ?= constraints/rru_slice.sdc
 SLICE_LINES  ?= 128
 SLICE_FLOW   := flow/rru_slice
 SLICE_LOGS   := $(SLICE_DIR)/logs
-COMMON_TCL   := $(wildcard flow/common/*.tcl)
+COMMON_TCL   := $(wildcard flow/common/*.tcl) $(wildcard $(FLOW_HOOKS)/*.tcl)
 SLICE_COMMON := $(COMMON_TCL) $(SLICE_FLOW)/settings.tcl
 
 # Stage scripts find their folder and constraints in the environment.

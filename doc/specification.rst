@@ -973,15 +973,19 @@ which takes that much from the hold slack of every input port and gives it to
 the output ports, and the other way round for a negative *d*.
 
 The tree builder balances each column tap against the slices' largest
-insertion delay in their timing views, which left the strip's registers
-17.8 ps (SS) and 4.6 ps (FF) after the slices' mean in the first placement
-of the taller slice. The layout therefore puts one buffer in front of each
-slice's clock pin and chooses its size so that *d* lies within 5 ps at both
-corners (the stage fails otherwise). The mean arrivals of the eight slices
-and of the strip then lie within 15 ps of each other, which flat timing
-reports. With *d* bounded by 5 ps the flat reference moves at most 4.5 ps,
-so the layout repairs the hold of every core-domain port with 5 ps more than
-the budget asks. The sign-off constraints are unchanged.
+insertion delay in their timing views, which leaves the strip's registers
+later than the slices' mean, by 9 to 18 ps at SS and 0 to 5 ps at FF in the
+placements of the taller slice. The strip's tree scales more with the corner
+than the path into a slice, so one delay cannot zero *d* at both corners.
+After the tree is built, the layout therefore tries one buffer of each size
+in front of every slice's clock pin, keeps the one (or none) that gives the
+smaller *d* at the worse corner, and stops if *d* then exceeds 10 ps at SS
+or FF. With the slices' own spread of about 4 ps between columns, the mean
+arrivals of the eight slices and of the strip lie within 15 ps of each
+other, which flat timing reports. With *d* bounded by 10 ps the flat
+reference moves at most 8.9 ps, so the layout repairs the hold of every
+core-domain port with 9 ps more than the budget asks. The sign-off
+constraints are unchanged.
 
 14 Timing targets
 =================

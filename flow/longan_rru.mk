@@ -14,7 +14,8 @@ SLICE_VIEW_DIR ?= build/rru_slice/views
 
 TOP_SLICE_LEF   := $(TOP_DIR)/slice/rru_slice.lef
 
-TOP_COMMON      = $(TOP_FLOW)/libraries.tcl $(TOP_FLOW)/constraints.tcl flow/common/scan.tcl
+TOP_COMMON      = $(TOP_FLOW)/libraries.tcl $(TOP_FLOW)/constraints.tcl flow/common/scan.tcl \
+                  flow/common/hooks.tcl $(wildcard $(FLOW_HOOKS)/*.tcl)
 TOP_SLICE_VIEWS = $(TOP_SLICE_LEF) $(SLICE_VIEW_DIR)/rru_slice_ss.lib $(SLICE_VIEW_DIR)/rru_slice_ff.lib
 TOP_ENV         = TOP_DIR=$(TOP_DIR) TOP_SDC=$(TOP_SDC) SLICE_VIEW_DIR=$(SLICE_VIEW_DIR) \
                   TOP_SLICE_LEF=$(TOP_SLICE_LEF) TOP_DONT_USE="$(DONT_USE)" SIGNOFF_MODE=func

@@ -2,6 +2,8 @@
 # platform.tcl  ASAP7 views and stage database handling
 # ============================================================================
 
+source [file join [file dirname [info script]] hooks.tcl]
+
 proc read_platform {corner} {
     read_lef $::env(TECH_LEF)
     foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {

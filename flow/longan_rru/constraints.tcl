@@ -5,6 +5,25 @@
 set ::SIGNOFF_MODE func
 read_sdc $::env(TOP_SDC)
 
+# ----------------------------------------------------------------------------
+# Flat reference allowance
+# ----------------------------------------------------------------------------
+
+# The block's own run takes the port reference at the mean clock arrival of
+# the strip's registers; flat timing takes it over the slices' registers as
+# well, which are 89% of all. The tree holds the strip's mean within 10 ps
+# of the slices' (cts.tcl), so the flat reference lies at most 8.9 ps either
+# side. The core ports are repaired for hold with 9 ps more than the budget.
+set flat_allowance 9.0
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set flat_reference [at_mean_arrival core_clk]
+  set core_in  [get_ports {flit_valid flit_data[*] alloc_* ret_ready[*]}]
+  set core_out [get_ports {credit_return ret_valid[*] ret_data[*] ret_line[*] ret_stream[*] ret_seq[*]
+                           ret_addr[*] ret_half[*] ret_chunk[*] ret_last[*] ret_error[*]}]
+  set_input_delay  {*}$flat_reference -min -$flat_allowance $core_in
+  set_output_delay {*}$flat_reference -min -$flat_allowance $core_out
+}
+
 # Wire values
 source $::env(PLATFORM_DIR)/setRC.tcl
 

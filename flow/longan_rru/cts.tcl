@@ -146,6 +146,112 @@ set ::clock_tree_built 1
 source flow/longan_rru/constraints.tcl
 estimate_parasitics -placement
 
+# ============================================================================
+# Slice clock balance
+# ============================================================================
+
+# The builder balances each tap against the slices' largest insertion, so
+# the strip's registers come out later than the mean of the slices'. Flat
+# timing takes its port reference over both, so each slice's clock pin gets
+# one buffer where that brings the strip's mean closer to the slices' at the
+# worse of SS and FF, and the offset must end within 10 ps at both. The
+# strip's tree scales more with the corner than the path into a slice, so no
+# size zeroes both: each is tried and the one with the smaller worse corner
+# kept, or none.
+set balance_tolerance 10.0
+set balance_cells     {BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L
+                       BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx24_ASAP7_75t_R BUFx16f_ASAP7_75t_R
+                       BUFx12f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx4_ASAP7_75t_R}
+
+proc arrival_at {pin corner} {
+  with_output_to_variable text [list report_arrival -scene $corner -digits 6 $pin]
+  set at [string first "(core_clk ^) r " $text]
+  if {$at < 0 || [scan [string range $text [expr {$at + 15}] end] %f:%f early late] != 2} {
+    error "cts.tcl: no core_clk arrival at $pin in $corner"
+  }
+  return [expr {($early + $late) / 2}]
+}
+
+proc slice_offset {} {
+  estimate_parasitics -placement
+  set offsets {}
+  foreach corner $::top_corners {
+    set channel [open $::env(SLICE_VIEW_DIR)/rru_slice_$corner.insertion]
+    set insertion [string trim [read $channel]]
+    close $channel
+    set total 0.0
+    for {set index 0} {$index < 8} {incr index} {
+      set total [expr {$total + [arrival_at u_slice$index/core_clk $corner] + $insertion}]
+    }
+    set strip [mean_clock_arrival core_clk $corner]
+    lappend offsets [expr {$strip - $total / 8}]
+  }
+  return $offsets
+}
+
+proc delay_slice_clocks {cell} {
+  global block db
+  set master [$db findMaster $cell]
+  for {set index 0} {$index < 8} {incr index} {
+    set inst  [$block findInst u_slice$index]
+    set iterm [$inst findITerm core_clk]
+    set net   [$iterm getNet]
+    set name  u_slice${index}_clock_delay
+    set buffer [odb::dbInst_create $block $master ${name}_buffer]
+    set pin [$iterm getBBox]
+    set y [expr {[$inst getOrient] eq "MX" ? [$pin yMax] : [$pin yMin] - [ord::microns_to_dbu 0.27]}]
+    $buffer setLocation [$pin xMin] $y
+    $buffer setPlacementStatus PLACED
+    $iterm disconnect
+    [$buffer findITerm A] connect $net
+    set output [odb::dbNet_create $block $name]
+    $output setSigType CLOCK
+    [$buffer findITerm Y] connect $output
+    $iterm connect $output
+  }
+  detailed_placement
+}
+
+proc undo_slice_delay {} {
+  global block
+  for {set index 0} {$index < 8} {incr index} {
+    set buffer [$block findInst u_slice${index}_clock_delay_buffer]
+    set input  [[$buffer findITerm A] getNet]
+    set output [$block findNet u_slice${index}_clock_delay]
+    set iterm  [[$block findInst u_slice$index] findITerm core_clk]
+    $iterm disconnect
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+    $iterm connect $input
+  }
+}
+
+set offsets [slice_offset]
+puts [format "slice clock balance: none, strip minus slices %s ps" [join [lmap value $offsets {format %.1f $value}] " "]]
+set best_cell  ""
+set best_error [tcl::mathfunc::max {*}[lmap value $offsets {expr {abs($value)}}]]
+foreach cell $balance_cells {
+  delay_slice_clocks $cell
+  set trial [slice_offset]
+  set error [tcl::mathfunc::max {*}[lmap value $trial {expr {abs($value)}}]]
+  puts [format "slice clock balance: %s, strip minus slices %s ps" $cell [join [lmap value $trial {format %.1f $value}] " "]]
+  undo_slice_delay
+  if {$error < $best_error} {
+    set best_cell  $cell
+    set best_error $error
+  }
+}
+if {$best_cell ne ""} {
+  delay_slice_clocks $best_cell
+}
+set offsets [slice_offset]
+puts [format "slice clock balance: kept %s, strip minus slices %s ps" \
+  [expr {$best_cell eq "" ? "none" : $best_cell}] [join [lmap value $offsets {format %.1f $value}] " "]]
+if {$best_error > $balance_tolerance} {
+  error "cts.tcl: the slices' clock cannot be balanced to the strip within $balance_tolerance ps"
+}
+source flow/longan_rru/constraints.tcl
+
 report_clock_latency -include_internal_latency > $reports/6_cts_latency.txt
 report_clock_skew -include_internal_latency > $reports/6_cts_skew.txt
 report_clock_skew -hold -include_internal_latency >> $reports/6_cts_skew.txt

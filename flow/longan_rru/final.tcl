@@ -17,7 +17,7 @@ set reports $::env(TOP_DIR)/reports
 check_placement -verbose
 check_power_grid -net VDD
 check_power_grid -net VSS
-set faults [check_wiring]
+set faults [run_hook check_wiring]
 puts "wiring faults: $faults"
 detailed_route -check_only -output_drc $reports/8_final_drc.rpt
 

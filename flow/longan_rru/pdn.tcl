@@ -62,11 +62,12 @@ add_pdn_stripe -grid slice -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -of
 add_pdn_connect -grid slice -layers {M6 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid slice -layers {M7 M8}
 
-# The M5 straps of the bands stop 0.35 um short of the slice edges. A strap
-# that reached the edge cut off every slice pin within 0.13 um of it, since
-# the wire from a pin leaves on M5 and wide metal asks 0.072 um of space. A
-# temporary M5 obstruction along each edge facing a band keeps the straps
-# back while the grid is built.
+# The M5 straps of the bands and of the strip stop 0.35 um short of the
+# slice edges. A strap that reached an edge cut off every slice pin within
+# 0.13 um of it, since the wire from a pin leaves on M5 and wide metal asks
+# 0.072 um of space, and the router then dropped a via onto the pin, into the
+# slice's M6. A temporary M5 obstruction along both edges of every slice keeps
+# the straps back while the grid is built.
 set block [ord::get_db_block]
 set m5    [[ord::get_db_tech] findLayer M5]
 set reach [ord::microns_to_dbu 0.35]
@@ -76,12 +77,11 @@ foreach inst [$block getInsts] {
     continue
   }
   set box [$inst getBBox]
-  if {[$inst getOrient] eq "MX"} {
-    set edge [list [expr {[$box yMin] - $reach}] [$box yMin]]
-  } else {
-    set edge [list [$box yMax] [expr {[$box yMax] + $reach}]]
+  foreach edge [list [list [expr {[$box yMin] - $reach}] [$box yMin]] \
+                     [list [$box yMax] [expr {[$box yMax] + $reach}]]] {
+    lappend keep_outs [odb::dbObstruction_create $block $m5 [$box xMin] [lindex $edge 0] \
+                         [$box xMax] [lindex $edge 1]]
   }
-  lappend keep_outs [odb::dbObstruction_create $block $m5 [$box xMin] [lindex $edge 0] [$box xMax] [lindex $edge 1]]
 }
 
 pdngen

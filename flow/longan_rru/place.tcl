@@ -369,7 +369,7 @@ dict for {flavour count} $counts {
 }
 
 # Routability
-if {![check_routability -report_file $reports/5_place_congestion.rpt]} {
+if {![run_hook check_routability $reports/5_place_congestion.rpt]} {
   puts "placed design does not route clean, see 5_place_congestion.rpt"
 }
 

@@ -35,7 +35,7 @@ foreach net [$block getNets] {
     lappend xs [[$bterm getBBox] xMin]
   }
   if {[llength $xs] > 1 && [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] > $long_span} {
-    set_net_routing -layers M4-M7 [get_nets [$net getName]]
+    run_hook net_layers [$net getName] M4-M7
     incr long_nets
   }
 }
@@ -45,7 +45,7 @@ puts "long nets on M4 to M7: $long_nets"
 # for it the taps were reached 30 ps later.
 foreach net [$block getNets] {
   if {[string match clock_* [$net getName]] && ![string match clock_tap* [$net getName]]} {
-    set_net_routing -layers M6-M7 [get_nets [$net getName]]
+    run_hook net_layers [$net getName] M6-M7
   }
 }
 
@@ -112,8 +112,7 @@ detailed_route -output_drc $reports/7_route_drc.rpt -verbose 1
 # between the slice's setup and hold times, which global route estimates
 # cannot place, so it is mended on the extracted routes. Logic is not
 # rebuilt from here on, so no gate reaches a port past its buffer.
-repair_routed_timing -hold_margin 5 -repair_args {-skip_remap} \
-  -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules]
+run_hook repair_routed 5 $::env(PLATFORM_DIR)/rcx_patterns.rules
 
 # ============================================================================
 # Fill
@@ -129,7 +128,7 @@ foreach flavour {R L SL} {
 filler_placement $fillers
 global_connect
 check_placement -verbose
-check_wiring
+run_hook check_wiring
 
 # ============================================================================
 # Result

@@ -24,6 +24,6 @@ initialize_floorplan -die_area $outline -core_area $outline -site $site_name
 # ----------------------------------------------------------------------------
 
 make_tracks
-align_tracks
+run_hook align_tracks
 
 save_stage 2_1_floorplan

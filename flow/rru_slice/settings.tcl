@@ -109,6 +109,9 @@ set clock_wire_layer   M5
 set setup_margin       10.0
 set hold_margin        15.0
 
+# Hold inside the slice reads 4 to 6 ps worse in flat timing than alone.
+set routed_hold_margin 6.0
+
 # Slews estimated on global routes came out up to 1 ps over the Liberty
 # limit once extracted, so repair aims 10% under it.
 set slew_margin        10
