@@ -24,21 +24,45 @@ meet are specified in the Longan-RRU interface.
 ===================
 
 The block needs two clocks, which may be asynchronous to each other. The
-table below gives them.
+table below gives them in each mode.
 
-============  ==========  ===========  =======================================
-Clock         Period      Pin edge     Use
-============  ==========  ===========  =======================================
-``core_clk``  1.0 ns      west         link, allocate port, slices, returns
-``fab_clk``   2.0 ns      east         AHB-Lite port and its registers
-============  ==========  ===========  =======================================
+============  ===========  ===========  ===============================
+Clock         ``func``     ``shift``    Reaches
+============  ===========  ===========  ===============================
+``core_clk``  1.0 ns       10 ns        link, allocate port, slices,
+                                        returns
+``fab_clk``   2.0 ns       10 ns        AHB-Lite port and its registers
+============  ===========  ===========  ===============================
 
-In scan shift both clocks run at 10 ns with ``scan_en`` high. ``scan_en``
-must be low in functional operation.
+``scan_en`` is high in mode ``shift`` and must be low in functional
+operation. The crossings between the clocks lie inside the block and are
+bounded by its own constraints (Longan-RRU timing budgets, section 4).
 
-Each reset is active low, asserts at once and is released by a synchronizer
-inside the block, two clock edges after the pin rises. The chip must apply
-them as follows:
+Each clock and reset enters the block on one pin, as the table below lists.
+The block's port table (section 7) gives the layer and position of each.
+
+==============  =====  =======================================================
+Port            Edge   Reaches
+==============  =====  =======================================================
+``core_clk``    west   a balanced trunk along the strip, one tap under each
+                       slice column, the slices and the strip
+``core_rst_n``  west   the core reset synchronizer in the west end
+``fab_clk``     east   the fabric tree in the east end
+``fab_rst_n``   east   the fabric reset synchronizer in the east end
+==============  =====  =======================================================
+
+The insertion delay of each clock, from its pin to the mean arrival at the
+registers, is part of the block's Liberty view (``min_clock_tree_path`` and
+``max_clock_tree_path``), and the port budgets count from that arrival.
+Inside each slice, ``core_clk`` enters on the ingress edge, and its mean
+arrival at the slice's registers is 145.6 ps at SS, 110.4 ps at TT and
+90.7 ps at FF. The slice's ``core_rst_n`` is a synchronous reset driven by
+the column reset register in the strip, and is timed as a strip input.
+
+Each block reset is active low, asserts at once and is released by a
+synchronizer inside the block, two clock edges after the pin rises. The pins
+are bounded by a maximum delay of 1,000 ps to their synchronizers, with hold
+and removal cut. The chip must apply the resets as follows:
 
 #. Start both clocks. Every register resets synchronously, so each clock must
    run during its domain's reset.
@@ -116,61 +140,172 @@ no line is in flight.
 7 Floorplan abstract
 ====================
 
-The block is a hard macro of about 660 x 295 um. The table below gives its
-pins by edge, with the layers that the top level uses.
+The block is a hard macro of 671.814 x 312.66 um on the enlarged slice
+(164.16 x 132.03 um). The table below gives its pins by edge, with the layers
+that the chip connects to.
 
-=======  ==============================================================  =========
-Edge     Pins                                                            Layers
-=======  ==============================================================  =========
-west     ``flit_``, ``alloc_``, ``credit_return``, ``core_clk``,         M4, M6
-         ``core_rst_n`` (615 pins, about 60 um centred on the strip)
-north    ``ret_`` of slices 0 to 3 (1,328 pins)                          M5
-south    ``ret_`` of slices 4 to 7 (1,328 pins)                          M5
-east     ``ahb_``, ``fab_clk``, ``fab_rst_n``, ``scan_``                 M4, M6
-=======  ==============================================================  =========
+=======  ==========================================================  =======
+Edge     Pins                                                        Layers
+=======  ==========================================================  =======
+west     ``flit_``, ``alloc_``, ``credit_return``, ``core_clk``,     M4, M6
+         ``core_rst_n`` (615 pins along the 40 um of the strip)
+north    ``ret_`` of slices 0 to 3 (1,328 pins)                      M7
+south    ``ret_`` of slices 4 to 7 (1,328 pins)                      M7
+east     ``ahb_``, ``fab_clk``, ``fab_rst_n``, ``scan_`` (163 pins)  M4, M6
+=======  ==========================================================  =======
 
 Each slice's return pins lie along its own stretch of the north or south edge,
 so a cluster connects above or below its slice. The block uses M1 to M7 for
-signals throughout and carries its power mesh on M8 and M9. Its supply pins,
-VDD and VSS, are straps on M9, and the chip's grid joins them from above. The
-block's share of the 3% static IR drop is 2.0% at the top level and 1.0% in
-each slice, so the chip's grid must keep its own drop within what remains.
+signals and carries its power mesh on M8 and M9.
 
-8 Hand-off views
+The position, layer and order of every pin, with its budget in each mode, are
+generated from the routed layouts and the constraints by ``make port-tables``
+into the Longan-RRU block pins and port budgets (doc/tables/longan_rru_ports.rst)
+and the Longan-RRU slice pins and port budgets (doc/tables/rru_slice_ports.rst).
+``make port-tables-check`` fails while a committed table differs from what the
+layout and constraints give.
+
+8 Supply and IR drop
+====================
+
+The block's supply pins, VDD and VSS, are straps on M9, 2 um wide, each net
+every 10.8 um, the first VDD strap centred at x = 7.2 um and the first VSS
+strap at x = 4.0 um. The supply enters through a flip-chip bump array over
+the whole block, which the sign-off run of the block takes as its power
+sources. The table below gives the bump array assumed.
+
+================================  ==========================================
+Item                              Value
+================================  ==========================================
+pad                               16 um, on the M9 straps of its own net
+VDD bumps                         square lattice of 40 um, first at (10, 10)
+                                  um from the south-west corner, 136 bumps
+VSS bumps                         the same lattice moved by (20, 20) um,
+                                  112 bumps
+connection                        every strap under a pad, at points 4 um
+                                  apart along the strap
+================================  ==========================================
+
+The bump array puts a bump of each rail within 22 um of the flit datapath at
+the west end, where the drop was worst. The static IR drop limit of 3% per
+rail is counted from the bumps and is shared between the levels, because
+their drops add. The drop of the package and of the bumps themselves is
+outside it, so the chip must hold every bump at the nominal supply. The table
+below gives each level's share and the drop measured.
+
+==============  =========  ==========  =========================================
+Level           Share      Measured    Run
+==============  =========  ==========  =========================================
+slice           1.0%       0.47%       rru_slice_signoff_r6
+block grid      2.0%       1.79%       power and IR checks on the layout of
+                                       longan_rru_signoff_r2, bumps as above
+==============  =========  ==========  =========================================
+
+Both figures rest on static power of the workload test and on the SRAMs'
+typical-only views, and both were measured on the outline before the slice
+was enlarged.
+
+9 Hand-off views
 ================
 
-The Makefile builds every view from the repository and the installed tools.
-The table below lists the views of each level.
+``make handoff`` writes every view of both levels, for the frozen layout and
+for the ECO layout, into build/handoff/LEVEL/frozen and build/handoff/LEVEL/eco
+(LEVEL is ``rru_slice`` or ``longan_rru``). It stops at once if an ECO layout
+is missing, and ``make handoff-frozen`` writes the frozen views alone. The
+layouts are read from folders that make variables name
+(``HANDOFF_SLICE_FROZEN``, ``HANDOFF_TOP_FROZEN``, ``HANDOFF_SLICE_ECO`` and
+``HANDOFF_TOP_ECO``). The table below lists the views of each level.
 
-===============  ========================================  =====================
-View             Content                                   Levels
-===============  ========================================  =====================
-GDS              layout, slices merged into the top        block, slice
-LEF              abstract with pins, obstructions and      block, slice
-                 supply pins
-Liberty          timing views at SS, TT and FF, each       block, slice
-                 written in a session of its own
-netlist          final Verilog netlist                     block, slice
-SPEF             extracted parasitics of the final         block, slice
-                 layout
-SDC              constraints for modes ``func`` and        block, slice
-                 ``shift``
-===============  ========================================  =====================
+===========  ========================  ===============================================
+View         Files                     Content
+===========  ========================  ===============================================
+GDS          LEVEL.gds                 final layout; the block's holds the slices'
+                                       layout, and the SRAM macros, which the kit
+                                       draws in no GDS, stay empty cells
+LEF          LEVEL.lef                 abstract with signal and supply pins, and
+                                       every layer in use blocked over the outline
+Liberty      LEVEL_ss.lib,             timing model of mode ``func`` at each corner,
+             LEVEL_tt.lib,             written in a session of its own from the
+             LEVEL_ff.lib              constraints without their driving cells
+netlist      LEVEL.v                   final Verilog netlist; the block instantiates
+                                       ``rru_slice`` eight times
+SPEF         LEVEL_ss.spef,            parasitics extracted from the final layout in
+             LEVEL_tt.spef,            the session of each corner; the block's holds
+             LEVEL_ff.spef             the top's nets, and each slice copy takes the
+                                       slice's file
+SDC          LEVEL_func.sdc,           constraints of each mode as the timer read
+             LEVEL_shift.sdc           them on the final layout with all three
+                                       corners loaded
+===========  ========================  ===============================================
 
-The SDC selects its mode from the variable ``SIGNOFF_MODE`` (``func`` or
-``shift``). The timing views are written from the SDC without its driving
-cells, so that a port's arcs do not include the driver of the slow library.
-The SRAM macros have a typical Liberty view only, so every figure that rests
-on them is an estimate.
+A timing view written with several corners loaded would take the slow
+clock-to-output at the fast corner and hide hold misses at the next level,
+so each corner has a session of its own. The driving cell is left out of the
+views because a port's arcs would otherwise include the driver of the slow
+library. The block's views are timed with the slice's views of the same
+variant, and the run stops if the slice that the block was laid out with has
+another outline.
 
-9 Port budgets
-==============
+The written SDC files need neither ``SIGNOFF_MODE`` nor the helper that the
+source constraints read. Each port delay refers to the clock pin of the
+register whose arrival lies nearest the mean at every corner
+(``-reference_pin``), so these files hold for the layout they were written
+from only. The SRAM macros have a typical Liberty view only, and every figure
+that rests on them is an estimate.
+
+10 Corners and modes
+====================
+
+The views are written at the three corners of the kit's libraries in the
+table below. The kit has one set of extraction rules, so the parasitics of
+the three corners agree to rounding.
+
+======  ==========  ===========  ========================================
+Corner  Supply      Temperature  Sign-off use
+======  ==========  ===========  ========================================
+SS      0.63 V      100 C        setup, hold
+TT      0.70 V      25 C         clock-pin slew, power, IR drop
+FF      0.77 V      0 C          hold
+======  ==========  ===========  ========================================
+
+Timing in both modes carries 30 ps of setup and 10 ps of hold uncertainty, a
+5% derate early and late on cells and nets, and 10% on the SRAM macros. The
+modes are those of the clock table in section 2, and the Liberty views are
+those of mode ``func``.
+
+11 Port budgets
+===============
 
 The block's port budgets, in both modes, are given in the Longan-RRU
-specification, section 13.1. They count from the mean clock arrival at the
-block's port registers, not from the clock pins, so the chip's timing takes
-the block's Liberty view, whose arcs include the block's own clock
-insertion. Every input
-is timed with a ``BUFx4_ASAP7_75t_R`` driver and every output with a 10 fF
-load. The slices' budgets are internal to the block, and the Longan-RRU timing
-budgets document derives them.
+specification, section 13.1, and for each pin in the block's port table. They
+count from the mean clock arrival at the block's port registers, not from
+the clock pins, so the chip's timing takes the block's Liberty view, whose
+arcs include the block's own clock insertion. Every input is timed with a
+``BUFx4_ASAP7_75t_R`` driver and every output with a 10 fF load. The slices'
+budgets are internal to the block, and the Longan-RRU timing budgets document
+derives them.
+
+12 Known misses
+===============
+
+The block is not signed off. The table below lists what is open, with its
+figure and the run or check that gave it.
+
+========================================  =============  ========  ==================================
+Item                                      Figure         Limit     Source
+========================================  =============  ========  ==================================
+block static drop, whole run              2.02% (VSS)    2.0%      longan_rru_signoff_r2; 1.79% after
+                                                                   the bumps were moved, in the power
+                                                                   and IR checks alone
+slice utilization                         58.2%          56%       rru_slice_signoff_r6, before the
+                                                                   slice was enlarged
+tag RAM power, one beat per cycle         2.17 mW        1.5 mW    macro power of one slice
+flat hold at FF, west flit inputs         -0.7 ps        0         flat timing across both levels
+block views on the enlarged slice         not written              extraction of the block's final
+                                                                   layout refuses four nets that
+                                                                   touch another net's metal
+ECO views of both levels                  not written              the ECO layouts do not exist yet
+========================================  =============  ========  ==================================
+
+No sign-off run has been made yet on the enlarged slice or on the block laid
+out with it.

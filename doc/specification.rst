@@ -877,7 +877,7 @@ block   west                         ``flit_``,            M4, M6
                                      ``credit_return``,
                                      ``core_clk``,
                                      ``core_rst_n``
-block   north (slices 0 to 3),       ``ret_``              M5
+block   north (slices 0 to 3),       ``ret_``              M7
         south (slices 4 to 7)
 block   east                         ``ahb_``,             M4, M6
                                      ``fab_clk``,
