@@ -7,9 +7,14 @@ import argparse
 import re
 import sys
 
-# Bump array, in um
+# Bump array, in um. Each rail's lattice starts 10 um (VDD) or 30 um (VSS)
+# from the west edge. In y a VSS row runs along the middle of the strip and
+# the VDD rows lie half a pitch off it, so that the flit datapath at the
+# west end of the strip keeps a bump of each rail near it whatever the
+# slices' height.
 PITCH = 40.0
-FIRST = {"VDD": (10.0, 10.0), "VSS": (30.0, 30.0)}
+FIRST_X = {"VDD": 10.0, "VSS": 30.0}
+ROW_OFFSET = {"VDD": 20.0, "VSS": 0.0}
 PAD = 16.0
 POINT_STEP = 4.0
 LAYER = "M9"
@@ -73,6 +78,8 @@ def bump_points(units, die, straps, net):
     # Only bumps whose whole pad lies on the die
     def centres(first, low, high):
         centre = dbu(first)
+        while centre - pitch - half >= low:
+            centre -= pitch
         while centre - half < low:
             centre += pitch
         while centre + half <= high:
@@ -80,8 +87,9 @@ def bump_points(units, die, straps, net):
             centre += pitch
 
     bumps = []
-    for y in centres(FIRST[net][1], y_min, y_max):
-        for x in centres(FIRST[net][0], x_min, x_max):
+    middle = (y_min + y_max) / 2 / units
+    for y in centres(middle + ROW_OFFSET[net], y_min, y_max):
+        for x in centres(FIRST_X[net], x_min, x_max):
             under = sorted({strap[0] for strap in straps.get(net, [])
                             if x - half <= strap[0] <= x + half
                             and strap[1] <= y + offsets[0] and y + offsets[-1] <= strap[2]})
