@@ -236,3 +236,62 @@ Each is fixed in the specification and the RTL, as the table below shows.
 |      | sectors per 1,000 cycles against   |          |                                |                                 |
 |      | 1,000.                             |          |                                |                                 |
 +------+------------------------------------+----------+--------------------------------+---------------------------------+
+
+5 Reading of the changed sections
+=================================
+
+The per-bank departure order of the sector queue (specification, section
+5.2) and the fill-only reads of the tag table (section 6) changed the plan
+after its review. Those sections, with the latency, reset and return-port
+sections that depend on them, were read against the requirements by one
+reviewer who had no part in them and who worked concrete cases for about
+ten minutes. The table below lists the faults reported, each with a failing
+case.
+
++------+------------------------------------+----------+--------------------------------+---------------------------------+
+| ID   | Failing case                       | Severity | Fix, or reason for none        | Test or run                     |
++======+====================================+==========+================================+=================================+
+| V1   | Seven flits for bank 0 of slice 0  | serious  | Latency without contention now | ``+test=latency`` measures with |
+|      | hold the link for that slice's     | as the   | also requires that the flit    | an empty flit buffer            |
+|      | credits, and a flit for an empty   | section  | meets an empty flit buffer; a  | (``head_latency_cycles`` 10).   |
+|      | slice 1 behind them issues at edge | defined  | wait for credits of another    | The held case itself is not     |
+|      | 14 and returns its beat after 14   | it       | slice adds one for one         | run; it is listed as open.      |
+|      | cycles, where section 8.1 promised |          | (specification, section 8.1).  |                                 |
+|      | 11 and the requirement 13.         |          | The requirement's "without     |                                 |
+|      |                                    |          | contention" covers the link.   |                                 |
++------+------------------------------------+----------+--------------------------------+---------------------------------+
+| V6   | At one beat per cycle each tag RAM | serious  | None yet: both copies must     | runs/tag_ram_power.rst and      |
+|      | takes 0.5 writes and 0.25 reads a  |          | hold every line so that either | signoff/pending                 |
+|      | cycle, 2.17 mW against 1.5 mW.     |          | can fill; writing one copy     | (tag_ram_power_one_slice).      |
+|      |                                    |          | would still need about 1.6 mW. |                                 |
++------+------------------------------------+----------+--------------------------------+---------------------------------+
+| V2   | A second half arriving exactly two | minor    | The latency table gives 10 for | ``+test=latency`` (gaps of the  |
+|      | cycles after the first meets the   |          | that case (section 8.1).       | second half).                   |
+|      | first beat's read of the same bank |          |                                |                                 |
+|      | and leaves one cycle later: 10     |          |                                |                                 |
+|      | cycles, where the table gave 9.    |          |                                |                                 |
++------+------------------------------------+----------+--------------------------------+---------------------------------+
+| V3   | The bench left both one-flit       | minor    | Section 8.1 defines the figure | ``+test=latency``               |
+|      | orders out of                      |          | over both slot orders; the     |                                 |
+|      | ``head_latency_cycles`` (10), and  |          | bench's figure is listed as    |                                 |
+|      | the specification defined it over  |          | open until it covers them.     |                                 |
+|      | them (11).                         |          |                                |                                 |
++------+------------------------------------+----------+--------------------------------+---------------------------------+
+| V4   | Read literally, "a stream waits    | minor    | A stream has at most one tag   | The pipeline model, whose       |
+|      | for a fill when its next entry is  |          | read in flight (section 6), as | invariants forbid a beat sent   |
+|      | empty" issued a second read for    |          | the RTL already did.           |                                 |
+|      | line M while the first was in      |          |                                | twice.                          |
+|      | flight, sending M twice and losing |          |                                |                                 |
+|      | the line behind it.                |          |                                |                                 |
++------+------------------------------------+----------+--------------------------------+---------------------------------+
+| V5   | ``ret_valid`` stays high and beats | minor    | The lag of three core edges is | Not tested apart.               |
+|      | are taken for three core edges     |          | stated (specification, section |                                 |
+|      | after ``core_rst_n`` falls, while  |          | 9.1; interface, section on     |                                 |
+|      | the interface table said 0.        |          | resets).                       |                                 |
++------+------------------------------------+----------+--------------------------------+---------------------------------+
+
+The reviewer found no fault in the queue's duplicate handling, credit return
+at two a cycle, freedom from deadlock with reads before writes, both halves
+in one flit before and after the ECO, allocation in the cycle of a sector,
+reallocation after a line is freed, the fill ports and the output buffer
+under ``ret_ready`` changes.
