@@ -982,9 +982,12 @@ in front of every slice's clock pin, keeps the one (or none) that gives the
 smaller *d* at the worse corner, and stops if *d* then exceeds 10 ps at SS
 or FF. With the slices' own spread of about 4 ps between columns, the mean
 arrivals of the eight slices and of the strip lie within 15 ps of each
-other, which flat timing reports. With *d* bounded by 10 ps the flat
-reference moves at most 8.9 ps, so the layout repairs the hold of every
-core-domain port with 9 ps more than the budget asks. The sign-off
+other, which flat timing reports. The offsets that remain decide which ports
+lose hold slack in flat timing, and the layout repairs those ports for hold
+with 0.9 times the larger offset more than the budget asks (at least 1 ps),
+and the other side with 1 ps. A fixed allowance for both sides was tried
+first: its 1,900 further hold buffers on the flit inputs raised the static
+drop at the west end of the strip over the block's share. The sign-off
 constraints are unchanged.
 
 14 Timing targets

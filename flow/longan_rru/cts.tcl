@@ -3,6 +3,7 @@
 # ============================================================================
 
 set top_corners {ss ff}
+file delete $::env(TOP_DIR)/6_cts_offsets.tcl
 source flow/longan_rru/libraries.tcl
 read_db $::env(TOP_DIR)/5_place.odb
 source flow/longan_rru/constraints.tcl
@@ -250,6 +251,12 @@ puts [format "slice clock balance: kept %s, strip minus slices %s ps" \
 if {$best_error > $balance_tolerance} {
   error "cts.tcl: the slices' clock cannot be balanced to the strip within $balance_tolerance ps"
 }
+
+# The offsets that remain set the side of the ports that flat timing's
+# reference takes hold slack from (constraints.tcl); later stages read them.
+set handle [open $::env(TOP_DIR)/6_cts_offsets.tcl w]
+puts $handle [list set ::strip_offsets $offsets]
+close $handle
 source flow/longan_rru/constraints.tcl
 
 report_clock_latency -include_internal_latency > $reports/6_cts_latency.txt
