@@ -1019,9 +1019,10 @@ ECO.
 
 The message protocol and the slice pipeline are model-checked in Murphi.
 The message model covers allocate, sector,
-beat and tag free at two streams and three lines. The pipeline model follows
-the slice cycle by cycle with its queue, arrival, poison and sent bits, head
-and next entries, bank conflicts and credits. Both check ownership of lines,
+beat and tag free at two streams and three lines, and poison. The pipeline
+model follows the slice cycle by cycle with its per-bank queue order,
+arrival and sent bits, the stream table's head, next, after and tail
+registers, fills from tag copies A and B, bank conflicts and credits. Both check ownership of lines,
 data, order and deadlock. The Longan-RRU protocol models document gives what
 they leave out, what they found and the choices their writer made. Each
 counterexample becomes a directed case of the testbench.

@@ -3,43 +3,48 @@
 -- ===========================================================================
 
 const
+  -- sizes
   LINE_COUNT   : 3;
   STREAM_COUNT : 2;
   QUEUE_DEPTH  : 2;
-  BUFFER_DEPTH : 3;
-  NONE         : LINE_COUNT;
+  BUFFER_DEPTH : 4;
+
+  -- runs, set by model.mk
+  BANK_FOLD    : false;
+  BUS_STALLS   : true;
+  TAG_FIFO     : false;
+  DUPLICATES   : false;
+
+  NONE               : LINE_COUNT;
   ALLOCATION_CHOICES : LINE_COUNT * STREAM_COUNT;
 
 type
-  line_t    : 0..LINE_COUNT-1;
-  pointer_t : 0..LINE_COUNT;
-  stream_t  : 0..STREAM_COUNT-1;
-  half_t    : 0..1;
-  bank_t    : 0..1;
-  port_t    : 0..1;
-  slot_t    : 0..1;
-  phase_t   : enum { FLIT_INPUT, CLOCK_EDGE };
+  line_t     : 0..LINE_COUNT-1;
+  pointer_t  : 0..LINE_COUNT;
+  stream_t   : 0..STREAM_COUNT-1;
+  half_t     : 0..1;
+  bank_t     : 0..1;
+  copy_t     : 0..1;
+  slot_t     : 0..1;
+  position_n : 0..QUEUE_DEPTH-1;
+  phase_t    : enum { FLIT_INPUT, CLOCK_EDGE };
 
+  -- A later copy of a half stands for a link duplicate with other data.
   sector_t : record
+    line  : line_t;
+    half  : half_t;
+    first : boolean;
+  end;
+
+  -- The entry of a line stands for its sequence number and address, which
+  -- are unique among lines in flight, so it is modelled as the line number.
+  beat_t : record
+    stream : stream_t;
     line   : line_t;
     half   : half_t;
-    poison : boolean;
-  end;
-
-  entry_t : record
-    valid : boolean;
-    line  : line_t;
-    crit  : half_t;
-  end;
-
-  beat_t : record
-    stream   : stream_t;
-    line     : line_t;
-    half     : half_t;
-    poison   : boolean;
-    data     : boolean;
-    last     : boolean;
-    order_on : boolean;
+    entry  : line_t;
+    data   : boolean;
+    last   : boolean;
   end;
 
   stage_t : record
@@ -51,9 +56,8 @@ type
   tag_t : record
     busy    : boolean;
     stream  : stream_t;
-    crit    : half_t;
     pending : array [half_t] of boolean;
-    poison  : array [half_t] of boolean;
+    copied  : boolean;
     first   : boolean;
     sent    : half_t;
   end;
@@ -67,7 +71,6 @@ type
     valid  : boolean;
     line   : line_t;
     stream : stream_t;
-    crit   : half_t;
   end;
 
   flit_t : record
@@ -75,30 +78,43 @@ type
     sector : array [slot_t] of sector_t;
   end;
 
+  -- slice
+  position_t : record
+    held   : boolean;
+    sector : sector_t;
+  end;
+
+  -- Positions from the read pointer on, oldest first. A position whose
+  -- sector has left stays counted until the read pointer passes it.
+  queue_t : record
+    count    : 0..QUEUE_DEPTH;
+    position : array [position_n] of position_t;
+  end;
+
   line_state_t : record
     allocated : boolean;
     arrived   : array [half_t] of boolean;
-    poison    : array [half_t] of boolean;
-    sent      : array [half_t] of boolean;
-    next      : pointer_t;
   end;
 
   stream_state_t : record
-    head       : pointer_t;
-    tail       : pointer_t;
-    head_entry : entry_t;
-    next_entry : entry_t;
+    head_live   : boolean;
+    head_loaded : boolean;
+    next_loaded : boolean;
+    head_sent   : array [half_t] of boolean;
+    head_line   : line_t;
+    next_line   : line_t;
+    after_line  : line_t;
+    tail_line   : line_t;
+    head_entry  : line_t;
+    next_entry  : line_t;
   end;
 
+  -- one fill read in flight on each tag table copy
   fill_t : record
-    valid  : boolean;
-    stream : stream_t;
-    entry  : entry_t;
-  end;
-
-  queue_t : record
-    count  : 0..QUEUE_DEPTH;
-    sector : array [0..QUEUE_DEPTH-1] of sector_t;
+    valid   : boolean;
+    stream  : stream_t;
+    to_next : boolean;
+    entry   : line_t;
   end;
 
   buffer_t : record
@@ -108,14 +124,15 @@ type
 
 var
   -- environment
-  phase      : phase_t;
-  flit_in    : flit_t;
-  tag        : array [line_t] of tag_t;
-  expected   : array [stream_t] of order_t;
-  crit_first : boolean;
+  phase     : phase_t;
+  flit_in   : flit_t;
+  tag       : array [line_t] of tag_t;
+  expected  : array [stream_t] of order_t;
+  released  : array [line_t] of boolean;
+  next_tag  : line_t;
 
   -- top
-  credit     : 0..QUEUE_DEPTH;
+  credit    : 0..QUEUE_DEPTH;
 
   -- slice
   input_reg  : flit_t;
@@ -123,10 +140,13 @@ var
   queue      : queue_t;
   credit_out : 0..2;
   line_state : array [line_t] of line_state_t;
-  tag_ram    : array [line_t] of half_t;
+  link       : array [line_t] of line_t;
+  tag_copy   : array [copy_t] of array [line_t] of line_t;
   bank       : array [line_t] of array [half_t] of boolean;
   streams    : array [stream_t] of stream_state_t;
-  fill       : array [port_t] of fill_t;
+  fill       : array [copy_t] of fill_t;
+  port_swap  : boolean;
+  read_share : -1..1;
   pick_reg   : stage_t;
   read_reg   : stage_t;
   buffer     : buffer_t;
@@ -136,48 +156,57 @@ var
 -- Helpers
 -- ===========================================================================
 
-function bank_of(l : line_t) : bank_t;
+function bank_of(l : line_t; h : half_t) : bank_t;
 begin
+  if BANK_FOLD then
+    return (l + h) % 2;
+  endif;
   return l % 2;
 end;
 
-function first_half(crit : half_t; on : boolean) : half_t;
+procedure clear_position(var p : position_t);
 begin
-  if on then
-    return crit;
-  endif;
-  return 0;
+  p.held := false;
+  undefine p.sector;
 end;
 
--- The second beat takes the half not yet sent, whatever the control bit.
-function next_half(l : line_t; crit : half_t; on : boolean) : half_t;
+procedure clear_stream(var s : stream_state_t);
 begin
-  if line_state[l].sent[0] then
-    return 1;
-  endif;
-  if line_state[l].sent[1] then
-    return 0;
-  endif;
-  return first_half(crit, on);
+  s.head_live := false;
+  s.head_loaded := false;
+  s.next_loaded := false;
+  for h : half_t do
+    s.head_sent[h] := false;
+  endfor;
+  undefine s.head_line;
+  undefine s.next_line;
+  undefine s.after_line;
+  undefine s.tail_line;
+  undefine s.head_entry;
+  undefine s.next_entry;
 end;
 
-procedure clear_entry(var e : entry_t);
+procedure clear_fill(var f : fill_t);
 begin
-  e.valid := false;
-  undefine e.line;
-  undefine e.crit;
+  f.valid := false;
+  undefine f.stream;
+  undefine f.to_next;
+  undefine f.entry;
 end;
 
-procedure clear_line(l : line_t);
+-- The link and tag table rows of a freed line keep stale values in the
+-- RTL. They are undefined here so that any read of them is an error.
+procedure free_line(l : line_t);
 begin
   line_state[l].allocated := false;
-  line_state[l].next := NONE;
   for h : half_t do
     line_state[l].arrived[h] := false;
-    line_state[l].sent[h] := false;
-    undefine line_state[l].poison[h];
+    assert isundefined(bank[l][h]) "line freed with a half not read";
   endfor;
-  undefine tag_ram[l];
+  undefine link[l];
+  for c : copy_t do
+    undefine tag_copy[c][l];
+  endfor;
 end;
 
 procedure push_order(var order : order_t; l : line_t);
@@ -198,17 +227,124 @@ begin
   undefine order.line[order.count];
 end;
 
--- Oldest line of a stream that the slice still holds.
-function oldest_held(s : stream_t) : pointer_t;
+-- Oldest line of a stream that the slice holds and has not finished picking
+function oldest_line(s : stream_t) : pointer_t;
 begin
   for i : 0..LINE_COUNT-1 do
     if i < expected[s].count then
-      if line_state[expected[s].line[i]].allocated then
+      if line_state[expected[s].line[i]].allocated
+         & !released[expected[s].line[i]] then
         return expected[s].line[i];
       endif;
     endif;
   endfor;
   return NONE;
+end;
+
+-- The stream registers and links hold the stream's unfinished lines in
+-- allocation order. The after line is stale in the cycle after the head
+-- moves on, while it is reloaded.
+function stream_in_order(s : stream_t) : boolean;
+var
+  held  : array [0..LINE_COUNT-1] of line_t;
+  count : 0..LINE_COUNT;
+  stale : boolean;
+  r     : stream_state_t;
+begin
+  count := 0;
+  undefine held;
+  for i : 0..LINE_COUNT-1 do
+    if i < expected[s].count then
+      if line_state[expected[s].line[i]].allocated
+         & !released[expected[s].line[i]] then
+        held[count] := expected[s].line[i];
+        count := count + 1;
+      endif;
+    endif;
+  endfor;
+  r := streams[s];
+  if count = 0 then
+    return !r.head_live;
+  endif;
+  if !r.head_live | r.head_line != held[0] | r.tail_line != held[count - 1] then
+    return false;
+  endif;
+  if count >= 2 then
+    if r.next_line != held[1] then
+      return false;
+    endif;
+  endif;
+  stale := pick_reg.valid & pick_reg.beat.last & pick_reg.beat.stream = s;
+  if count >= 3 & !stale then
+    if r.after_line != held[2] then
+      return false;
+    endif;
+  endif;
+  for k : 1..LINE_COUNT-2 do
+    if k + 1 < count then
+      if link[held[k]] != held[k + 1] then
+        return false;
+      endif;
+    endif;
+  endfor;
+  return true;
+end;
+
+-- A first copy is owed by the link. One later copy of either half may
+-- follow while the line is still allocated and its second beat not picked.
+function can_send(l : line_t; h : half_t) : boolean;
+begin
+  return tag[l].busy
+         & (tag[l].pending[h] | (DUPLICATES & !tag[l].copied & !released[l]));
+end;
+
+procedure send(l : line_t; h : half_t; var sector : sector_t);
+begin
+  sector.line := l;
+  sector.half := h;
+  sector.first := tag[l].pending[h];
+  if !tag[l].pending[h] then
+    tag[l].copied := true;
+  endif;
+  tag[l].pending[h] := false;
+end;
+
+-- The request side reuses a tag only once no copy of its sectors is left
+-- in the slice, which stands for the link's rule that it sends no sector
+-- of an earlier use of a tag.
+function copy_in_slice(l : line_t) : boolean;
+begin
+  for k : slot_t do
+    if k < flit_in.count then
+      if flit_in.sector[k].line = l then
+        return true;
+      endif;
+    endif;
+    if k < input_reg.count then
+      if input_reg.sector[k].line = l then
+        return true;
+      endif;
+    endif;
+  endfor;
+  for i : position_n do
+    if i < queue.count then
+      if queue.position[i].held then
+        if queue.position[i].sector.line = l then
+          return true;
+        endif;
+      endif;
+    endif;
+  endfor;
+  return false;
+end;
+
+-- Half that the head line of a stream sends next
+function next_half(s : stream_state_t) : half_t;
+begin
+  if s.head_sent[0] then
+    return 1;
+  endif;
+  return 0;
 end;
 
 -- ===========================================================================
@@ -223,23 +359,20 @@ begin
   assert expected[beat.stream].count > 0 "beat on an idle stream";
   assert expected[beat.stream].line[0] = l "line out of order";
   assert tag[l].stream = beat.stream "beat on the wrong stream";
-  assert beat.data = tag[l].poison[beat.half] "data of another sector";
-  assert beat.poison = tag[l].poison[beat.half] "poison lost or moved";
+  assert beat.entry = l "beat carries the entry of another line";
+  assert beat.data "beat carries a later copy's data";
   assert beat.last = tag[l].first "last flag wrong";
   if tag[l].first then
     assert beat.half != tag[l].sent "second beat repeats a half";
     tag[l].busy := false;
     tag[l].first := false;
+    tag[l].copied := false;
     undefine tag[l].sent;
-    undefine tag[l].crit;
     undefine tag[l].stream;
-    for h : half_t do
-      undefine tag[l].poison[h];
-    endfor;
+    released[l] := false;
     pop_order(expected[beat.stream]);
   else
-    assert beat.half = first_half(tag[l].crit, beat.order_on)
-      "first beat is not the expected half";
+    assert beat.half = 0 "first beat is not the critical half";
     tag[l].first := true;
     tag[l].sent := beat.half;
   endif;
@@ -257,39 +390,45 @@ begin
   for l : line_t do
     tag[l].busy := false;
     undefine tag[l].stream;
-    undefine tag[l].crit;
     for h : half_t do
       tag[l].pending[h] := false;
-      undefine tag[l].poison[h];
       undefine bank[l][h];
     endfor;
     tag[l].first := false;
+    tag[l].copied := false;
     undefine tag[l].sent;
-    clear_line(l);
+    released[l] := false;
+    line_state[l].allocated := false;
+    for h : half_t do
+      line_state[l].arrived[h] := false;
+    endfor;
+    undefine link[l];
+    for c : copy_t do
+      undefine tag_copy[c][l];
+    endfor;
   endfor;
+  next_tag := 0;
   for s : stream_t do
     expected[s].count := 0;
     undefine expected[s].line;
-    streams[s].head := NONE;
-    streams[s].tail := NONE;
-    clear_entry(streams[s].head_entry);
-    clear_entry(streams[s].next_entry);
+    clear_stream(streams[s]);
   endfor;
-  crit_first := true;
 
   credit := QUEUE_DEPTH;
   undefine input_reg;
   input_reg.count := 0;
   undefine alloc_reg;
   alloc_reg.valid := false;
-  undefine queue;
   queue.count := 0;
-  credit_out := 0;
-  for p : port_t do
-    fill[p].valid := false;
-    undefine fill[p].stream;
-    clear_entry(fill[p].entry);
+  for i : position_n do
+    clear_position(queue.position[i]);
   endfor;
+  credit_out := 0;
+  for c : copy_t do
+    clear_fill(fill[c]);
+  endfor;
+  port_swap := false;
+  read_share := 0;
   undefine pick_reg;
   pick_reg.valid := false;
   undefine read_reg;
@@ -300,7 +439,7 @@ begin
 end;
 
 -- ===========================================================================
--- Link and top, one flit a cycle within the slice's credits
+-- Slice ports, one flit a cycle within the slice's credits
 -- ===========================================================================
 
 rule "no flit"
@@ -310,41 +449,29 @@ begin
   phase := CLOCK_EDGE;
 end;
 
--- Poison is carried but not varied here, to hold the state count.
 ruleset l : line_t; h : half_t do
   rule "flit with one sector"
-    phase = FLIT_INPUT & tag[l].busy & tag[l].pending[h] & credit >= 1
+    phase = FLIT_INPUT & credit >= 1 & can_send(l, h)
   ==>
   begin
-    tag[l].pending[h] := false;
-    tag[l].poison[h] := false;
     flit_in.count := 1;
-    flit_in.sector[0].line := l;
-    flit_in.sector[0].half := h;
-    flit_in.sector[0].poison := false;
+    send(l, h, flit_in.sector[0]);
     phase := CLOCK_EDGE;
   end;
 end;
 
+-- Two equal halves in one flit make slot 1 a later copy.
 ruleset l0 : line_t; h0 : half_t; l1 : line_t; h1 : half_t do
   rule "flit with two sectors"
-    phase = FLIT_INPUT & (l0 != l1 | h0 != h1)
-    & tag[l0].busy & tag[l0].pending[h0]
-    & tag[l1].busy & tag[l1].pending[h1]
-    & credit >= 2
+    phase = FLIT_INPUT & credit >= 2 & can_send(l0, h0) & can_send(l1, h1)
+    & ((l0 = l1 & h0 = h1)
+       ? (DUPLICATES & tag[l0].pending[h0] & !tag[l0].copied & !released[l0])
+       : !(l0 = l1 & !tag[l0].pending[h0] & !tag[l1].pending[h1]))
   ==>
   begin
-    tag[l0].pending[h0] := false;
-    tag[l0].poison[h0] := false;
-    tag[l1].pending[h1] := false;
-    tag[l1].poison[h1] := false;
     flit_in.count := 2;
-    flit_in.sector[0].line := l0;
-    flit_in.sector[0].half := h0;
-    flit_in.sector[0].poison := false;
-    flit_in.sector[1].line := l1;
-    flit_in.sector[1].half := h1;
-    flit_in.sector[1].poison := false;
+    send(l0, h0, flit_in.sector[0]);
+    send(l1, h1, flit_in.sector[1]);
     phase := CLOCK_EDGE;
   end;
 end;
@@ -354,58 +481,263 @@ end;
 -- ===========================================================================
 
 -- Every value on the right-hand side is the register's value before the
--- edge, so each block below reads old state and writes new state.
--- The allocation on the slice port in this cycle is chosen with the edge
--- (choice ALLOCATION_CHOICES means none), so its sectors can follow from
--- the next cycle on. The critical half is always 0: with the control bit
--- fixed and sectors free to arrive in any order, crit 1 only renames halves.
+-- edge: the combinational signals of the cycle are worked out first from
+-- the state, and the registers are written after. The allocation on the
+-- slice port in this cycle is chosen with the edge (choice
+-- ALLOCATION_CHOICES means none), so its sectors can follow from the next
+-- cycle on. Every line's critical chunk is 0 and critical-chunk-first is
+-- on, so the first beat is always half 0.
 ruleset ready : boolean; choice : 0..ALLOCATION_CHOICES do
   rule "clock edge"
-    phase = CLOCK_EDGE
-    & (choice = ALLOCATION_CHOICES | !tag[choice / 2].busy)
+    phase = CLOCK_EDGE & (ready | BUS_STALLS)
+    & (choice = ALLOCATION_CHOICES
+       | (!tag[choice / STREAM_COUNT].busy
+          & (!TAG_FIFO | choice / STREAM_COUNT = next_tag)
+          & !(DUPLICATES & copy_in_slice(choice / STREAM_COUNT))))
   ==>
   var
-    -- old state used by several blocks
+    -- old state read by several blocks
     old_streams  : array [stream_t] of stream_state_t;
-    old_lines    : array [line_t] of line_state_t;
-    old_fill     : array [port_t] of fill_t;
     old_count    : 0..BUFFER_DEPTH;
-    -- pick
+    -- release pick
     room         : boolean;
     request      : array [stream_t] of boolean;
-    pick_half    : array [stream_t] of half_t;
     picked       : boolean;
     pick_stream  : stream_t;
-    pick_line    : line_t;
-    pick_last    : boolean;
-    head_line    : line_t;
+    pick_half    : half_t;
+    eligible     : boolean;
+    oldest       : pointer_t;
     beat         : beat_t;
-    -- bank read and write
+    -- queue departure
     read_busy    : boolean;
     read_bank    : bank_t;
-    leave        : 0..2;
+    ready_here   : array [position_n] of boolean;
+    bank_head    : boolean;
+    leaving      : array [slot_t] of position_n;
+    leave_count  : 0..2;
+    leave_sector : array [slot_t] of sector_t;
     sector       : sector_t;
-    -- fill reads
-    fill_return  : array [stream_t] of boolean;
-    fill_entry   : array [stream_t] of entry_t;
-    need_fill    : array [stream_t] of boolean;
-    in_flight    : boolean;
-    port_used    : array [port_t] of boolean;
+    fresh        : boolean;
+    passed       : 0..2;
+    -- streams and fills
+    alloc_take   : boolean;
+    multiple     : array [stream_t] of boolean;
+    pair         : array [stream_t] of boolean;
+    triple       : array [stream_t] of boolean;
+    advance      : array [stream_t] of boolean;
+    alloc_here   : array [stream_t] of boolean;
+    stale        : array [stream_t] of boolean;
+    pending      : array [stream_t] of boolean;
+    return_next  : array [stream_t] of boolean;
+    return_entry : array [stream_t] of line_t;
+    want_head    : array [stream_t] of boolean;
+    want         : array [stream_t] of boolean;
+    to_head      : array [stream_t] of boolean;
+    to_next      : array [stream_t] of boolean;
+    port_count   : 0..2;
+    port_stream  : array [copy_t] of stream_t;
+    copy         : copy_t;
+    target       : line_t;
+    tag_write    : boolean;
+    new_fill     : array [copy_t] of fill_t;
+    after_value  : line_t;
+    reloaded     : boolean;
+    reload_stream : stream_t;
     -- allocation
-    a            : alloc_t;
-    old_tail     : pointer_t;
-    new_entry    : entry_t;
-    loaded       : boolean;
-    head_freed   : boolean;
-    eligible     : boolean;
-    held         : pointer_t;
     new_line     : line_t;
     new_stream   : stream_t;
   begin
     old_streams := streams;
-    old_lines := line_state;
-    old_fill := fill;
     old_count := buffer.count;
+
+    -- =======================================================================
+    -- Combinational signals of the cycle
+    -- =======================================================================
+
+    -- Release pick
+    -- The slot count covers the pick register, the bank read and the
+    -- buffer, and does not see ret_ready of the same cycle.
+    room := old_count + (pick_reg.valid ? 1 : 0) + (read_reg.valid ? 1 : 0) < BUFFER_DEPTH;
+    for s : stream_t do
+      request[s] := false;
+      if streams[s].head_loaded then
+        request[s] := room
+                      & line_state[streams[s].head_line].arrived[next_half(streams[s])];
+      endif;
+    endfor;
+    picked := false;
+    undefine pick_stream;
+    undefine pick_half;
+    for k : 1..STREAM_COUNT do
+      if !picked & request[(last_pick + k) % STREAM_COUNT] then
+        picked := true;
+        pick_stream := (last_pick + k) % STREAM_COUNT;
+        pick_half := next_half(streams[pick_stream]);
+      endif;
+    endfor;
+
+    -- Throughput. While the oldest unfinished line of some stream has its
+    -- next half in the bank, a cycle without a pick is allowed only when
+    -- the bus has refused beats, so that two or more wait in the buffer.
+    eligible := false;
+    for s : stream_t do
+      oldest := oldest_line(s);
+      if oldest != NONE then
+        if streams[s].head_live then
+          if streams[s].head_line = oldest
+             & line_state[oldest].arrived[next_half(streams[s])] then
+            eligible := true;
+          endif;
+        endif;
+      endif;
+    endfor;
+    assert !(eligible & !picked & (room | old_count < 2)) "bubble in the release pipeline";
+
+    -- Queue departure
+    -- A sector is ready when no older held sector is for its bank and the
+    -- bank is not being read. The two oldest ready sectors leave.
+    read_busy := pick_reg.valid;
+    undefine read_bank;
+    if read_busy then
+      read_bank := bank_of(pick_reg.beat.line, pick_reg.beat.half);
+    endif;
+    leave_count := 0;
+    undefine leaving;
+    for i : position_n do
+      ready_here[i] := false;
+      if i < queue.count then
+        if queue.position[i].held then
+          sector := queue.position[i].sector;
+          bank_head := true;
+          for j : position_n do
+            if j < i then
+              if queue.position[j].held then
+                if bank_of(queue.position[j].sector.line, queue.position[j].sector.half)
+                   = bank_of(sector.line, sector.half) then
+                  bank_head := false;
+                endif;
+              endif;
+            endif;
+          endfor;
+          ready_here[i] := bank_head
+                           & !(read_busy & bank_of(sector.line, sector.half) = read_bank);
+          if ready_here[i] & leave_count < 2 then
+            leaving[leave_count] := i;
+            leave_count := leave_count + 1;
+          endif;
+        endif;
+      endif;
+    endfor;
+    if leave_count = 2 then
+      assert bank_of(queue.position[leaving[0]].sector.line, queue.position[leaving[0]].sector.half)
+             != bank_of(queue.position[leaving[1]].sector.line, queue.position[leaving[1]].sector.half)
+             "two sectors for one bank";
+    endif;
+
+    -- Allocation check
+    alloc_take := false;
+    if alloc_reg.valid then
+      assert !line_state[alloc_reg.line].allocated "allocation of a busy line";
+      alloc_take := true;
+    endif;
+
+    -- Stream conditions
+    for s : stream_t do
+      multiple[s] := false;
+      pair[s] := false;
+      triple[s] := false;
+      if streams[s].head_live then
+        multiple[s] := streams[s].head_line != streams[s].tail_line;
+      endif;
+      if multiple[s] then
+        pair[s] := streams[s].next_line = streams[s].tail_line;
+        if !pair[s] then
+          triple[s] := streams[s].after_line = streams[s].tail_line;
+        endif;
+      endif;
+      advance[s] := picked & pick_stream = s
+                    & (streams[s].head_sent[0] | streams[s].head_sent[1]);
+      alloc_here[s] := alloc_take & alloc_reg.stream = s;
+      stale[s] := pick_reg.valid & pick_reg.beat.last & pick_reg.beat.stream = s;
+
+      pending[s] := false;
+      undefine return_next[s];
+      undefine return_entry[s];
+      for c : copy_t do
+        if fill[c].valid & fill[c].stream = s then
+          assert !pending[s] "two fills for one stream";
+          pending[s] := true;
+          return_next[s] := fill[c].to_next;
+          return_entry[s] := fill[c].entry;
+        endif;
+      endfor;
+
+      want_head[s] := streams[s].head_live & !streams[s].head_loaded & !pending[s];
+      want[s] := want_head[s] | (multiple[s] & !streams[s].next_loaded & !pending[s]);
+      to_head[s] := pending[s] & (!return_next[s] | advance[s]);
+      to_next[s] := pending[s] & return_next[s] & !advance[s];
+    endfor;
+
+    -- Fill ports
+    -- The lowest waiting stream takes the first port and the next one the
+    -- second. The port swap sends the first port to copy B.
+    tag_write := false;
+    if alloc_take then
+      tag_write := multiple[alloc_reg.stream];
+    endif;
+    port_count := 0;
+    undefine port_stream;
+    for c : copy_t do
+      clear_fill(new_fill[c]);
+    endfor;
+    for s : stream_t do
+      if want[s] & port_count < 2 then
+        port_stream[port_count] := s;
+        port_count := port_count + 1;
+      endif;
+    endfor;
+    for p : copy_t do
+      if p < port_count then
+        copy := port_swap ? 1 - p : p;
+        if want_head[port_stream[p]] then
+          target := streams[port_stream[p]].head_line;
+        else
+          target := streams[port_stream[p]].next_line;
+        endif;
+        assert !isundefined(tag_copy[copy][target]) "fill reads a tag entry that was not written";
+        assert !(tag_write & alloc_reg.line = target) "fill reads a tag row written on the same edge";
+        new_fill[copy].valid := true;
+        new_fill[copy].stream := port_stream[p];
+        new_fill[copy].to_next := !want_head[port_stream[p]] & !advance[port_stream[p]];
+        new_fill[copy].entry := tag_copy[copy][target];
+        if copy = 0 then
+          assert read_share < 1 "copy A takes two reads more than copy B";
+          read_share := read_share + 1;
+        else
+          assert read_share > -1 "copy B takes two reads more than copy A";
+          read_share := read_share - 1;
+        endif;
+      endif;
+    endfor;
+
+    -- After line reload, from the link of the new next line
+    reloaded := false;
+    undefine after_value;
+    undefine reload_stream;
+    if pick_reg.valid then
+      if stale[pick_reg.beat.stream] & multiple[pick_reg.beat.stream]
+         & !pair[pick_reg.beat.stream] then
+        assert !isundefined(link[streams[pick_reg.beat.stream].next_line])
+          "after line reloaded from a link that was not written";
+        reloaded := true;
+        reload_stream := pick_reg.beat.stream;
+        after_value := link[streams[pick_reg.beat.stream].next_line];
+      endif;
+    endif;
+
+    -- =======================================================================
+    -- Registers
+    -- =======================================================================
 
     -- Return bus
     if buffer.count > 0 & ready then
@@ -419,42 +751,7 @@ ruleset ready : boolean; choice : 0..ALLOCATION_CHOICES do
       undefine buffer.beat[buffer.count];
     endif;
 
-    -- Release pick, registered
-    room := old_count + (pick_reg.valid ? 1 : 0) + (read_reg.valid ? 1 : 0) < BUFFER_DEPTH;
-    for s : stream_t do
-      request[s] := false;
-      undefine pick_half[s];
-      if old_streams[s].head_entry.valid then
-        head_line := old_streams[s].head_entry.line;
-        pick_half[s] := next_half(head_line, old_streams[s].head_entry.crit, crit_first);
-        request[s] := room & old_lines[head_line].arrived[pick_half[s]];
-      endif;
-    endfor;
-    picked := false;
-    undefine pick_stream;
-    for k : 1..STREAM_COUNT do
-      if !picked & request[(last_pick + k) % STREAM_COUNT] then
-        picked := true;
-        pick_stream := (last_pick + k) % STREAM_COUNT;
-      endif;
-    endfor;
-
-    -- One beat a cycle. A cycle without a pick while the oldest line of
-    -- some stream has its next half in the bank is a bubble.
-    eligible := false;
-    for s : stream_t do
-      held := oldest_held(s);
-      if held != NONE then
-        if old_lines[held].arrived[next_half(held, tag[held].crit, crit_first)] then
-          eligible := true;
-        endif;
-      endif;
-    endfor;
-    assert !(room & eligible & !picked) "bubble in the release pipeline";
-
-    -- Bank read of the registered pick, output buffer behind it
-    read_busy := pick_reg.valid;
-    undefine read_bank;
+    -- Bank read of the pick register, output buffer behind it
     if read_reg.valid then
       assert buffer.count < BUFFER_DEPTH "output buffer overflow";
       buffer.beat[buffer.count] := read_reg.beat;
@@ -462,58 +759,79 @@ ruleset ready : boolean; choice : 0..ALLOCATION_CHOICES do
     endif;
     read_reg := pick_reg;
     if pick_reg.valid then
-      read_bank := bank_of(pick_reg.beat.line);
+      assert !isundefined(bank[pick_reg.beat.line][pick_reg.beat.half])
+        "beat read before its sector was written";
       read_reg.beat.data := bank[pick_reg.beat.line][pick_reg.beat.half];
       undefine bank[pick_reg.beat.line][pick_reg.beat.half];
     endif;
 
-    pick_last := false;
-    undefine pick_line;
+    -- Pick register
     if picked then
-      pick_line := old_streams[pick_stream].head_entry.line;
-      pick_last := old_lines[pick_line].sent[0] | old_lines[pick_line].sent[1];
       beat.stream := pick_stream;
-      beat.line := pick_line;
-      beat.half := pick_half[pick_stream];
-      beat.poison := old_lines[pick_line].poison[pick_half[pick_stream]];
+      beat.line := streams[pick_stream].head_line;
+      beat.half := pick_half;
+      beat.entry := streams[pick_stream].head_entry;
       undefine beat.data;
-      beat.last := pick_last;
-      beat.order_on := crit_first;
+      beat.last := advance[pick_stream];
       pick_reg.valid := true;
       pick_reg.beat := beat;
-      line_state[pick_line].sent[pick_half[pick_stream]] := true;
       last_pick := pick_stream;
+      if advance[pick_stream] then
+        released[beat.line] := true;
+      endif;
     else
       pick_reg.valid := false;
       undefine pick_reg.beat;
     endif;
 
-    -- Sector queue head into the banks. Reads have priority, and the queue
-    -- stays in order, so a blocked head also holds the entry behind it.
-    leave := 0;
-    for i : 0..1 do
-      if leave = i & i < queue.count then
-        sector := queue.sector[i];
-        if !(read_busy & bank_of(sector.line) = read_bank)
-           & !(i = 1 & bank_of(sector.line) = bank_of(queue.sector[0].line)) then
-          leave := leave + 1;
-          assert old_lines[sector.line].allocated "sector for an unallocated line";
-          assert !line_state[sector.line].arrived[sector.half] "duplicate sector";
+    -- Sectors leave the queue, checked against the line state
+    undefine leave_sector;
+    for k : slot_t do
+      if k < leave_count then
+        leave_sector[k] := queue.position[leaving[k]].sector;
+        clear_position(queue.position[leaving[k]]);
+      endif;
+    endfor;
+    for k : slot_t do
+      if k < leave_count then
+        sector := leave_sector[k];
+        fresh := line_state[sector.line].allocated
+                 & !line_state[sector.line].arrived[sector.half];
+        if k = 1 then
+          fresh := fresh & !(leave_sector[0].line = sector.line
+                             & leave_sector[0].half = sector.half);
+        endif;
+        if sector.first then
+          assert line_state[sector.line].allocated "sector for an unallocated line";
+          assert fresh "first copy of a half dropped";
+        else
+          assert !fresh "later copy of a half taken";
+        endif;
+        if fresh then
           line_state[sector.line].arrived[sector.half] := true;
-          line_state[sector.line].poison[sector.half] := sector.poison;
-          bank[sector.line][sector.half] := sector.poison;
+          bank[sector.line][sector.half] := sector.first;
         endif;
       endif;
     endfor;
-    for i : 0..QUEUE_DEPTH-1 do
-      if i + leave < queue.count then
-        queue.sector[i] := queue.sector[i + leave];
+
+    -- Positions passed in order, at most two a cycle, give the credits
+    passed := 0;
+    for i : slot_t do
+      if passed = i & i < queue.count then
+        if !queue.position[i].held then
+          passed := passed + 1;
+        endif;
       endif;
     endfor;
-    queue.count := queue.count - leave;
-    for i : 0..QUEUE_DEPTH-1 do
+    for i : position_n do
+      if i + passed < queue.count then
+        queue.position[i] := queue.position[i + passed];
+      endif;
+    endfor;
+    queue.count := queue.count - passed;
+    for i : position_n do
       if i >= queue.count then
-        undefine queue.sector[i];
+        clear_position(queue.position[i]);
       endif;
     endfor;
 
@@ -521,141 +839,160 @@ ruleset ready : boolean; choice : 0..ALLOCATION_CHOICES do
     for i : slot_t do
       if i < input_reg.count then
         assert queue.count < QUEUE_DEPTH "sector queue overflow";
-        queue.sector[queue.count] := input_reg.sector[i];
+        queue.position[queue.count].held := true;
+        queue.position[queue.count].sector := input_reg.sector[i];
         queue.count := queue.count + 1;
       endif;
     endfor;
     credit := credit + credit_out - flit_in.count;
-    credit_out := leave;
+    credit_out := passed;
     input_reg := flit_in;
 
-    -- Fill reads return
-    for s : stream_t do
-      fill_return[s] := false;
-      clear_entry(fill_entry[s]);
-    endfor;
-    for p : port_t do
-      if old_fill[p].valid then
-        fill_return[old_fill[p].stream] := true;
-        fill_entry[old_fill[p].stream] := old_fill[p].entry;
-      endif;
-    endfor;
-
-    -- Fill reads issue: a stream whose next entry is empty and whose head
-    -- line has a successor takes the first free port.
-    for p : port_t do
-      port_used[p] := false;
-      fill[p].valid := false;
-      undefine fill[p].stream;
-      clear_entry(fill[p].entry);
-    endfor;
-    for s : stream_t do
-      in_flight := false;
-      for p : port_t do
-        if old_fill[p].valid & old_fill[p].stream = s then
-          in_flight := true;
-        endif;
-      endfor;
-      need_fill[s] := old_streams[s].head_entry.valid
-                      & !old_streams[s].next_entry.valid
-                      & old_lines[old_streams[s].head_entry.line].next != NONE
-                      & !in_flight;
-      if need_fill[s] then
-        for p : port_t do
-          if need_fill[s] & !port_used[p] then
-            port_used[p] := true;
-            need_fill[s] := false;
-            fill[p].valid := true;
-            fill[p].stream := s;
-            fill[p].entry.valid := true;
-            fill[p].entry.line := old_lines[old_streams[s].head_entry.line].next;
-            fill[p].entry.crit := tag_ram[old_lines[old_streams[s].head_entry.line].next];
-          endif;
-        endfor;
-      endif;
-    endfor;
-
-    -- Head and next entries. The second beat of the head line frees it; the
-    -- next entry, or a fill that returns in this cycle, takes its place.
-    for s : stream_t do
-      head_freed := picked & pick_last & pick_stream = s;
-      if head_freed then
-        clear_line(pick_line);
-        streams[s].head := old_lines[pick_line].next;
-        if old_streams[s].tail = pick_line then
-          streams[s].tail := NONE;
-        endif;
-        if old_streams[s].next_entry.valid then
-          streams[s].head_entry := old_streams[s].next_entry;
-          if fill_return[s] then
-            streams[s].next_entry := fill_entry[s];
-          else
-            clear_entry(streams[s].next_entry);
-          endif;
-        elsif fill_return[s] then
-          streams[s].head_entry := fill_entry[s];
-          clear_entry(streams[s].next_entry);
-        else
-          clear_entry(streams[s].head_entry);
-          clear_entry(streams[s].next_entry);
-        endif;
-      elsif fill_return[s] then
-        streams[s].next_entry := fill_entry[s];
-      endif;
-    endfor;
-
-    -- Allocation from the input register. A line that goes straight into a
-    -- head or next entry skips the tag RAM write.
-    a := alloc_reg;
-    if a.valid then
-      assert !old_lines[a.line].allocated "allocation of a busy line";
-      line_state[a.line].allocated := true;
-      line_state[a.line].next := NONE;
-      new_entry.valid := true;
-      new_entry.line := a.line;
-      new_entry.crit := a.crit;
-      loaded := false;
-      old_tail := old_streams[a.stream].tail;
-      head_freed := picked & pick_last & pick_stream = a.stream;
-      if old_streams[a.stream].head = NONE then
-        streams[a.stream].head := a.line;
-        streams[a.stream].head_entry := new_entry;
-        loaded := true;
-      elsif head_freed & old_tail = pick_line then
-        -- The stream's only line leaves on this edge, so its next pointer
-        -- is already dead. The new line becomes the head instead.
-        streams[a.stream].head := a.line;
-        streams[a.stream].head_entry := new_entry;
-        loaded := true;
-      else
-        line_state[old_tail].next := a.line;
-        if old_tail = old_streams[a.stream].head & !old_streams[a.stream].next_entry.valid then
-          streams[a.stream].next_entry := new_entry;
-          loaded := true;
-        endif;
-      endif;
-      streams[a.stream].tail := a.line;
-      if !loaded then
-        tag_ram[a.line] := a.crit;
-      endif;
+    -- Line freed by the second beat in the pick register
+    if read_reg.valid & read_reg.beat.last then
+      free_line(read_reg.beat.line);
     endif;
+
+    -- Tag table and link write. A line loaded straight into a head or
+    -- next entry is not written.
+    if tag_write then
+      for c : copy_t do
+        tag_copy[c][alloc_reg.line] := alloc_reg.line;
+      endfor;
+      link[old_streams[alloc_reg.stream].tail_line] := alloc_reg.line;
+    endif;
+    if alloc_take then
+      line_state[alloc_reg.line].allocated := true;
+    endif;
+
+    -- Fills
+    fill := new_fill;
+    if port_count > 0 then
+      port_swap := !port_swap;
+    endif;
+
+    -- Stream registers
+    for s : stream_t do
+      if alloc_here[s] then
+        streams[s].tail_line := alloc_reg.line;
+      endif;
+
+      -- valid bits
+      if advance[s] then
+        for h : half_t do
+          streams[s].head_sent[h] := false;
+        endfor;
+        if multiple[s] then
+          streams[s].head_loaded := old_streams[s].next_loaded | to_head[s];
+          streams[s].next_loaded := alloc_here[s] & pair[s];
+        else
+          streams[s].head_live := alloc_here[s];
+          streams[s].head_loaded := alloc_here[s];
+        endif;
+      else
+        if picked & pick_stream = s then
+          streams[s].head_sent[pick_half] := true;
+        endif;
+        if !old_streams[s].head_live & alloc_here[s] then
+          streams[s].head_live := true;
+          streams[s].head_loaded := true;
+        elsif to_head[s] then
+          streams[s].head_loaded := true;
+        endif;
+        if (old_streams[s].head_live & !multiple[s] & alloc_here[s]) | to_next[s] then
+          streams[s].next_loaded := true;
+        endif;
+      endif;
+
+      -- lines
+      if advance[s] then
+        if multiple[s] then
+          streams[s].head_line := old_streams[s].next_line;
+        elsif alloc_here[s] then
+          streams[s].head_line := alloc_reg.line;
+        endif;
+      elsif !old_streams[s].head_live & alloc_here[s] then
+        streams[s].head_line := alloc_reg.line;
+      endif;
+
+      if advance[s] then
+        if alloc_here[s] & pair[s] then
+          streams[s].next_line := alloc_reg.line;
+        elsif isundefined(old_streams[s].after_line) then
+          undefine streams[s].next_line;
+        else
+          streams[s].next_line := old_streams[s].after_line;
+        endif;
+      elsif alloc_here[s] & old_streams[s].head_live & !multiple[s] then
+        streams[s].next_line := alloc_reg.line;
+      endif;
+
+      if advance[s] then
+        if alloc_here[s] & triple[s] then
+          streams[s].after_line := alloc_reg.line;
+        endif;
+      elsif alloc_here[s] & pair[s] then
+        streams[s].after_line := alloc_reg.line;
+      elsif reloaded & reload_stream = s then
+        streams[s].after_line := after_value;
+      endif;
+
+      -- entries
+      if advance[s] & multiple[s] & old_streams[s].next_loaded then
+        streams[s].head_entry := old_streams[s].next_entry;
+      elsif to_head[s] then
+        streams[s].head_entry := return_entry[s];
+      elsif alloc_here[s] & (advance[s] ? !multiple[s] : !old_streams[s].head_live) then
+        streams[s].head_entry := alloc_reg.line;
+      endif;
+
+      if to_next[s] then
+        streams[s].next_entry := return_entry[s];
+      elsif alloc_here[s] & (advance[s] ? pair[s] : (old_streams[s].head_live & !multiple[s])) then
+        streams[s].next_entry := alloc_reg.line;
+      endif;
+
+      -- The RTL keeps stale values in registers that no valid bit covers.
+      -- They are undefined here, which both merges states and makes any use
+      -- of them an error.
+      if !streams[s].head_live then
+        clear_stream(streams[s]);
+      else
+        if !streams[s].head_loaded then
+          undefine streams[s].head_entry;
+        endif;
+        if !streams[s].next_loaded then
+          undefine streams[s].next_entry;
+        endif;
+        if streams[s].head_line = streams[s].tail_line then
+          undefine streams[s].next_line;
+          undefine streams[s].after_line;
+        elsif streams[s].next_line = streams[s].tail_line then
+          undefine streams[s].after_line;
+        endif;
+      endif;
+    endfor;
+
+    -- Allocation on the slice port, taken into the input register
     undefine alloc_reg;
     alloc_reg.valid := false;
     if choice < ALLOCATION_CHOICES then
-      new_line := choice / 2;
-      new_stream := choice % 2;
+      new_line := choice / STREAM_COUNT;
+      new_stream := choice % STREAM_COUNT;
       tag[new_line].busy := true;
       tag[new_line].stream := new_stream;
-      tag[new_line].crit := 0;
       tag[new_line].first := false;
+      tag[new_line].copied := false;
       for h : half_t do
         tag[new_line].pending[h] := true;
       endfor;
       push_order(expected[new_stream], new_line);
+      if TAG_FIFO then
+        next_tag := (new_line + 1) % LINE_COUNT;
+      endif;
       alloc_reg.valid := true;
       alloc_reg.line := new_line;
       alloc_reg.stream := new_stream;
-      alloc_reg.crit := 0;
     endif;
 
     -- Inputs of the next cycle
@@ -677,11 +1014,81 @@ invariant "slice line owned by one allocation"
     line_state[l].allocated -> tag[l].busy
   endforall;
 
--- A stream that still holds lines must be able to load its head entry.
-invariant "head entry reachable"
+invariant "stream registers follow allocation order"
+  forall s : stream_t do stream_in_order(s) endforall;
+
+invariant "entries belong to their lines"
   forall s : stream_t do
-    oldest_held(s) != NONE ->
-      (streams[s].head = oldest_held(s)
-       & (streams[s].head_entry.valid
-          | exists p : port_t do fill[p].valid & fill[p].stream = s endexists))
+    (streams[s].head_loaded -> streams[s].head_entry = streams[s].head_line)
+    & (streams[s].next_loaded ->
+         (streams[s].head_line != streams[s].tail_line
+          & streams[s].next_entry = streams[s].next_line))
   endforall;
+
+invariant "fills in flight belong to their lines"
+  forall c : copy_t do
+    fill[c].valid ->
+      (streams[fill[c].stream].head_live
+       & (fill[c].to_next ->
+            (!streams[fill[c].stream].next_loaded
+             & streams[fill[c].stream].head_line != streams[fill[c].stream].tail_line
+             & fill[c].entry = streams[fill[c].stream].next_line))
+       & (!fill[c].to_next ->
+            (!streams[fill[c].stream].head_loaded
+             & fill[c].entry = streams[fill[c].stream].head_line)))
+  endforall;
+
+-- Fills follow head moves, which come at most once a cycle, so two fills
+-- never meet. The copy alternation relies on it.
+invariant "one fill a cycle"
+  !(fill[0].valid & fill[1].valid);
+
+-- Deadlock freedom. While a tag is busy, a sector is still owed by the
+-- link, or some stage of the slice holds work, or a stream can pick or
+-- fill. Each of these moves a busy line closer to its return.
+invariant "a busy line can always progress"
+  (exists l : line_t do tag[l].busy endexists) ->
+    ((exists l : line_t do
+        exists h : half_t do tag[l].busy & tag[l].pending[h] endexists
+      endexists)
+     | alloc_reg.valid | flit_in.count > 0 | input_reg.count > 0 | queue.count > 0
+     | pick_reg.valid | read_reg.valid | buffer.count > 0
+     | (exists c : copy_t do fill[c].valid endexists)
+     | (exists s : stream_t do
+          streams[s].head_live
+          & (!streams[s].head_loaded
+             | line_state[streams[s].head_line].arrived[next_half(streams[s])])
+        endexists));
+
+-- Coverage of the cases that the checks are for. A cover that does not
+-- apply to a run holds trivially there.
+cover "a sector has passed an older one"
+  queue.count >= 2 & queue.position[0].held & !queue.position[1].held;
+
+cover "two halves of one line ready to leave together"
+  !BANK_FOLD
+  | (queue.count = 2 & queue.position[0].held & queue.position[1].held
+     & queue.position[0].sector.line = queue.position[1].sector.line
+     & queue.position[0].sector.half != queue.position[1].sector.half);
+
+cover "a later copy leaves behind its first copy"
+  !DUPLICATES
+  | exists i : position_n do
+      i < queue.count & queue.position[i].held & !queue.position[i].sector.first
+      & line_state[queue.position[i].sector.line].allocated
+      & line_state[queue.position[i].sector.line].arrived[queue.position[i].sector.half]
+    endexists;
+
+cover "after line reloaded from a link"
+  LINE_COUNT < 4
+  | exists s : stream_t do
+      pick_reg.valid & pick_reg.beat.last & pick_reg.beat.stream = s
+      & streams[s].head_live & streams[s].head_line != streams[s].tail_line
+      & streams[s].next_line != streams[s].tail_line
+    endexists;
+
+cover "a fill for the next entry meets the head's second beat"
+  exists c : copy_t do
+    fill[c].valid & fill[c].to_next
+    & (streams[fill[c].stream].head_sent[0] | streams[fill[c].stream].head_sent[1])
+  endexists;
