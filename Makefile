@@ -6,6 +6,7 @@ include tools/tools.mk
 -include model/model.mk
 -include flow/longan_rru.mk
 -include scripts/checks.mk
+-include scripts/timing.mk
 -include scripts/handoff.mk
 -include eco/eco.mk
 -include flow/eco.mk

@@ -1,0 +1,43 @@
+# ============================================================================
+# timing.mk  worst paths of each level for the run records
+# ============================================================================
+
+.PHONY: worst-paths-slice worst-paths-top
+
+# The final netlists and parasitics are those of checks.mk, and the top is
+# timed flat with every slice instance.
+WORST_DIR    ?= build/timing2/worst_paths
+WORST_RUNS   := func_SS shift_SS func_FF shift_FF
+WORST_LEVELS := rru_slice longan_rru
+
+worst_sdc_rru_slice  := constraints/rru_slice.sdc
+worst_sdc_longan_rru := constraints/longan_rru.sdc
+worst_targets         = $(foreach run,$(WORST_RUNS),worst-paths-$(1)-$(run))
+
+worst-paths-slice: $(call worst_targets,rru_slice)
+	cat $(foreach run,$(WORST_RUNS),$(WORST_DIR)/rru_slice_$(run).rst) > $(WORST_DIR)/rru_slice.rst
+	@cat $(WORST_DIR)/rru_slice.rst
+
+worst-paths-top: $(call worst_targets,longan_rru)
+	cat $(foreach run,$(WORST_RUNS),$(WORST_DIR)/longan_rru_$(run).rst) > $(WORST_DIR)/longan_rru.rst
+	@cat $(WORST_DIR)/longan_rru.rst
+
+# One sta session for each level, mode and corner; make -j runs them side by
+# side. $* is LEVEL-MODE_CORNER.
+worst_level  = $(word 1,$(subst -, ,$(1)))
+worst_mode   = $(word 1,$(subst _, ,$(word 2,$(subst -, ,$(1)))))
+worst_corner = $(word 2,$(subst _, ,$(word 2,$(subst -, ,$(1)))))
+
+WORST_PATH_RUNS := $(foreach level,$(WORST_LEVELS),$(call worst_targets,$(level)))
+
+.PHONY: $(WORST_PATH_RUNS)
+$(WORST_PATH_RUNS): worst-paths-%:
+	@mkdir -p $(WORST_DIR)
+	rm -f $(WORST_DIR)/$(subst -,_,$*).*
+	WORST_LEVEL=$(call worst_level,$*) WORST_MODE=$(call worst_mode,$*) WORST_CORNER=$(call worst_corner,$*) \
+	WORST_LIBS="$(LIBS_$(call worst_corner,$*))" WORST_SDC=$(worst_sdc_$(call worst_level,$*)) WORST_OUT=$(WORST_DIR) \
+	WORST_SLICE_NETLIST=$(SLICE_FINAL_V) WORST_TOP_NETLIST=$(TOP_FINAL_V) \
+	WORST_SLICE_PARASITICS=$(SLICE_SPEF_DIR) WORST_TOP_PARASITICS=$(TOP_SPEF_DIR) \
+	  sta -no_splash -exit scripts/worst_paths.tcl > $(WORST_DIR)/$(subst -,_,$*).log 2>&1; \
+	  status=$$?; grep '^worst: FAIL' $(WORST_DIR)/$(subst -,_,$*).log; \
+	  test -s $(WORST_DIR)/$(subst -,_,$*).rst || { tail -n 5 $(WORST_DIR)/$(subst -,_,$*).log; exit 1; }; exit $$status
