@@ -7,14 +7,14 @@ import argparse
 import re
 import sys
 
-# Bump array, in um. Each rail's lattice starts 10 um (VDD) or 30 um (VSS)
-# from the west edge. In y a VSS row runs along the middle of the strip and
-# the VDD rows lie half a pitch off it, so that the flit datapath at the
-# west end of the strip keeps a bump of each rail near it whatever the
-# slices' height.
+# Bump array, in um. Each rail's lattice starts 10 um (VSS) or 30 um (VDD)
+# from the west edge. In y a VDD row runs along the middle of the strip and
+# VSS rows along its two edges, half a pitch off, so that the flit datapath
+# and the first column tap's clock leaf buffers at the west end of the strip
+# keep a bump of each rail within about 13 um whatever the slices' height.
 PITCH = 40.0
-FIRST_X = {"VDD": 10.0, "VSS": 30.0}
-ROW_OFFSET = {"VDD": 20.0, "VSS": 0.0}
+FIRST_X = {"VDD": 30.0, "VSS": 10.0}
+ROW_OFFSET = {"VDD": 0.0, "VSS": 20.0}
 PAD = 16.0
 POINT_STEP = 4.0
 LAYER = "M9"

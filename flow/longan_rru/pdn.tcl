@@ -20,11 +20,14 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Strip, bands and mesh
 # ============================================================================
 
-# Thin M5 straps take the rails up to the mesh, which runs over the whole
+# M5 straps take the rails up to the mesh, which runs over the whole
 # block, slices included. Its M9 straps are the block's pins, 2.0 um wide
 # (the most the kit allows) every 10.8 um, as are the M8 straps. The first M5
 # strap stands 1.8 um from the west edge, since the link port buffers there
 # drew 38 mV of drop along 8 um of M2 rail to a strap further in. The M5
+# straps are 0.216 um wide, so that each rail meets them with more cuts: at
+# 0.12 um the clock leaf buffers at the west end of the strip drew 2.04% of
+# VSS drop with a bump 5 um away. The M5
 # straps stay at least 0.9 um from the M7 straps over the slices, whose ends
 # reach into the bands to meet the M8 straps there: where both grids dropped
 # vias onto one M8 crossing, their V7 cuts broke the spacing rule.
@@ -33,7 +36,7 @@ define_pdn_grid -name block -voltage_domains CORE -pins M9
 
 add_pdn_stripe -grid block -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid block -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid block -layer M5 -width 0.12  -spacing 0.072 -pitch 10.8 -offset 1.8
+add_pdn_stripe -grid block -layer M5 -width 0.216 -spacing 0.072 -pitch 10.8 -offset 1.8
 add_pdn_stripe -grid block -layer M8 -width 2.0   -spacing 1.2   -pitch 10.8 -offset 4.0
 add_pdn_stripe -grid block -layer M9 -width 2.0   -spacing 1.2   -pitch 10.8 -offset 4.0
 
