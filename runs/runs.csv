@@ -14,3 +14,8 @@ rru_slice_signoff_r6,rru_slice,fcc88f2,signoff,0.0141,0,0.0055,0,0,5284,SIGNOFF 
 longan_rru_route_r2,longan_rru,fcc88f2+,detailed route,0.0025,0,0.0077,0,34,5733,mesh 2.0 um every 10.8 um; ports rebuffered after repair; 34 M7 end-of-line markers at the north pins
 longan_rru_signoff_r1,longan_rru,0ef4fc3+,signoff,0.0035,0,-0.0020,0,14749,5733,20 checks pass; grid cut pitches, slice abstract, mesh width, a port buffer and the slice's bench fail
 longan_rru_signoff_r2,longan_rru,7723563,signoff,0.0169,0,0.0032,0,0,5443,28 checks pass; VSS drop 2.02% against 2.0%; bumps moved after it
+rru_slice_signoff_r7,rru_slice,98f2777,signoff,0.0200,0,-0.0009,0,0,5332,taller slice 21674 um2; hold -0.9 ps at scan_in[3] on extracted wires; bench runs on an unfinished testbench
+rru_slice_signoff_r8,rru_slice,3171ea6,signoff,0.0072,0,0.0064,0,0,5332,all checks pass but record (outline changed); hold repaired on extracted routes with a 6 ps margin
+longan_rru_route_r3,longan_rru,98f2777+,detailed route,0.0105,0,0.0076,0,316,,taller block; strip M5 straps at the slice ingress edges; vias dropped on pins into slice M6
+longan_rru_route_r4,longan_rru,98f2777+,clock tree,,,,,,,slice clock balance within 8 ps not reached; stage stopped
+longan_rru_route_r5,longan_rru,3171ea6,detailed route,0.0043,0,0.0102,0,0,,straps kept off ingress edges; slice clocks on BUFx12f (-5.8/-8.4 ps); clean

@@ -234,24 +234,31 @@ check-targets-bad:
 # Sign-off of every level
 # ============================================================================
 
-checks: equiv-slice check-reset-x check-scan check-flat-timing check-targets
+checks: equiv-slice check-reset-x check-scan check-flat-timing check-targets check-bumps-top \
+        port-tables-check
+
+SIGNOFF_RUN = flock $(SIGNOFF_LOCK) signoff run
 
 # Every level to GDS, the whole sign-off run of the slice and then of the
-# top, one at a time under the machine's lock, and then the project's own
-# checks. Every step runs even after a failure, so that one run shows all
-# that is open; the exit status is 1 if any failed.
+# top, one at a time under the machine's lock, the project's own checks, and
+# then the same for the ECO. Every step runs even after a failure, so that
+# one run shows all that is open; the exit status is 1 if any failed.
 signoff:
 	@status=0; \
 	step() { echo "== $$*"; "$$@" || { echo "== FAILED: $$*"; status=1; }; }; \
-	step $(MAKE) --no-print-directory gds-slice views-slice; \
-	step flock $(SIGNOFF_LOCK) signoff run signoff/rru_slice.toml -j $(SIGNOFF_JOBS); \
-	step $(MAKE) --no-print-directory gds-top; \
-	step flock $(SIGNOFF_LOCK) signoff run signoff/longan_rru.toml -j $(SIGNOFF_JOBS); \
+	step $(MAKE) --no-print-directory gds-slice views-slice picture-slice; \
+	step $(SIGNOFF_RUN) signoff/rru_slice.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/rru_slice; \
+	step $(MAKE) --no-print-directory signoff-one-slice; \
+	step $(MAKE) --no-print-directory gds-top picture-routed-top; \
+	step $(MAKE) --no-print-directory check-bumps-top; \
+	step $(SIGNOFF_RUN) signoff/longan_rru.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/longan_rru; \
 	step $(MAKE) --no-print-directory equiv-slice; \
 	step $(MAKE) --no-print-directory check-reset-x; \
 	step $(MAKE) --no-print-directory check-scan; \
 	step $(MAKE) --no-print-directory -j $(FLAT_JOBS) check-flat-timing; \
 	step $(MAKE) --no-print-directory check-targets; \
+	step $(MAKE) --no-print-directory port-tables-check; \
+	step $(MAKE) --no-print-directory signoff-eco; \
 	if [ $$status -ne 0 ]; then echo "signoff: some steps failed"; fi; exit $$status
 
 # ============================================================================
@@ -287,3 +294,24 @@ ONE_SLICE_OUT ?= $(SIGNOFF_OUT)/rru_slice_one_slice
 
 signoff-one-slice:
 	signoff run signoff/rru_slice_one_slice.toml --only power,ir -j $(CHECK_THREADS) --out $(ONE_SLICE_OUT)
+
+# ============================================================================
+# Sign-off of the ECO
+# ============================================================================
+
+.PHONY: signoff-eco
+
+# The patched tree and its synthesis, the ECO on the frozen routed slice and
+# its proof against the patched RTL, then each ECO level's whole sign-off
+# run and flat timing on the ECO's parasitics. Steps run on after a failure.
+signoff-eco:
+	@status=0; \
+	step() { echo "== $$*"; "$$@" || { echo "== FAILED: $$*"; status=1; }; }; \
+	step $(MAKE) --no-print-directory eco-tree eco-synth-slice; \
+	step $(MAKE) --no-print-directory eco-layout-slice; \
+	step $(MAKE) --no-print-directory eco-equiv-slice; \
+	step $(SIGNOFF_RUN) signoff/rru_slice_eco.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/rru_slice_eco; \
+	step $(MAKE) --no-print-directory eco-gds-top; \
+	step $(SIGNOFF_RUN) signoff/longan_rru_eco.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/longan_rru_eco; \
+	step $(MAKE) --no-print-directory eco-flat-timing ECO_SIGNOFF=$(SIGNOFF_OUT)/rru_slice_eco; \
+	if [ $$status -ne 0 ]; then echo "signoff-eco: some steps failed"; fi; exit $$status
