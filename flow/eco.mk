@@ -15,7 +15,7 @@ ECO_WORK_DIR     ?= build/eco_layout/rru_slice
 ECO_OUT_DIR      ?= build/eco/rru_slice
 ECO_FLOW         := flow/rru_slice_eco
 ECO_LOGS         := $(ECO_WORK_DIR)/logs
-ECO_COMMON       := $(wildcard flow/common/*.tcl) flow/rru_slice/settings.tcl \
+ECO_COMMON       := $(wildcard flow/common/*.tcl) $(wildcard $(FLOW_HOOKS)/*.tcl) flow/rru_slice/settings.tcl \
                     $(ECO_FLOW)/settings.tcl $(ECO_FLOW)/eco.tcl
 
 $(ECO_WORK_DIR)/%: export BUILD_DIR = $(ECO_WORK_DIR)

@@ -95,7 +95,7 @@ into build/eco_layout/signoff and from the frozen slice's own run.
 Figure                                     Frozen      Fold only   ECO
 =========================================  ==========  ==========  ==========
 Cells added                                            20          20
-Cells resized (of them moved, up to 1 um)              0           74 (17)
+Cells resized (of them moved, up to 2 um)              0           74 (17)
 Nets rerouted                                          54          54 + 262
 Setup WNS, SS, in flow                     +3.6 ps     -81.6 ps    +11.9 ps
 Setup TNS, SS, in flow                     0           -40.5 ns    0
@@ -173,17 +173,23 @@ GDS. Timed on its extracted routes with the ECO views, the block
 equals 8_final.def, and 8_eco.gds merges 6_eco.gds. The table below gives
 the block's figures.
 
-=====================================  ==========  ==========
-Figure                                 Frozen      ECO views
-=====================================  ==========  ==========
-Setup WNS, SS, in flow                 +7.53 ps    +7.5 ps
-Hold WNS, in flow                      +10.25 ps   +10.2 ps
-Flat func SS setup / hold              see 7       +17.1 / +36.8 ps
-Flat func FF setup / hold              see 7       +195.7 / +8.3 ps
-=====================================  ==========  ==========
+=====================================  ================  ================
+Figure                                 Frozen            ECO
+=====================================  ================  ================
+Setup WNS, SS, in flow                 +7.53 ps          +7.5 ps
+Hold WNS, in flow                      +10.25 ps         +10.2 ps
+Flat func SS setup / hold              +19.1 / +36.8 ps  +17.1 / +36.8 ps
+Flat func FF setup / hold              +195.4 / +8.7 ps  +195.7 / +8.3 ps
+Flat shift SS setup / hold             not run           +322.8 / +36.8 ps
+Flat shift FF setup / hold             not run           +654.6 / +7.9 ps
+=====================================  ================  ================
 
-Flat timing ran with the slice's sign-off netlist and parasitics and the
-block's own extraction (one rules set for both corners).
+Flat timing ran the project's script with each slice's sign-off netlist and
+parasitics (the frozen slice's own run and the ECO run of section 4) and the
+block's own extraction, one rules set for both corners. The ECO figures come
+from ``make eco-flat-timing``, the frozen ones from the same targets with the
+frozen slice's files. The worst flat paths are the block's ``ret_ready``
+inputs and the scan ports, which the fold does not reach.
 
 6 Runtime
 =========
@@ -192,7 +198,8 @@ The whole chain (netlist of the frozen slice, bank loads, fold, two repair
 rounds, fill, views at three corners, GDS, equivalence proof, block timing
 and GDS) took 1 min 56 s on 4 threads. The fold stage and each repair round
 take about 10 s, of which the router takes 1 to 3 s. The 13 sign-off checks
-took 8 min, and each flat timing corner about 8 min.
+took 8 min. The four flat timing runs took 69 min one after the other, on a
+machine shared with other runs.
 
 7 Not checked
 =============
@@ -200,9 +207,9 @@ took 8 min, and each flat timing corner about 8 min.
 - DRC and LVS of the ECO GDS, gate-level simulation, power, IR and the
   bench goals were not run in sign-off.
 - The block's sign-off (signoff/longan_rru_eco.toml) was not run.
-- Flat timing of the frozen slice on the same block was not run, so the
-  flat figures have no frozen column. The shift-mode flat runs are given
-  only if section 5 lists them.
+- Flat timing of the frozen slice in shift mode was not run.
+- The block's flat figures use the flow's extraction of the block, not the
+  sign-off extraction with its via resistances.
 - Both frozen databases were rebuilt during the work (slice route at 06:53,
   block route at 08:32). The figures above are for those versions, and a
   later rebuild needs ``make eco-layout-slice eco-top eco-gds-top`` again.
