@@ -13,7 +13,9 @@
 # lines here spell them out.
 CHECK_DIR       := build/checks
 CHECK_THREADS   ?= 4
-FLAT_JOBS       ?= $(CHECK_THREADS)
+# A flat session holds eight slices and takes 10 GB or more, so at most two
+# run side by side.
+FLAT_JOBS       ?= 2
 SIGNOFF_LOCK    ?= /var/cache/longan/signoff.lock
 
 # Final layouts and what the sign-off runs write from them
