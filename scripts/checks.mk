@@ -317,3 +317,21 @@ signoff-eco:
 	step $(SIGNOFF_RUN) signoff/longan_rru_eco.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/longan_rru_eco; \
 	step $(MAKE) --no-print-directory eco-flat-timing ECO_SIGNOFF=$(SIGNOFF_OUT)/rru_slice_eco; \
 	if [ $$status -ne 0 ]; then echo "signoff-eco: some steps failed"; fi; exit $$status
+
+# ============================================================================
+# Stream table mutants proved unobservable at the slice's ports
+# ============================================================================
+
+.PHONY: proof-stream-table
+
+PROOF_DIR ?= $(CHECK_DIR)/proofs
+
+# Each mutant's stream table runs beside the slice's own from one state; the
+# pair task holds a fault that the bench catches and must fail.
+proof-stream-table:
+	rm -rf $(PROOF_DIR) && mkdir -p $(PROOF_DIR)
+	python3 proofs/mutate_stream_table.py . $(abspath $(PROOF_DIR))
+	sed -e 's|@ROOT@|$(CURDIR)|' -e 's|@WORK@|$(abspath $(PROOF_DIR))|' proofs/stream_table_mutants.sby \
+	  > $(PROOF_DIR)/stream_table_mutants.sby
+	cd $(PROOF_DIR) && sby -j 4 -f stream_table_mutants.sby m98 m103 t2 t25 t92 t24 reach
+	cd $(PROOF_DIR) && ! sby -f stream_table_mutants.sby pair

@@ -1,0 +1,265 @@
+// ============================================================================
+// stream_table_shadow.sv  slice with a mutated stream table beside its own
+// ============================================================================
+
+module stream_table_shadow (
+  input  logic                  core_clk,
+  input  logic                  core_rst_n,
+  input  logic [1:0]            in_valid,
+  input  logic [1:0][6:0]       in_line,
+  input  logic [1:0]            in_half,
+  input  logic [1:0][1:0]       in_status,
+  input  logic [1:0][255:0]     in_data,
+  input  logic                  alloc_valid,
+  input  logic [6:0]            alloc_line,
+  input  logic [1:0]            alloc_stream,
+  input  logic [1:0]            alloc_crit,
+  input  logic [51:0]           alloc_addr,
+  input  logic                  cfg_crit_first,
+  input  logic                  scan_en,
+  input  logic [3:0]            scan_in,
+  input  logic                  ret_ready,
+
+  // Outputs of the units that stand in for the rest of the slice, and a
+  // line of the link table
+  input  logic [`FREE_BITS-1:0] free,
+  input  logic [6:0]            free_link
+);
+
+  // ==========================================================================
+  // Slice and shadow
+  // ==========================================================================
+
+  rru_slice dut (
+    .core_clk       (core_clk),
+    .core_rst_n     (core_rst_n),
+    .in_valid       (in_valid),
+    .in_line        (in_line),
+    .in_half        (in_half),
+    .in_status      (in_status),
+    .in_data        (in_data),
+    .in_credit      (),
+    .alloc_valid    (alloc_valid),
+    .alloc_line     (alloc_line),
+    .alloc_stream   (alloc_stream),
+    .alloc_crit     (alloc_crit),
+    .alloc_addr     (alloc_addr),
+    .cfg_crit_first (cfg_crit_first),
+    .err_unalloc    (),
+    .err_duplicate  (),
+    .err_busy       (),
+    .err_poison     (),
+    .err_status     (),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (),
+    .ret_valid      (),
+    .ret_ready      (ret_ready),
+    .ret_data       (),
+    .ret_line       (),
+    .ret_stream     (),
+    .ret_seq        (),
+    .ret_addr       (),
+    .ret_half       (),
+    .ret_chunk      (),
+    .ret_last       (),
+    .ret_error      ()
+  );
+
+  // The mutated stream, any one, fixed for the whole run
+  logic [1:0] mutant_stream;
+
+  always_ff @(posedge core_clk) begin
+    mutant_stream <= mutant_stream;
+  end
+
+  logic                  link_write;
+  logic [6:0]            link_write_line;
+  logic [6:0]            link_read_line;
+  logic                  tag_write;
+  logic [6:0]            tag_write_line;
+  logic [63:0]           tag_write_data;
+  logic [1:0]            tag_read;
+  logic [1:0][6:0]       tag_read_line;
+  logic [3:0]            head_loaded;
+  logic [3:0][6:0]       head_line;
+  logic [3:0][1:0]       head_crit;
+  logic [3:0][7:0]       head_seq;
+  logic [3:0][51:0]      head_addr;
+  logic [3:0][1:0]       head_sent;
+
+  // The shadow takes the slice's own inputs to the stream table. Its link
+  // read gives the slice's value for the same line, else any value.
+  logic [6:0]            shadow_link_value;
+
+  assign shadow_link_value = (link_read_line == dut.u_streams.link_read_line) ?
+                             dut.u_streams.link_read_value : free_link;
+
+  stream_table_mutant u_shadow (
+    .clk             (core_clk),
+    .rst_n           (dut.rst_n),
+    .mutant_stream   (mutant_stream),
+    .alloc_take      (dut.u_streams.alloc_take),
+    .alloc_line      (dut.u_streams.alloc_line),
+    .alloc_stream    (dut.u_streams.alloc_stream),
+    .alloc_crit      (dut.u_streams.alloc_crit),
+    .alloc_addr      (dut.u_streams.alloc_addr),
+    .grant           (dut.u_streams.grant),
+    .grant_half      (dut.u_streams.grant_half),
+    .pick_valid      (dut.u_streams.pick_valid),
+    .pick_stream     (dut.u_streams.pick_stream),
+    .pick_last       (dut.u_streams.pick_last),
+    .link_write      (link_write),
+    .link_write_line (link_write_line),
+    .link_read_line  (link_read_line),
+    .link_read_value (shadow_link_value),
+    .tag_write       (tag_write),
+    .tag_write_line  (tag_write_line),
+    .tag_write_data  (tag_write_data),
+    .tag_read        (tag_read),
+    .tag_read_line   (tag_read_line),
+    .tag_read_data   (dut.u_streams.tag_read_data),
+    .head_loaded     (head_loaded),
+    .head_line       (head_line),
+    .head_crit       (head_crit),
+    .head_seq        (head_seq),
+    .head_addr       (head_addr),
+    .head_sent       (head_sent)
+  );
+
+  // ==========================================================================
+  // Start
+  // ==========================================================================
+
+  // Both copies start from one state, with the slice's reset register low,
+  // so the first edge is a reset edge.
+  logic first = 1'b1;
+
+  always_ff @(posedge core_clk) begin
+    first <= 1'b0;
+  end
+
+  always_comb begin
+    if (first) begin
+      assume (dut.rst_n == 1'b0);
+      assume (u_shadow.head_live      == dut.u_streams.head_live);
+      assume (u_shadow.head_loaded    == dut.u_streams.head_loaded);
+      assume (u_shadow.head_line      == dut.u_streams.head_line);
+      assume (u_shadow.head_sent      == dut.u_streams.head_sent);
+      assume (u_shadow.head_entry     == dut.u_streams.head_entry);
+      assume (u_shadow.tail_line      == dut.u_streams.tail_line);
+      assume (u_shadow.next_loaded    == dut.u_streams.next_loaded);
+      assume (u_shadow.next_line      == dut.u_streams.next_line);
+      assume (u_shadow.next_entry     == dut.u_streams.next_entry);
+      assume (u_shadow.after_line     == dut.u_streams.after_line);
+      assume (u_shadow.sequence_count == dut.u_streams.sequence_count);
+      assume (u_shadow.fill_valid     == dut.u_streams.fill_valid);
+      assume (u_shadow.fill_stream    == dut.u_streams.fill_stream);
+      assume (u_shadow.fill_next      == dut.u_streams.fill_next);
+      assume (u_shadow.port_swap      == dut.u_streams.port_swap);
+    end
+  end
+
+  // ==========================================================================
+  // Invariants
+  // ==========================================================================
+
+  // Registers that hold the same value in both copies
+  always_comb begin
+    if (!first) begin
+      assert (u_shadow.head_live      == dut.u_streams.head_live);
+      assert (u_shadow.head_loaded    == dut.u_streams.head_loaded);
+      assert (u_shadow.head_line      == dut.u_streams.head_line);
+      assert (u_shadow.head_sent      == dut.u_streams.head_sent);
+      assert (u_shadow.head_entry     == dut.u_streams.head_entry);
+      assert (u_shadow.tail_line      == dut.u_streams.tail_line);
+      assert (u_shadow.next_loaded    == dut.u_streams.next_loaded);
+      assert (u_shadow.next_entry     == dut.u_streams.next_entry);
+      assert (u_shadow.sequence_count == dut.u_streams.sequence_count);
+      assert (u_shadow.fill_valid     == dut.u_streams.fill_valid);
+      assert (u_shadow.port_swap      == dut.u_streams.port_swap);
+    end
+  end
+
+  // A fill's stream and target count only while it is in flight.
+  for (genvar p = 0; p < 2; p++) begin : g_fill
+    always_comb begin
+      if (!first && dut.u_streams.fill_valid[p]) begin
+        assert (u_shadow.fill_stream[p] == dut.u_streams.fill_stream[p]);
+        assert (u_shadow.fill_next[p]   == dut.u_streams.fill_next[p]);
+      end
+    end
+  end
+
+  // The next and after lines need to agree only where the stream has them.
+  // In the cycle after a head moves on (stale) the after line is reloaded
+  // from its link before anything reads it.
+  for (genvar s = 0; s < 4; s++) begin : g_stream
+    logic has_next;
+    logic has_after;
+
+    assign has_next  = dut.u_streams.multiple[s];
+    assign has_after = dut.u_streams.multiple[s] & ~dut.u_streams.pair[s] & ~dut.u_streams.stale[s];
+
+    always_comb begin
+      if (!first) begin
+        assert (!has_next || u_shadow.next_line[s] == dut.u_streams.next_line[s]);
+        assert (!has_after || u_shadow.after_line[s] == dut.u_streams.after_line[s]);
+        assert (!dut.u_streams.stale[s] || dut.u_streams.head_sent[s] == 2'b00);
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Outputs of the stream table
+  // ==========================================================================
+
+  // The tag RAM's read clock and read enable are both low without a read,
+  // so its address counts only with a read. The link read address goes
+  // nowhere but back into the stream table, above.
+  always_comb begin
+    if (!first) begin
+      assert (link_write      == dut.u_streams.link_write);
+      assert (link_write_line == dut.u_streams.link_write_line);
+      assert (tag_write       == dut.u_streams.tag_write);
+      assert (tag_write_line  == dut.u_streams.tag_write_line);
+      assert (tag_write_data  == dut.u_streams.tag_write_data);
+      assert (tag_read        == dut.u_streams.tag_read);
+      assert (!tag_read[0] || tag_read_line[0] == dut.u_streams.tag_read_line[0]);
+      assert (!tag_read[1] || tag_read_line[1] == dut.u_streams.tag_read_line[1]);
+      assert (head_loaded     == dut.u_streams.head_loaded);
+      assert (head_line       == dut.u_streams.head_line);
+      assert (head_crit       == dut.u_streams.head_crit);
+      assert (head_seq        == dut.u_streams.head_seq);
+      assert (head_addr       == dut.u_streams.head_addr);
+      assert (head_sent       == dut.u_streams.head_sent);
+    end
+  end
+
+  // ==========================================================================
+  // Reach of the mutants
+  // ==========================================================================
+
+  // The triple mutants act where a head moves on with an allocation to its
+  // stream of three or more lines, and the stale mutant where the pick
+  // register holds a last beat without a pick.
+  logic moves_on;
+  logic three_lines;
+  logic last_without_pick;
+
+  assign moves_on          = dut.u_streams.advance[mutant_stream] & dut.u_streams.alloc_here[mutant_stream] &
+                             dut.u_streams.multiple[mutant_stream] & ~dut.u_streams.pair[mutant_stream];
+  assign three_lines       = dut.u_streams.after_line[mutant_stream] == dut.u_streams.tail_line[mutant_stream];
+  assign last_without_pick = ~dut.u_streams.pick_valid & dut.u_streams.pick_last &
+                             (dut.u_streams.pick_stream == mutant_stream) &
+                             dut.u_streams.multiple[mutant_stream] & ~dut.u_streams.pair[mutant_stream];
+
+  always_comb begin
+    if (!first) begin
+      cover (moves_on && three_lines);
+      cover (moves_on && !three_lines);
+      cover (last_without_pick);
+    end
+  end
+
+endmodule
