@@ -21,6 +21,7 @@ longan_rru_route_r4,longan_rru,98f2777+,clock tree,,,,,,,slice clock balance wit
 longan_rru_route_r5,longan_rru,3171ea6,detailed route,0.0043,0,0.0102,0,0,,straps kept off ingress edges; slice clocks on BUFx12f (-5.8/-8.4 ps); clean
 release_r1_rru_slice,rru_slice,df66446,signoff,0.0072,0,0.0064,0,0,5332,make signoff on a clean checkout; SIGNOFF PASS (29 checks)
 release_r1_longan_rru,longan_rru,df66446,signoff,0.0096,0,0.0101,0,0,5265,make signoff on a clean checkout; SIGNOFF PASS (30 checks); IR 1.47/1.42%
+longan_rru_signoff_r3,longan_rru,4adf682,signoff,0.0020,0,0.0107,0,0,5478,26 checks pass; VSS drop 2.18% at the strip's west end; levels failed on the slice's stale record
 longan_rru_route_r6,longan_rru,aa3c099+,detailed route,0.0022,0,0.0070,0,630,,M5 straps every 5.4 um: V7 cuts of the new stacks meet the slice grid's M7 straps; withdrawn
 longan_rru_route_r7,longan_rru,f0e51c4,detailed route,0.0075,0,0.0103,0,0,,allowance only on the losing ports (1,200 fewer hold buffers); VSS drop 2.30% then 2.04% with VSS bumps at the west end
 longan_rru_route_r8,longan_rru,7f0beed,detailed route,0.0067,0,0.0106,0,0,,M5 straps 0.216 um wide; allowance only on the losing ports; IR 1.47/1.42%
