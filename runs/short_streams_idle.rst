@@ -128,3 +128,46 @@ write check only resynchronizes the rebuilt queue, and the issue check skips
 slices whose queue is not exact, so runs with a random ``ret_ready`` check
 the issue timing only between stalls. Head entry fills are not modelled,
 which is what the 3 cycles of margin in the watch still cover.
+
+6 Core reset with the ECO map
+=============================
+
+With the patches of the ECO applied, the sign-off bench failed the write
+check in two runs, and passed it with the frozen tree:
+
+.. code-block:: text
+
+   BENCH FAIL: reset_core: cycle 311: slice 4 line 91 half 1: beat in cycle
+   310, but the sector queue holds the half until edge 308
+   BENCH FAIL: reset_both: cycle 347: slice 4 line 91 half 1: beat in cycle
+   346, but the sector queue holds the half until edge 344
+
+This was a fault of the testbench. In ``+test=reset_core`` the first flit
+after the core reset (port cycle 301) carries both halves of line 91 for
+slice 4. The credit pulses that follow the reset absorb its issue, so the
+rebuilt queue takes its sectors one cycle late and is marked inexact. The
+waveform shows both halves leaving the design's queue in cycle 306, in banks
+3 and 2, the pick of half 1 in cycle 308 and its beat in cycle 310, which is
+the latency of 9 cycles that section 8.1 gives after the ECO. The rebuilt
+queue lets both halves leave in cycle 307 and then is empty, so after ten
+quiet cycles it was marked exact again and the beat was judged against the
+late write edge. With the frozen map the two halves share bank 3, half 0
+leaves the rebuilt queue only in cycle 309, and the queue was still inexact
+when the beat came.
+
+The write check now keeps the edge at which its slice's queue became exact
+again, and takes a write modelled at or before that edge as it takes a write
+after a stall. The change does not depend on the bank map. The table below
+gives the bench items of the three sign-off configurations after the change.
+
+=========================  ============  =============
+Configuration              Before        After
+=========================  ============  =============
+``rru_slice_eco``          12 of 14      14 of 14
+``longan_rru``             not rerun     14 of 14
+``rru_slice``              not rerun     13 of 13
+=========================  ============  =============
+
+The patched run gives ``bench_stride_sectors_per_kcycle`` = 1000 and
+``bench_head_latency_cycles`` = 10. The mutant runs were not repeated after
+this change.
