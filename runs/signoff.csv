@@ -34,3 +34,21 @@ rru_slice,setup_slack_ns,0.007226
 rru_slice,synth_cells,29829
 rru_slice,timed_endpoints,29212
 rru_slice,wire_length_um,371975
+rru_slice_eco,bench_cycles,5278
+rru_slice_eco,bench_head_latency_cycles,10
+rru_slice_eco,bench_link_sectors_per_kcycle,2000
+rru_slice_eco,bench_slice_return_time_cycles,293
+rru_slice_eco,bench_slice_sectors_per_kcycle,1000
+rru_slice_eco,bench_stride_sectors_per_kcycle,1000
+rru_slice_eco,cell_area_um2,5336.34
+rru_slice_eco,core_area_um2,21674
+rru_slice_eco,die_area_um2,21674
+rru_slice_eco,excepted_endpoints,0
+rru_slice_eco,exceptions,2
+rru_slice_eco,hold_slack_ns,0.006391
+rru_slice_eco,period_ns,1
+rru_slice_eco,power_mw,30.4612
+rru_slice_eco,setup_slack_ns,0.017221
+rru_slice_eco,synth_cells,29347
+rru_slice_eco,timed_endpoints,29212
+rru_slice_eco,wire_length_um,372589
