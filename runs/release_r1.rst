@@ -176,7 +176,23 @@ start that is the final layout itself:
    ERROR frozen       0 of 1 items passed, 34 s
            error run: frozen.start is the final layout itself
 
-The block ECO's other checks ran on in the same run (BLOCK_ECO_RESULT).
+The block ECO's other checks ran on in the same run. Timing (42 of 42 items),
+IR, LVS, routing, bench (15 items, the stride run among them) and gate-level
+simulation passed; the mutant check failed with 24 of 30 mutants caught (80%
+against 85%) on the ECO tree with the testbench of df66446, whose draw on
+the patched RTL differs from the frozen one:
+
+.. code-block:: text
+
+   FAIL  mutants      1 of 2 items passed
+     fail all: 80 % (at least 85), 24 of 30 caught (0 others proved equivalent)
+     note: survivor 0 (all): sector_queue.sv:237: bit 0 of a constant inverted
+           in 'older[i][j] <= 1'b0;', in the logic of u_slice0.u_queue.older
+     note: survivor 2 (all): stream_table.sv:91: u_slice7.u_streams.pair[2]
+           stuck at 0 in '!pair[s]', in the logic of u_slice7.u_streams.triple
+
+The testbench of c49afeb and b0a1844, which kills further queue mutants, was
+not yet in that run.
 
 5 Not run or not judged
 =======================

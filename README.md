@@ -107,8 +107,9 @@ the slice ECO passed 29 sign-off checks and failed the record check, since
 runs/signoff.csv had no row for its configuration yet (added since). The
 block's ECO leaves its routed database as it was, so its DEF equals the
 frozen one, and the sign-off command's frozen check stops on that ("frozen.start
-is the final layout itself"); the block ECO's other checks are in
-runs/release_r1.rst.
+is the final layout itself"). The block ECO met timing, IR, LVS and the
+bench, and its mutant check read 80% against 85% with the testbench of
+df66446 (runs/release_r1.rst).
 The ECO is not released: release 1.0 waits for one run in which every level,
 the ECO included, passes from a clean checkout.
 
