@@ -239,7 +239,10 @@ check-targets-bad:
 checks: equiv-slice check-reset-x check-scan check-flat-timing check-targets check-bumps-top \
         port-tables-check
 
-SIGNOFF_RUN = flock $(SIGNOFF_LOCK) signoff run
+# SIGNOFF_RECORD=--record writes each whole run's figures to
+# runs/signoff.csv, for the release run whose figures are committed.
+SIGNOFF_RECORD ?=
+SIGNOFF_RUN = flock $(SIGNOFF_LOCK) signoff run $(SIGNOFF_RECORD)
 
 # Every level to GDS, the whole sign-off run of the slice and then of the
 # top, one at a time under the machine's lock, the project's own checks, and
@@ -314,9 +317,29 @@ signoff-eco:
 	step $(MAKE) --no-print-directory eco-equiv-slice; \
 	step $(SIGNOFF_RUN) signoff/rru_slice_eco.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/rru_slice_eco; \
 	step $(MAKE) --no-print-directory eco-gds-top; \
+	step $(MAKE) --no-print-directory check-eco-top-def; \
 	step $(SIGNOFF_RUN) signoff/longan_rru_eco.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/longan_rru_eco; \
 	step $(MAKE) --no-print-directory eco-flat-timing ECO_SIGNOFF=$(SIGNOFF_OUT)/rru_slice_eco; \
 	if [ $$status -ne 0 ]; then echo "signoff-eco: some steps failed"; fi; exit $$status
+
+# The block's ECO found nothing to repair on the ECO slice's views, so its
+# DEF must be the frozen block's routed DEF: this equality stands for pins,
+# pin order, outline and placement at this level, which the sign-off
+# command's frozen table (started from the netlist) does not compare.
+.PHONY: check-eco-top-def check-eco-top-def-bad
+
+ECO_TOP_DEF ?= build/eco/longan_rru/8_eco.def
+
+check-eco-top-def:
+	python3 scripts/same_def.py $(TOP_FINAL_DEF) $(ECO_TOP_DEF)
+
+# One pin of a copy moved by four tracks
+check-eco-top-def-bad:
+	mkdir -p $(CHECK_DIR)/bad
+	python3 scripts/doctor.py move-pin $(ECO_TOP_DEF) $(CHECK_DIR)/bad/top_eco_pin.def core_rst_n 0.864
+	if $(MAKE) --no-print-directory check-eco-top-def ECO_TOP_DEF=$(CHECK_DIR)/bad/top_eco_pin.def; then \
+	  echo "check-eco-top-def-bad: the check passed a DEF with a pin moved"; exit 1; \
+	else echo "check-eco-top-def-bad: the check failed on the moved pin, as it must"; fi
 
 # ============================================================================
 # Stream table mutants proved unobservable at the slice's ports

@@ -13,6 +13,7 @@ usage: doctor.py KIND IN OUT [ARGUMENT...]
   replace        any text: the first ARGUMENT becomes the second ARGUMENT
   widen-rows     DEF: every row holds twice its sites
   move           DEF: component ARGUMENT moves by the second ARGUMENT in um
+  move-pin       DEF: pin ARGUMENT moves by the second ARGUMENT in um along x
   all-slvt       netlist: every RVT and LVT cell becomes its SLVT twin
   shift-clock    clock table: level ARGUMENT arrives later by ARGUMENT ps
   scale-power    power table: every macro of cell ARGUMENT draws ARGUMENT times more
@@ -58,6 +59,17 @@ def move(text, words):
     return pattern.sub(lambda match: match.group(1) + str(int(match.group(2)) + int(shift_um * scale)), text, count=1)
 
 
+def move_pin(text, words):
+    name, shift_um = words[0], float(words[1])
+    scale = int(re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text).group(1))
+    start = text.index("\nPINS ")
+    end = text.index("\nEND PINS", start)
+    pattern = re.compile(r"(\n\s*-\s+" + re.escape(name) + r"\s+\+\s+NET[^;]*?\+\s*(?:PLACED|FIXED)\s*\(\s*)(-?\d+)")
+    pins = pattern.sub(lambda match: match.group(1) + str(int(match.group(2)) + int(shift_um * scale)),
+                       text[start:end], count=1)
+    return text[:start] + pins + text[end:]
+
+
 def all_slvt(text, _):
     return re.sub(r"(_ASAP7_75t_)(R|L)\b", r"\1SL", text)
 
@@ -92,7 +104,7 @@ def limit_slew(text, _):
 
 KINDS = {"swap-gate": swap_gate, "cut-clock": cut_clock, "remove-line": remove_line, "replace": replace,
          "widen-rows": widen_rows,
-         "move": move, "all-slvt": all_slvt, "shift-clock": shift_clock, "scale-power": scale_power,
+         "move": move, "move-pin": move_pin, "all-slvt": all_slvt, "shift-clock": shift_clock, "scale-power": scale_power,
          "limit-slew": limit_slew}
 
 

@@ -17,10 +17,18 @@ gds   = "build/eco/rru_slice/6_eco.gds"
 # ----------------------------------------------------------------------------
 
 # The ECO is laid out on the signed-off slice, whose ports, pin shapes, pin
-# order and outline it keeps, so that all eight instances take it.
+# order and outline it keeps, so that all eight instances take it. No placed
+# cell of the start may move or go: the command's cells_moved and
+# cells_added are the ECO's figures.
 [frozen]
 start = "build/rru_slice/6_final.def"
-keep  = ["ports", "pins", "pin_order", "outline"]
+keep  = ["ports", "pins", "pin_order", "outline", "placement"]
+except = ['_32520_', '_32694_', '_32696_', '_32900_', '_32912_', '_32916_', '_33642_',
+          'rebuffer2041', 'rebuffer4874', 'rebuffer9135', 'rebuffer9142',
+          'remap5948', 'remap6321', 'remap6797',
+          'u_line_state.err_duplicate\[0\]$_DFF_P_', 'u_pick.pick_line\[4\]$_DFF_P_',
+          'u_pick.pick_line\[6\]$_DFF_P_']
+reason = "the 17 cells that the ECO's timing repair resized (flow/rru_slice_eco/repair.tcl); the legalizer, which holds every other start cell, moved each by at most 1.35 um to fit its new size"
 
 # ----------------------------------------------------------------------------
 # Modes
