@@ -170,8 +170,9 @@ eco-gds-top: $(ECO_TOP_OUT)/8_eco.gds
 
 # The project's flat timing on the ECO: the slice's netlist and parasitics as
 # the sign-off command wrote them (run it first with parasitics into
-# ECO_SIGNOFF), and the block's own extraction under the names it reads. One
-# corner at a time, since eight flat slices take most of the memory.
+# ECO_SIGNOFF), and the block's own extraction under the names it reads.
+# FLAT_JOBS sessions side by side, as for the frozen flat timing, since each
+# holds eight flat slices.
 ECO_SIGNOFF  ?= build/eco_layout/signoff/rru_slice
 ECO_FLAT_DIR := build/eco_layout/flat_timing
 ECO_PAR_DIR  := build/eco_layout/parasitics
@@ -183,6 +184,6 @@ eco-flat-timing: $(ECO_TOP_OUT)/8_eco.odb
 	mkdir -p $(ECO_PAR_DIR)/longan_rru
 	cp $(ECO_TOP_WORK)/8_eco.spef $(ECO_PAR_DIR)/longan_rru/SS.spef
 	cp $(ECO_TOP_WORK)/8_eco.spef $(ECO_PAR_DIR)/longan_rru/FF.spef
-	$(MAKE) --no-print-directory -j 1 -k check-flat-timing FLAT_DIR=$(ECO_FLAT_DIR) \
+	$(MAKE) --no-print-directory -j $(FLAT_JOBS) -k check-flat-timing FLAT_DIR=$(ECO_FLAT_DIR) \
 	  SLICE_FINAL_V=$(ECO_SIGNOFF)/layout/final.v TOP_FINAL_V=$(ECO_TOP_OUT)/8_eco.v \
 	  SLICE_SPEF_DIR=$(ECO_SIGNOFF)/parasitics TOP_SPEF_DIR=$(ECO_PAR_DIR)/longan_rru
