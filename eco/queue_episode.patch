@@ -4,7 +4,7 @@
 
 --- a/tb/longan_rru_tb.sv
 +++ b/tb/longan_rru_tb.sv
-@@ -1876,17 +1876,23 @@
+@@ -1876,17 +1876,27 @@
  
    // Three sectors become ready together for three banks, the two oldest in
    // positions 6 and 7 of the queue and the third in position 3, younger
@@ -15,6 +15,10 @@
 -  // beat, and its last two flits wait for slice credits, so a sector that
 -  // leaves a cycle late moves their issue. Lines are numbered by bank
 -  // (line[1:0]).
+-  task automatic queue_pass(int s, int turn);
+-    int      stream0 [5] = '{1, 4, 8, 2, 3};
+-    int      burst [12]  = '{12, 16, 20, 6, 7, 11, 10, 5, 9, 13, 17, 21};
+-    int      at [7]      = '{5, 7, 8, 9, 10, 11, 12};
 +  // after the wrap, each position moved on by turn. Stream 0 holds four lines
 +  // behind a head line whose first half comes last, so the beat reads start a
 +  // fixed time after that half. The burst carries only the second halves of
@@ -28,17 +32,18 @@
 +  // bank 1 are held by these reads and by each other until the cycle in which
 +  // the sector for bank 2 enters position 3. Burst lines are chosen by the
 +  // bank of their second half, and stream 0 lines by that of their first.
-   task automatic queue_pass(int s, int turn);
--    int      stream0 [5] = '{1, 4, 8, 2, 3};
--    int      burst [12]  = '{12, 16, 20, 6, 7, 11, 10, 5, 9, 13, 17, 21};
--    int      at [7]      = '{5, 7, 8, 9, 10, 11, 12};
++  //
++  // With near set, the flit for bank 3 carries line 7 alone and line 8 comes
++  // last, so the third sector enters position 2 and the second pick must
++  // order it behind position 7 across a gap of three.
++  task automatic queue_pass(int s, int turn, bit near);
 +    int      stream0 [5] = '{1, 2, 4, 5, 11};
 +    int      burst [12]  = '{14, 16, 21, 10, 7, 8, 15, 3, 17, 20, 27, 30};
 +    int      at [7]      = '{7, 8, 9, 10, 11, 12, 13};
      int      used;
      int      filler;
      longint  start;
-@@ -1896,18 +1902,20 @@
+@@ -1896,18 +1906,20 @@
      idle_flit_percent = 0;
      ready_mode[s]     = 0;
      for (int k = 0; k < 5; k++) begin
@@ -62,7 +67,7 @@
      wait_link_idle(200);
      tick(20);
  
-@@ -1919,7 +1927,7 @@
+@@ -1919,16 +1931,16 @@
      wait_link_idle(200);
      tick(20);
  
@@ -71,11 +76,126 @@
      start      = cycle + 4;
      head_first = make_sector(s, 1, 1'b0, 2'd0);
      push_flit(sector_flit(head_first, 1'b1, head_first, 1'b0), start);
-@@ -1939,6 +1947,7 @@
+     used = 0;
+     foreach (at[f]) begin
+       one = make_sector(s, burst[used], 1'b1, 2'd0);
+-      if (f == 1 || f == 2) begin
++      if (f == 1 || f == 2 || (near && f == 3)) begin
+         push_flit(sector_flit(one, 1'b1, one, 1'b0), start + at[f]);
+-        used += 1;
++        used += (near && f == 3) ? 2 : 1;
+       end else begin
+         push_flit(sector_flit(one, 1'b1, make_sector(s, burst[used + 1], 1'b1, 2'd0), 1'b1),
+                   start + at[f]);
+@@ -1939,6 +1951,83 @@
      for (int k = 0; k < 12; k += 2) begin
        push_pair(make_sector(s, burst[k], 1'b0, 2'd0), make_sector(s, burst[k + 1], 1'b0, 2'd0));
      end
 +    push_single(make_sector(s, stream0[4], 1'b1, 2'd0));
++    if (near) begin
++      push_single(make_sector(s, burst[5], 1'b1, 2'd0));
++    end
++    drain(500);
++  endtask
++
++  // The oldest sector of the queue, in position turn, waits for bank 0 while
++  // four flits fill the queue behind it. Four streams each hold a head line
++  // whose first half, in bank 0, has arrived, and the stalled return bus
++  // holds four beats of two other lines. Once the bus is released the four
++  // heads are picked in a row, so bank 0 is read in the first four cycles
++  // that the held sector spends in the queue. The sectors distance and more
++  // positions behind it are for bank 0 too, and those between are for banks
++  // 2 and 3 and leave at once.
++  //
++  // The held sector is the second half of line 1. The others for bank 0 are
++  // of unallocated line 17, which holds the bits of line 1, so two sectors
++  // taken as one lose that half and line 1 is never sent.
++  task automatic hold_pass(int s, int turn, int distance);
++    int      heads [4] = '{5, 10, 15, 20};
++    int      filler;
++    longint  start;
++    sector_t fill [8];
++
++    idle_flit_percent = 0;
++    ready_mode[s]     = 2;
++    push_alloc(s, 2, 0, 0, 1'b0, 0);
++    push_alloc(s, 3, 0, 0, 1'b0, 0);
++    foreach (heads[k]) begin
++      push_alloc(s, heads[k], k, 0, 1'b0, 0);
++    end
++    push_alloc(s, 1, 0, 0, 1'b0, 0);
++    wait_link_idle(200);
++
++    // Four beats fill the output buffer, then the heads' first halves
++    push_pair(make_sector(s, 2, 1'b0, 2'd0), make_sector(s, 2, 1'b1, 2'd0));
++    push_pair(make_sector(s, 3, 1'b0, 2'd0), make_sector(s, 3, 1'b1, 2'd0));
++    wait_link_idle(200);
++    tick(10);
++    push_pair(make_sector(s, heads[0], 1'b0, 2'd0), make_sector(s, heads[1], 1'b0, 2'd0));
++    push_pair(make_sector(s, heads[2], 1'b0, 2'd0), make_sector(s, heads[3], 1'b0, 2'd0));
++    wait_link_idle(200);
++
++    // Unallocated sectors bring the write pointer to position turn
++    filler = (turn - queue_entered[s]) & 7;
++    for (int k = 0; k < filler; k++) begin
++      push_single(make_sector(s, 120, 1'b0, 2'd0));
++    end
++    wait_link_idle(200);
++    tick(20);
++
++    // The queue filled from position turn. The bus is released two cycles
++    // after the first flit, which puts the four reads on the held sector.
++    fill[0] = make_sector(s, 1, 1'b1, 2'd0);
++    for (int k = 1; k < 8; k++) begin
++      if (k < distance) begin
++        fill[k] = make_sector(s, 120 + k % 2, 1'b0, 2'd0);
++      end else begin
++        fill[k] = make_sector(s, 17, 1'b0, 2'd0);
++      end
++    end
++    start = cycle + 2;
++    for (int f = 0; f < 4; f++) begin
++      push_flit(sector_flit(fill[2 * f], 1'b1, fill[2 * f + 1], 1'b1), start + f);
++    end
++    while (cycle < start + 2) begin
++      tick(1);
++    end
++    ready_mode[s] = 0;
++    wait_link_idle(200);
++    tick(20);
++
++    // Second halves of the heads, first half of line 1
++    push_pair(make_sector(s, heads[0], 1'b1, 2'd0), make_sector(s, heads[1], 1'b1, 2'd0));
++    push_pair(make_sector(s, heads[2], 1'b1, 2'd0), make_sector(s, heads[3], 1'b1, 2'd0));
++    push_single(make_sector(s, 1, 1'b0, 2'd0));
      drain(500);
+   endtask
+ 
+@@ -2001,12 +2090,25 @@
+     sustained_ingress(4);
+ 
+     // Three sectors ready across the wrap, in every slice and every turn of
+-    // the positions
++    // the positions, then in positions 1, 2 and 5
+     for (int s = 0; s < 8; s++) begin
+       for (int turn = 0; turn < 8; turn++) begin
+-        queue_pass(s, turn);
++        queue_pass(s, turn, 1'b0);
+       end
+     end
++    for (int s = 0; s < 8; s++) begin
++      queue_pass(s, 3, 1'b1);
++    end
++
++    // Sectors held at the wrap, in every slice. The three pairs of
++    // positions are those whose age bits no other episode reaches: 2
++    // before 1, 3 before 1 and 0 before 4. All 56 pairs would take about
++    // 6,000 cycles a slice.
++    for (int s = 0; s < 8; s++) begin
++      hold_pass(s, 2, 7);
++      hold_pass(s, 3, 6);
++      hold_pass(s, 0, 4);
++    end
+     check_counters();
    endtask
  
