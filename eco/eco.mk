@@ -69,13 +69,25 @@ eco-synth-slice: $(ECO_SLICE_DIR)/1_synth.v
 # Stride runs
 # ----------------------------------------------------------------------------
 
-# The patched bench with the frozen RTL (the pile-up on one bank) and with
-# the patched RTL. The bench keeps the RTL's assertions, which it arms at its
-# first reset, so it runs as the netlist runs of the project checks do.
-$(ECO_DIR)/stride_before/files.f: $(ECO_TREE)/patched
+# The stride test on the frozen RTL (the pile-up on one bank) and on the
+# patched RTL. The frozen run takes the frozen bench with the stride test
+# alone added, since the patched reference model follows the folded map and
+# would expect other issue times. The bench keeps the RTL's assertions,
+# which it arms at its first reset, so it runs as the netlist runs of the
+# project checks do.
+STRIDE_BENCH := $(ECO_DIR)/stride_before/tree
+
+$(STRIDE_BENCH)/patched: eco/stride_test.patch $(shell find tb -type f) eco/eco.mk
+	rm -rf $(STRIDE_BENCH)
+	mkdir -p $(STRIDE_BENCH)
+	cp -r tb $(STRIDE_BENCH)
+	patch -d $(STRIDE_BENCH) -p1 --fuzz=0 --batch --no-backup-if-mismatch < eco/stride_test.patch
+	touch $@
+
+$(ECO_DIR)/stride_before/files.f: $(STRIDE_BENCH)/patched
 	@mkdir -p $(@D)
 	{ cat $(SLICE_FILES) rtl/top/files.f; ls rtl/sram_models/*.sv; echo tests/cases/ICGx1_ASAP7_75t_R.sv; \
-	  $(call eco_in_tree,$(ECO_TREE)/tb/files.f); } > $@
+	  sed -e 's,^tb/,$(STRIDE_BENCH)/tb/,' tb/files.f; } > $@
 
 $(ECO_DIR)/stride_after/files.f: $(ECO_TREE)/patched
 	@mkdir -p $(@D)
