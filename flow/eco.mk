@@ -3,7 +3,7 @@
 # ============================================================================
 
 .PHONY: eco-layout-slice eco-fold-slice eco-repair-slice eco-final-slice eco-gds-slice \
-        eco-views-slice eco-equiv-slice
+        eco-views-slice eco-equiv-slice eco-picture-slice
 
 # The frozen database is only read. Stage databases stay in the work folder,
 # and the ECO results go beside the patched synthesis. The Makefile sets the
@@ -66,6 +66,16 @@ $(ECO_OUT_DIR)/6_eco.gds: $(ECO_OUT_DIR)/6_eco.def flow/common/stream_gds.py
 	  -rd lyt=$(SLICE_LYT) -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" \
 	  -rd cells="$(SLICE_CELL_GDS)" -rd empty="$(MACROS)" > $(ECO_LOGS)/6_eco_gds.log 2>&1 \
 	  || { tail -20 $(ECO_LOGS)/6_eco_gds.log; exit 1; }
+
+# Picture of the routed ECO slice
+ECO_PICTURES := $(ECO_OUT_DIR)/rru_slice_eco_routed.png
+
+$(ECO_PICTURES): $(ECO_OUT_DIR)/6_eco.def $(SLICE_FLOW)/picture.tcl
+	QT_QPA_PLATFORM=offscreen BUILD_DIR=$(ECO_OUT_DIR) PICTURE_DEF=$< PICTURE_OUT=$@ \
+	  openroad -no_splash -exit $(SLICE_FLOW)/picture.tcl > $(ECO_LOGS)/picture.log 2>&1 \
+	  || { tail -20 $(ECO_LOGS)/picture.log; exit 1; }
+
+eco-picture-slice: $(ECO_PICTURES)
 
 # One corner a session, as for the frozen views
 $(ECO_OUT_DIR)/views/rru_slice.lef: $(ECO_OUT_DIR)/6_eco.odb $(ECO_FLOW)/views.tcl $(ECO_COMMON) $(ECO_SDC)
