@@ -172,38 +172,44 @@ The block's supply pins, VDD and VSS, are straps on M9, 2 um wide, each net
 every 10.8 um, the first VDD strap centred at x = 7.2 um and the first VSS
 strap at x = 4.0 um. The supply enters through a flip-chip bump array over
 the whole block, which the sign-off run of the block takes as its power
-sources. The table below gives the bump array assumed.
+sources. The table below gives the bump array assumed. ``make bumps-top``
+writes the feed points into the block's sign-off configuration from the
+routed layout, and ``make check-bumps-top`` fails when they differ from it.
 
 ================================  ==========================================
 Item                              Value
 ================================  ==========================================
 pad                               16 um, on the M9 straps of its own net
-VDD bumps                         square lattice of 40 um, first at (10, 10)
-                                  um from the south-west corner, 136 bumps
-VSS bumps                         the same lattice moved by (20, 20) um,
-                                  112 bumps
+lattice                           40 um in x and y for each rail
+VDD bumps                         columns from x = 30 um, one row along the
+                                  middle of the strip, 112 bumps
+VSS bumps                         columns from x = 10 um, rows half a pitch
+                                  off the VDD rows, on the strip's edges,
+                                  136 bumps
 connection                        every strap under a pad, at points 4 um
                                   apart along the strap
 ================================  ==========================================
 
-The bump array puts a bump of each rail within 22 um of the flit datapath at
-the west end, where the drop was worst. The static IR drop limit of 3% per
-rail is counted from the bumps and is shared between the levels, because
-their drops add. The drop of the package and of the bumps themselves is
-outside it, so the chip must hold every bump at the nominal supply. The table
-below gives each level's share and the drop measured.
+The rows follow the strip, so the flit datapath and the clock leaf buffers at
+the west end of the strip keep a bump of each rail within about 13 um. The
+static IR drop limit of 3% per rail is counted from the bumps and is shared
+between the levels, because their drops add. The drop of the package and of
+the bumps themselves is outside it, so the chip must hold every bump at the
+nominal supply. The table below gives each level's share and the drop
+measured.
 
-==============  =========  ==========  =========================================
-Level           Share      Measured    Run
-==============  =========  ==========  =========================================
-slice           1.0%       0.47%       rru_slice_signoff_r6
-block grid      2.0%       1.79%       power and IR checks on the layout of
-                                       longan_rru_signoff_r2, bumps as above
-==============  =========  ==========  =========================================
+==============  =========  ===============  ====================================
+Level           Share      Measured         Run
+==============  =========  ===============  ====================================
+slice           1.0%       0.41%            release_r2, rru_slice sign-off
+slice, one      1.0%       0.51%            release_r2, single-slice power and
+beat a cycle                                IR run (slice 6 activity)
+block grid      2.0%       1.47% VDD,       release_r2, longan_rru sign-off
+                           1.42% VSS
+==============  =========  ===============  ====================================
 
-Both figures rest on static power of the workload test and on the SRAMs'
-typical-only views, and both were measured on the outline before the slice
-was enlarged.
+The figures rest on static power of the workload test and on the SRAMs'
+typical-only views.
 
 9 Hand-off views
 ================
@@ -291,21 +297,12 @@ derives them.
 The block is not signed off. The table below lists what is open, with its
 figure and the run or check that gave it.
 
-========================================  =============  ========  ==================================
-Item                                      Figure         Limit     Source
-========================================  =============  ========  ==================================
-block static drop, whole run              2.02% (VSS)    2.0%      longan_rru_signoff_r2; 1.79% after
-                                                                   the bumps were moved, in the power
-                                                                   and IR checks alone
-slice utilization                         58.2%          56%       rru_slice_signoff_r6, before the
-                                                                   slice was enlarged
-tag RAM power, one beat per cycle         2.17 mW        1.5 mW    macro power of one slice
-flat hold at FF, west flit inputs         -0.7 ps        0         flat timing across both levels
-block views on the enlarged slice         not written              extraction of the block's final
-                                                                   layout refuses four nets that
-                                                                   touch another net's metal
-ECO views of both levels                  not written              the ECO layouts do not exist yet
-========================================  =============  ========  ==================================
+========================================  ==============  ========  ==================================
+Item                                      Figure          Limit     Source
+========================================  ==============  ========  ==================================
+tag RAM power, one beat per cycle         2.17 mW         1.5 mW    release_r2, targets check
+========================================  ==============  ========  ==================================
 
-No sign-off run has been made yet on the enlarged slice or on the block laid
-out with it.
+In release_r2 the block ECO's mutant check also read 25 of 30 against 26.
+The patched bench of commit 82b9f52 answers it (27 of 30 in the check run
+alone), and a whole run has yet to confirm it.

@@ -899,6 +899,36 @@ are on M9.
 The static IR drop limit of 3% per rail is shared between the levels, since
 their drops add: 1.0% inside the slice and 2.0% in the top's grid.
 
+12.4 Cell count
+---------------
+
+The plan estimated about 26,000 cells for a slice and 17,000 for the top,
+about 225,000 for the block. Those were synthesis figures, and the layout
+adds clock trees, port buffers, and the buffers of timing, slew and hold
+repair, which the plan did not count. The plan's estimate is corrected to the
+as-placed count of the routed layouts, 322,116 cells, which the table below
+breaks down (run release_r2, taps and macros excluded). The design is neither
+padded nor cut to meet the estimate.
+
+==============================================  ===========  ===========
+Cells                                           Slice        Top
+==============================================  ===========  ===========
+synthesized netlist                             29,829       20,595
+logic of the netlist after layout               29,387       20,761
+timing repair buffers                           3,418        5,257
+slew and wire-length repair buffers                          5,113
+hold buffers                                    1,925        2,615
+port buffers                                    604          3,333
+clock tree buffers                              264          253
+**placed**                                      **35,598**   **37,332**
+==============================================  ===========  ===========
+
+The block holds 8 x 35,598 + 37,332 = 322,116 placed cells. The logic of the
+netlist changes in count during layout because synthesis's buffers are
+removed and cells are remapped while timing is repaired. The sign-off
+command's size check compares the synthesized netlists, 29,829 and 20,595
+cells, with 1.5 times its cells setting of each level (78,000 and 51,000).
+
 13 Port budgets
 ===============
 

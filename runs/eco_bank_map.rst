@@ -66,7 +66,7 @@ off.
 3 Testbench
 ===========
 
-Two bench patches go with the RTL patch:
+Three bench patches go with the RTL patch:
 
 - ``eco/stride_test.patch`` adds ``+test=stride``. It allocates the lines of
   slice 0 in stride order (0, 4, ... 124, then 1, 5, ... 125, and so on), on
@@ -85,7 +85,17 @@ Two bench patches go with the RTL patch:
   stall holds lines on all four streams so that round-robin reads bank 0 in
   windows of eight cycles, and sends the flits without credit first.
 
-With both patches every run of the bench but ``+test=prefetch`` passes on
+- ``eco/queue_episode.patch`` rebuilds the queue episode of
+  ``+test=credits``, which holds three sectors ready together for three
+  banks, for the folded map. Under the fold the two halves of a line lie in
+  banks that differ in bit 0, so the frozen episode's lines no longer built
+  that state, and a queue mutant of the ECO slice's draw (105, the age bit
+  of positions 3 and 7 held in the second pick) survived. Every stream 0
+  line now reads its first half first, the last one holds only that half,
+  and lines are chosen by the bank of the half that they carry. The ECO
+  slice's mutant run then catches 105 in ``+test=credits``.
+
+With these patches every run of the bench but ``+test=prefetch`` passes on
 the patched RTL, in the simulator and in the sign-off command's bench check
 (see section 5).
 
