@@ -25,3 +25,7 @@ longan_rru_signoff_r3,longan_rru,4adf682,signoff,0.0020,0,0.0107,0,0,5478,26 che
 longan_rru_route_r6,longan_rru,aa3c099+,detailed route,0.0022,0,0.0070,0,630,,M5 straps every 5.4 um: V7 cuts of the new stacks meet the slice grid's M7 straps; withdrawn
 longan_rru_route_r7,longan_rru,f0e51c4,detailed route,0.0075,0,0.0103,0,0,,allowance only on the losing ports (1,200 fewer hold buffers); VSS drop 2.30% then 2.04% with VSS bumps at the west end
 longan_rru_route_r8,longan_rru,7f0beed,detailed route,0.0067,0,0.0106,0,0,,M5 straps 0.216 um wide; allowance only on the losing ports; IR 1.47/1.42%
+release_r2_rru_slice,rru_slice,ff6256b,signoff,0.0072,0,0.0064,0,0,5332,make signoff on a clean clone with --record; SIGNOFF PASS (28 checks)
+release_r2_longan_rru,longan_rru,ff6256b,signoff,0.0096,0,0.0101,0,0,5265,make signoff on a clean clone with --record; SIGNOFF PASS (29 checks); flat timing passes SS and FF
+release_r2_rru_slice_eco,rru_slice,ff6256b,signoff,0.0172,0,0.0064,0,0,5336,ECO of the same run; SIGNOFF PASS (29 checks); frozen keeps placement but 17 resized cells
+release_r2_longan_rru_eco,longan_rru,ff6256b,signoff,0.0096,0,0.0101,0,0,5265,ECO of the same run; SIGNOFF OPEN (29 checks pass); mutants 25 of 30 then 27 of 30 with the bench of 82b9f52

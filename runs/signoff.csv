@@ -17,6 +17,26 @@ longan_rru,setup_slack_ns,0.009643
 longan_rru,synth_cells,20595
 longan_rru,timed_endpoints,40126
 longan_rru,wire_length_um,731217
+longan_rru_eco,bench_cycles,5278
+longan_rru_eco,bench_head_latency_cycles,10
+longan_rru_eco,bench_link_sectors_per_kcycle,2000
+longan_rru_eco,bench_slice_return_time_cycles,293
+longan_rru_eco,bench_slice_sectors_per_kcycle,1000
+longan_rru_eco,bench_stride_head_latency_cycles,22
+longan_rru_eco,bench_stride_sectors_per_kcycle,1000
+longan_rru_eco,cell_area_um2,5264.68
+longan_rru_eco,core_area_um2,210049
+longan_rru_eco,die_area_um2,210049
+longan_rru_eco,excepted_endpoints,316
+longan_rru_eco,exceptions,10
+longan_rru_eco,hold_slack_ns,0.010069
+longan_rru_eco,max_delays_ns,1
+longan_rru_eco,period_ns,1
+longan_rru_eco,power_mw,277.685
+longan_rru_eco,setup_slack_ns,0.009643
+longan_rru_eco,synth_cells,20595
+longan_rru_eco,timed_endpoints,40126
+longan_rru_eco,wire_length_um,731217
 rru_slice,bench_cycles,5278
 rru_slice,bench_head_latency_cycles,10
 rru_slice,bench_link_sectors_per_kcycle,2000
@@ -39,6 +59,7 @@ rru_slice_eco,bench_head_latency_cycles,10
 rru_slice_eco,bench_link_sectors_per_kcycle,2000
 rru_slice_eco,bench_slice_return_time_cycles,293
 rru_slice_eco,bench_slice_sectors_per_kcycle,1000
+rru_slice_eco,bench_stride_head_latency_cycles,22
 rru_slice_eco,bench_stride_sectors_per_kcycle,1000
 rru_slice_eco,cell_area_um2,5336.34
 rru_slice_eco,core_area_um2,21674
