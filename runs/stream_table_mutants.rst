@@ -153,6 +153,11 @@ which was not written.
 Survivors 21 and 104 of the top's run are queue faults of one pair of
 positions in slices 2 and 6, which the queue episode in ``+test=credits``
 does not reach, and they stay open. Survivor 7 of the slice's run holds the
-read enable of tag copy B high, which matters only while ``scan_en`` opens
-the read clock gate. It was not answered. Signoff's own score counts the
+read enable pin of tag copy B's register file high, while the read clock
+gate keeps the real enable, so the register file reads only when it
+should and no output changes. A testbench check of the tag read rule of
+the specification, section 6, at the register files' pins caught it in
+``+test=latency``, but the sign-off command's design check fails a bench
+that reaches inside the design, so the check was not kept and 7 stays a
+survivor. Signoff's own score counts the
 proved mutants as survivors, since it does not run these proofs.
