@@ -178,22 +178,23 @@ eco-gds-top: $(ECO_TOP_OUT)/8_eco.gds
 # Flat timing across both levels
 # ----------------------------------------------------------------------------
 
-# The project's flat timing on the ECO: the slice's netlist and parasitics as
-# the sign-off command wrote them (run it first with parasitics into
-# ECO_SIGNOFF), and the block's own extraction under the names it reads.
+# The project's flat timing on the ECO: the netlists and parasitics of each
+# corner as the sign-off command wrote them in the two ECO levels' runs (run
+# them first), as the frozen flat timing reads those of the frozen runs.
 # FLAT_JOBS sessions side by side, as for the frozen flat timing, since each
 # holds eight flat slices.
-ECO_SIGNOFF  ?= build/eco_layout/signoff/rru_slice
-ECO_FLAT_DIR := build/eco_layout/flat_timing
-ECO_PAR_DIR  := build/eco_layout/parasitics
+ECO_SIGNOFF     ?= $(SIGNOFF_OUT)/rru_slice_eco
+ECO_TOP_SIGNOFF ?= $(SIGNOFF_OUT)/longan_rru_eco
+ECO_FLAT_DIR    := build/eco_layout/flat_timing
 
 .PHONY: eco-flat-timing
 
-eco-flat-timing: $(ECO_TOP_OUT)/8_eco.odb
-	@test -f $(ECO_SIGNOFF)/parasitics/SS.spef || { echo "no $(ECO_SIGNOFF)/parasitics: run the slice sign-off first"; exit 1; }
-	mkdir -p $(ECO_PAR_DIR)/longan_rru
-	cp $(ECO_TOP_WORK)/8_eco.spef $(ECO_PAR_DIR)/longan_rru/SS.spef
-	cp $(ECO_TOP_WORK)/8_eco.spef $(ECO_PAR_DIR)/longan_rru/FF.spef
+eco-flat-timing:
+	@for level in $(ECO_SIGNOFF) $(ECO_TOP_SIGNOFF); do \
+	  for file in layout/final.v parasitics/SS.spef parasitics/FF.spef; do \
+	    test -s $$level/$$file || { echo "eco-flat-timing: no $$level/$$file: run that level's sign-off first"; exit 1; }; \
+	  done; \
+	done
 	$(MAKE) --no-print-directory -j $(FLAT_JOBS) -k check-flat-timing FLAT_DIR=$(ECO_FLAT_DIR) \
-	  SLICE_FINAL_V=$(ECO_SIGNOFF)/layout/final.v TOP_FINAL_V=$(ECO_TOP_OUT)/8_eco.v \
-	  SLICE_SPEF_DIR=$(ECO_SIGNOFF)/parasitics TOP_SPEF_DIR=$(ECO_PAR_DIR)/longan_rru
+	  SLICE_FINAL_V=$(ECO_SIGNOFF)/layout/final.v TOP_FINAL_V=$(ECO_TOP_SIGNOFF)/layout/final.v \
+	  SLICE_SPEF_DIR=$(ECO_SIGNOFF)/parasitics TOP_SPEF_DIR=$(ECO_TOP_SIGNOFF)/parasitics

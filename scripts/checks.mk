@@ -319,7 +319,8 @@ signoff-eco:
 	step $(MAKE) --no-print-directory eco-gds-top; \
 	step $(MAKE) --no-print-directory check-eco-top-def; \
 	step $(SIGNOFF_RUN) signoff/longan_rru_eco.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/longan_rru_eco; \
-	step $(MAKE) --no-print-directory eco-flat-timing ECO_SIGNOFF=$(SIGNOFF_OUT)/rru_slice_eco; \
+	step $(MAKE) --no-print-directory eco-flat-timing ECO_SIGNOFF=$(SIGNOFF_OUT)/rru_slice_eco \
+	  ECO_TOP_SIGNOFF=$(SIGNOFF_OUT)/longan_rru_eco; \
 	if [ $$status -ne 0 ]; then echo "signoff-eco: some steps failed"; fi; exit $$status
 
 # The block's ECO found nothing to repair on the ECO slice's views, so its
