@@ -251,11 +251,11 @@ case.
 +------+------------------------------------+----------+--------------------------------+---------------------------------+
 | ID   | Failing case                       | Severity | Fix, or reason for none        | Test or run                     |
 +======+====================================+==========+================================+=================================+
-| V1   | Seven flits for bank 0 of slice 0  | serious  | Latency without contention now | ``+test=latency`` measures with |
-|      | hold the link for that slice's     | as the   | also requires that the flit    | an empty flit buffer            |
-|      | credits, and a flit for an empty   | section  | meets an empty flit buffer; a  | (``head_latency_cycles`` 10).   |
-|      | slice 1 behind them issues at edge | defined  | wait for credits of another    | The held case itself is not     |
-|      | 14 and returns its beat after 14   | it       | slice adds one for one         | run; it is listed as open.      |
+| V1   | Seven flits for bank 0 of slice 0  | serious  | Latency without contention now | ``+test=latency``, held case    |
+|      | hold the link for that slice's     | as the   | also requires that the flit    | after the figure: the flit      |
+|      | credits, and a flit for an empty   | section  | meets an empty flit buffer; a  | waits 5 cycles and its first    |
+|      | slice 1 behind them issues at edge | defined  | wait for credits of another    | beat takes 14 cycles, 9 alone   |
+|      | 14 and returns its beat after 14   | it       | slice adds one for one         | plus 5, which the bench checks. |
 |      | cycles, where section 8.1 promised |          | (specification, section 8.1).  |                                 |
 |      | 11 and the requirement 13.         |          | The requirement's "without     |                                 |
 |      |                                    |          | contention" covers the link.   |                                 |
@@ -272,10 +272,11 @@ case.
 |      | cycles, where the table gave 9.    |          |                                |                                 |
 +------+------------------------------------+----------+--------------------------------+---------------------------------+
 | V3   | The bench left both one-flit       | minor    | Section 8.1 defines the figure | ``+test=latency``               |
-|      | orders out of                      |          | over both slot orders; the     |                                 |
-|      | ``head_latency_cycles`` (10), and  |          | bench's figure is listed as    |                                 |
-|      | the specification defined it over  |          | open until it covers them.     |                                 |
-|      | them (11).                         |          |                                |                                 |
+|      | orders out of                      |          | over both slot orders. The     |                                 |
+|      | ``head_latency_cycles`` (10), and  |          | bench measures all 18 arrival  |                                 |
+|      | the specification defined it over  |          | cases and its figure covers    |                                 |
+|      | them (11).                         |          | them: 11 cycles, 10 after the  |                                 |
+|      |                                    |          | ECO.                           |                                 |
 +------+------------------------------------+----------+--------------------------------+---------------------------------+
 | V4   | Read literally, "a stream waits    | minor    | A stream has at most one tag   | The pipeline model, whose       |
 |      | for a fill when its next entry is  |          | read in flight (section 6), as | invariants forbid a beat sent   |
