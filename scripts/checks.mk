@@ -13,9 +13,9 @@
 # lines here spell them out.
 CHECK_DIR       := build/checks
 CHECK_THREADS   ?= 4
-# A flat session holds eight slices and takes 10 GB or more, so at most two
-# run side by side.
-FLAT_JOBS       ?= 2
+# A flat session holds eight slices and reached 7.6 GB, so four of them fit
+# beside nothing else on a 48 GB machine.
+FLAT_JOBS       ?= 4
 SIGNOFF_LOCK    ?= /var/cache/longan/signoff.lock
 
 # Final layouts and what the sign-off runs write from them
