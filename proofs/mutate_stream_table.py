@@ -6,19 +6,23 @@
 """Fills the work folder of stream_table_mutants.sby: the slice's sources
 that the proofs keep, without their concurrent assertions, free stand-ins
 for the other units, and one mutated copy of the stream table for each
-survivor."""
+survivor. stubs_links.sv keeps the real line state, for the tasks that
+need its allocation check and link table."""
 
 import pathlib
 import re
 import sys
 
 KEPT = ["rtl/slice/stream_table.sv", "rtl/slice/release_pick.sv", "rtl/slice/rru_slice.sv",
-        "rtl/common/tag_ram.sv", "rtl/sram_models/fakeregfile_128x64.sv"]
+        "rtl/slice/line_state.sv", "rtl/common/tag_ram.sv", "rtl/sram_models/fakeregfile_128x64.sv"]
 
 # Units instantiated once, whose outputs take bits of the harness's input
 # port free, so that the slice and the harness see one value
 STUBBED = ["rtl/slice/slice_ingress.sv", "rtl/slice/sector_queue.sv", "rtl/slice/bank_control.sv",
            "rtl/slice/line_state.sv", "rtl/slice/return_buffer.sv"]
+
+# The link tasks keep the real line state.
+LINKED = [path for path in STUBBED if not path.endswith("line_state.sv")]
 
 # The banks feed only the return buffer, which is free above, and the tag
 # RAM's clock gates pass the clock, since the RAM model looks at its enables.
@@ -125,11 +129,12 @@ def main():
             for number in MUTANTS:
                 (work / f"stream_table_mutant_{number}.sv").write_text(mutate(text, number))
 
-    stubs = []
-    offset = 0
-    for path in STUBBED:
-        text, offset = stub((root / path).read_text(), offset)
-        stubs.append(text)
-    (work / "stubs.sv").write_text(f"`define FREE_BITS {offset}\n\n" + "\n".join(stubs) + "\n" + FIXED)
+    for name, units in (("stubs.sv", STUBBED), ("stubs_links.sv", LINKED)):
+        stubs = []
+        offset = 0
+        for path in units:
+            text, offset = stub((root / path).read_text(), offset)
+            stubs.append(text)
+        (work / name).write_text(f"`define FREE_BITS {offset}\n\n" + "\n".join(stubs) + "\n" + FIXED)
 
 main()

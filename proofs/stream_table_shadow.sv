@@ -131,6 +131,14 @@ module stream_table_shadow (
   // Start
   // ==========================================================================
 
+  // Task links checks the list invariants below on the slice alone, without
+  // the shadow.
+`ifdef LINKS_ONLY
+  localparam bit shadow_checks = 1'b0;
+`else
+  localparam bit shadow_checks = 1'b1;
+`endif
+
   // Both copies start from one state, with the slice's reset register low,
   // so the first edge is a reset edge.
   logic first = 1'b1;
@@ -142,6 +150,8 @@ module stream_table_shadow (
   always_comb begin
     if (first) begin
       assume (dut.rst_n == 1'b0);
+    end
+    if (first && shadow_checks) begin
       assume (u_shadow.head_live      == dut.u_streams.head_live);
       assume (u_shadow.head_loaded    == dut.u_streams.head_loaded);
       assume (u_shadow.head_line      == dut.u_streams.head_line);
@@ -166,7 +176,7 @@ module stream_table_shadow (
 
   // Registers that hold the same value in both copies
   always_comb begin
-    if (!first) begin
+    if (!first && shadow_checks) begin
       assert (u_shadow.head_live      == dut.u_streams.head_live);
       assert (u_shadow.head_loaded    == dut.u_streams.head_loaded);
       assert (u_shadow.head_line      == dut.u_streams.head_line);
@@ -184,7 +194,7 @@ module stream_table_shadow (
   // A fill's stream and target count only while it is in flight.
   for (genvar p = 0; p < 2; p++) begin : g_fill
     always_comb begin
-      if (!first && dut.u_streams.fill_valid[p]) begin
+      if (!first && shadow_checks && dut.u_streams.fill_valid[p]) begin
         assert (u_shadow.fill_stream[p] == dut.u_streams.fill_stream[p]);
         assert (u_shadow.fill_next[p]   == dut.u_streams.fill_next[p]);
       end
@@ -202,13 +212,136 @@ module stream_table_shadow (
     assign has_after = dut.u_streams.multiple[s] & ~dut.u_streams.pair[s] & ~dut.u_streams.stale[s];
 
     always_comb begin
-      if (!first) begin
+      if (!first && shadow_checks) begin
         assert (!has_next || u_shadow.next_line[s] == dut.u_streams.next_line[s]);
         assert (!has_after || u_shadow.after_line[s] == dut.u_streams.after_line[s]);
+      end
+      if (!first) begin
         assert (!dut.u_streams.stale[s] || dut.u_streams.head_sent[s] == 2'b00);
       end
     end
   end
+
+`ifdef LINKS
+  // ==========================================================================
+  // Stream lists in the link table
+  // ==========================================================================
+
+  // With the real line state, the after line is the next line's link
+  // wherever the stream has one. Task m109 assumes this and task links
+  // asserts it, so m109 counts only where links passes.
+  logic [127:0][6:0] links;
+
+  for (genvar l = 0; l < 128; l++) begin : g_link
+    assign links[l] = dut.u_line_state.link[l];
+  end
+
+  for (genvar s = 0; s < 4; s++) begin : g_after
+    logic [6:0] next;
+
+    assign next = dut.u_streams.next_line[s];
+
+    always_comb begin
+      if (!first) begin
+`ifdef LINKS_ONLY
+        assert (!g_stream[s].has_after || dut.u_streams.after_line[s] == links[next]);
+`else
+        assume (!g_stream[s].has_after || dut.u_streams.after_line[s] == links[next]);
+`endif
+      end
+    end
+  end
+
+`ifdef LINKS_ONLY
+  // Every line of a list is allocated and belongs to one stream, and every
+  // link but the head's and the tail's points to a line of the same stream
+  // that no other link points to. The owner and the predecessor of each line
+  // are ghost registers, set where the slice allocates and links a line.
+  logic [127:0][1:0] owner;
+  logic [127:0][6:0] pred;
+  logic [127:0]      member;
+  logic              freeing;
+
+  always_ff @(posedge core_clk) begin
+    if (dut.u_streams.alloc_take) begin
+      owner[dut.u_streams.alloc_line] <= dut.u_streams.alloc_stream;
+    end
+    if (dut.u_streams.link_write) begin
+      pred[dut.u_streams.alloc_line] <= dut.u_streams.link_write_line;
+    end
+  end
+
+  // A head that has moved on stays allocated until its last beat leaves the
+  // pick register, and is no member of its stream then.
+  assign freeing = dut.u_pick.pick_valid & dut.u_pick.pick_last;
+
+  logic [127:0] line_holds;
+  logic [3:0]   stream_holds;
+
+  for (genvar l = 0; l < 128; l++) begin : g_line
+    logic [1:0] stream;
+    logic [6:0] link;
+    logic       end_line;
+    logic       linked;
+
+    assign member[l] = dut.u_line_state.allocated[l] & ~(freeing & (dut.u_pick.pick_line == l[6:0]));
+    assign stream    = owner[l];
+    assign link      = links[l];
+    assign end_line  = dut.u_streams.head_live[stream] &
+                       ((dut.u_streams.head_line[stream] == l[6:0]) | (dut.u_streams.tail_line[stream] == l[6:0]));
+    assign linked    = member[l] & ~end_line;
+
+    assign line_holds[l] = ~linked |
+                           (member[link] & (owner[link] == stream) & (pred[link] == l[6:0]) &
+                            ~(dut.u_streams.head_live[stream] & (link == dut.u_streams.head_line[stream])) &
+                            ~(dut.u_streams.multiple[stream] & (link == dut.u_streams.next_line[stream])));
+  end
+
+  for (genvar s = 0; s < 4; s++) begin : g_list
+    logic [6:0] head;
+    logic [6:0] tail;
+    logic [6:0] next;
+
+    assign head = dut.u_streams.head_line[s];
+    assign tail = dut.u_streams.tail_line[s];
+    assign next = dut.u_streams.next_line[s];
+
+    assign stream_holds[s] = (~dut.u_streams.head_loaded[s] | dut.u_streams.head_live[s]) &
+                             (~dut.u_streams.pending[s] | dut.u_streams.head_live[s]) &
+                             (~dut.u_streams.head_live[s] | (member[head] & (owner[head] == s[1:0]))) &
+                             (~dut.u_streams.head_live[s] | (member[tail] & (owner[tail] == s[1:0]))) &
+                             (~dut.u_streams.multiple[s] | (member[next] & (owner[next] == s[1:0]) & (next != head))) &
+                             (~g_stream[s].has_after | (dut.u_streams.after_line[s] == links[next])) &
+                             (~dut.u_streams.stale[s] | (dut.u_streams.head_sent[s] == 2'b00));
+  end
+
+  // The invariants are asserted for every stream and for one line, any one
+  // but fixed, and assumed for all lines one cycle earlier only. A first
+  // failure on any line is then a failure of this task.
+  logic [6:0] probe_line;
+  logic       held_before;
+  logic       checked_before;
+
+  always_ff @(posedge core_clk) begin
+    probe_line     <= probe_line;
+    held_before    <= (&line_holds) & (&stream_holds);
+    checked_before <= !first;
+  end
+
+  always_comb begin
+    if (checked_before) begin
+      assume (held_before);
+    end
+    if (!first) begin
+      assert (line_holds[probe_line]);
+      assert (stream_holds[0]);
+      assert (stream_holds[1]);
+      assert (stream_holds[2]);
+      assert (stream_holds[3]);
+    end
+  end
+`endif
+`endif
 
   // ==========================================================================
   // Outputs of the stream table
@@ -218,7 +351,7 @@ module stream_table_shadow (
   // so its address counts only with a read. The link read address goes
   // nowhere but back into the stream table, above.
   always_comb begin
-    if (!first) begin
+    if (!first && shadow_checks) begin
       assert (link_write      == dut.u_streams.link_write);
       assert (link_write_line == dut.u_streams.link_write_line);
       assert (tag_write       == dut.u_streams.tag_write);

@@ -14,7 +14,8 @@ put its score at the bar of 70%. Four of them were sector queue faults that
 move a departure by a cycle, and the testbench now catches all four. The
 stream table survivors change no port of the slice: five of them, and the
 want-head survivor of the top's run, are proved so with SBY from reset, and
-one (slice run number 109) stays open.
+one (slice run number 109) stays open, with a proof that rests on a list
+invariant whose own induction did not finish (section 4).
 
 The table below gives both runs before and after, from
 ``signoff run signoff/rru_slice.toml --only mutants`` and
@@ -25,13 +26,14 @@ Run and draw        Before        After         Survivors after
 ==================  ============  ============  ===================================
 slice, all          28 of 30      29 of 30      7
 slice, control      14 of 20      17 of 20      98, 103, 109
-top, all            26 of 30      26 of 30      2, 21, 24, 25
-top, control        18 of 20      18 of 20      92, 104
+top, all            26 of 30      27 of 30      2, 24, 25
+top, control        18 of 20      19 of 20      92
 ==================  ============  ============  ===================================
 
 The slice's survivors before were 7, 25, 92, 98, 100, 103, 105 and 109.
-The top's run draws other mutants, and its survivors are the same before and
-after.
+The top's run draws other mutants. Its figures after are those of commit
+c3f2c09, which brought the held-sector and near queue episodes of the ECO's
+bench into the frozen bench (section 4).
 
 2 Queue survivors
 =================
@@ -105,25 +107,27 @@ ports follow the original's. The front end reads no
 concurrent assertion, so the RTL's own are left out of the copies.
 
 The table below gives each task of ``proofs/stream_table_mutants.sby``, run
-with smtbmc and z3, k-induction of depth 4.
+with smtbmc and k-induction of depth 4, on z3 where the line state is free
+and on Yices where it is real (m109 and links, section 4).
 
 =========  ============================================  ===========  ========
-Task       Mutation                                       Result       Time
+Task       Mutation or check                              Result       Time
 =========  ============================================  ===========  ========
-m98        after line equals tail, inverted in triple    proved       5 s
-m103       ``!pair`` at 0 in triple                      proved       12 s
-t2         ``pair`` at 0 in ``!pair`` of triple          proved       6 s
-t25        ``multiple`` at 1 in triple                   proved       8 s
-t92        after line write condition inverted           proved       9 s
-t24        ``want_head`` at 0                            proved       18 s
-pair       pair condition inverted (a caught fault)      fails        2 s
-m109       ``pick_valid`` at 1 in ``stale``              not proved   13 s
-reach      covers of the mutated conditions              3 of 3       3 s
+m98        after line equals tail, inverted in triple    proved       4 s
+m103       ``!pair`` at 0 in triple                      proved       6 s
+t2         ``pair`` at 0 in ``!pair`` of triple          proved       5 s
+t25        ``multiple`` at 1 in triple                   proved       7 s
+t92        after line write condition inverted           proved       8 s
+t24        ``want_head`` at 0                            proved       17 s
+pair       pair condition inverted (a caught fault)      fails        1 s
+m109       ``pick_valid`` at 1 in ``stale``              open         18 s
+links      list invariants behind m109's assumption      not proved   stopped
+reach      covers of the mutated conditions              3 of 3       6 s
 =========  ============================================  ===========  ========
 
 Task pair fails in step 1, as it must. Task reach reaches a head moving on
-with an allocation in a stream of three lines and of more (step 4), and a
-last beat in the pick register without a pick (step 5). A cover of
+with an allocation in a stream of three lines (step 4) and of more (step
+5), and a last beat in the pick register without a pick (step 4). A cover of
 ``want_head``, run once, was not reached within 12 steps, which agrees with
 t24.
 
@@ -142,17 +146,67 @@ the project's choosing (``WORK`` is its folder):
 ======================
 
 Mutant 109 reloads the after line also in a cycle with no pick, when the
-pick register still holds a last beat. The reload reads the link of the next
-line, which equals the after line wherever the stream's lists are well
-formed, so the mutant is believed to change nothing. The proof fails at
-induction because the link table is free here. A bounded check with the
-slice's own line state did not get past step 4 in 28 minutes. An unbounded
-proof needs an invariant that every linked line lies in its own stream,
-which was not written.
+pick register still holds a last beat. Without a pick the register takes
+stream 0 and the state of its head, so the mutant acts on stream 0 while
+its head waits for its second beat. The reload reads the link of the next
+line. That link was written together with the after line, or read into it
+in the cycle after the head last moved on, and no other stream can write
+it. The after line is therefore reloaded with its own value, and no input
+sequence was found in which a port changes. No testbench test was added.
 
-Survivors 21 and 104 of the top's run are queue faults of one pair of
-positions in slices 2 and 6, which the queue episode in ``+test=credits``
-does not reach, and they stay open. Survivor 7 of the slice's run holds the
+Tasks m109 and links keep the slice's real line state, with its allocation
+check and link table. Task m109 assumes that the after line equals the next
+line's link wherever the stream has an after line, and passes in 18 s.
+Without the assumption its induction fails on the after line (3.5 min).
+Task links asserts that property on the slice alone, together with the
+list invariants that carry it:
+
+- every head, next and tail line is allocated and owned by its stream, and
+  the next line is not the head;
+- every other allocated line's link points to an allocated line of the same
+  stream, neither its head nor its next line, whose recorded predecessor is
+  that line;
+- a loaded head, and a fill in flight, belong to a live stream.
+
+The owner and the predecessor of each line are ghost registers of the
+proof. A line that has moved on counts as free while its last beat is in
+the pick register. The invariants are believed to be inductive in one step,
+but the solvers did not show it. The attempts are listed below, each with
+its time when it was stopped.
+
+======================================================  ========  ========
+Form of task links                                       Solver    Stopped
+======================================================  ========  ========
+asserted at every line, depth 1                          z3        28 min
+asserted at every line, depth 1                          Yices     8 min
+asserted at every line, depth 2                          Yices     7 min
+at one free line, all lines assumed a cycle before       Yices     28 min
+======================================================  ========  ========
+
+A bounded check of links from reset, with Yices, found no failure up to
+step 2, and step 3 did not finish in 10 minutes. Task m109 therefore rests
+on an assumption that is not proved. Neither task is in
+``make proof-stream-table``, and mutant 109 stays open until the induction
+of links finishes. Both run by hand with
+``sby -f stream_table_mutants.sby m109 links`` in the target's folder.
+
+Survivors 21 and 104 of the top's run were queue faults of one pair of
+positions each: the clear of ``older[3][1]`` in slice 2 stuck on, and
+``older[2][5]`` ignored by the second pick in slice 6. The ECO's bench
+caught their kind with two episodes that the frozen bench lacked, a sector
+held at the wrap while the queue fills behind it (``hold_pass``) and a
+third ready sector two positions from the first (``queue_pass`` with
+``near``). Commit c3f2c09 adds both to the frozen bench, with lines chosen
+for the frozen bank map, and calls them from ``+test=credits`` as the ECO's
+bench does. Hand-mutated RTL with each fault fails ``+test=credits`` (line
+20 never sent, and five lines left open), and the top's mutant check reads
+27 of 30 and 19 of 20 on that bench. A sweep of hand-mutated RTL with a fault of
+kind 21 on one of the queue's 56 ordered pairs of positions in slice 0
+found 24 pairs caught (19 in ``+test=credits``, 5 more in
+``+test=prefetch``). The other 32 are caught by no test and stay a known
+gap, which a later draw of mutants can hit.
+
+Survivor 7 of the slice's run holds the
 read enable pin of tag copy B's register file high, while the read clock
 gate keeps the real enable, so the register file reads only when it
 should and no output changes. A testbench check of the tag read rule of
