@@ -202,7 +202,7 @@ measured.
 Level           Share      Measured         Run
 ==============  =========  ===============  ====================================
 slice           1.0%       0.41%            release_r2, rru_slice sign-off
-slice, one      1.0%       0.51%            release_r2, single-slice power and
+slice, one      1.0%       0.51%            release_r3, single-slice power and
 beat a cycle                                IR run (slice 6 activity)
 block grid      2.0%       1.47% VDD,       release_r2, longan_rru sign-off
                            1.42% VSS
@@ -294,15 +294,14 @@ derives them.
 12 Known misses
 ===============
 
-The block is not signed off. The table below lists what is open, with its
-figure and the run or check that gave it.
+The block is not signed off on the tag RAM power target. The table below
+lists what is open, with its figure and the run or check that gave it.
 
 ========================================  ==============  ========  ==================================
 Item                                      Figure          Limit     Source
 ========================================  ==============  ========  ==================================
-tag RAM power, one beat per cycle         2.17 mW         1.5 mW    release_r2, targets check
+tag RAM power, one beat per cycle         2.17 mW         1.5 mW    release_r3, targets check
 ========================================  ==============  ========  ==================================
 
-In release_r2 the block ECO's mutant check also read 25 of 30 against 26.
-The patched bench of commit 82b9f52 answers it (27 of 30 in the check run
-alone), and a whole run has yet to confirm it.
+Every other check of release_r3 passed, the block ECO's mutant check
+included (27 of 30, against 25 of 30 in release_r2).

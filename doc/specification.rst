@@ -907,8 +907,8 @@ about 225,000 for the block. Those were synthesis figures, and the layout
 adds clock trees, port buffers, and the buffers of timing, slew and hold
 repair, which the plan did not count. The plan's estimate is corrected to the
 as-placed count of the routed layouts, 322,116 cells, which the table below
-breaks down (run release_r2, taps and macros excluded). The design is neither
-padded nor cut to meet the estimate.
+breaks down (runs release_r2 and release_r3, taps and macros excluded). The
+design is neither padded nor cut to meet the estimate.
 
 ==============================================  ===========  ===========
 Cells                                           Slice        Top

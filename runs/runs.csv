@@ -29,3 +29,7 @@ release_r2_rru_slice,rru_slice,ff6256b,signoff,0.0072,0,0.0064,0,0,5332,make sig
 release_r2_longan_rru,longan_rru,ff6256b,signoff,0.0096,0,0.0101,0,0,5265,make signoff on a clean clone with --record; SIGNOFF PASS (29 checks); flat timing passes SS and FF
 release_r2_rru_slice_eco,rru_slice,ff6256b,signoff,0.0172,0,0.0064,0,0,5336,ECO of the same run; SIGNOFF PASS (29 checks); frozen keeps placement but 17 resized cells
 release_r2_longan_rru_eco,longan_rru,ff6256b,signoff,0.0096,0,0.0101,0,0,5265,ECO of the same run; SIGNOFF OPEN (29 checks pass); mutants 25 of 30 then 27 of 30 with the bench of 82b9f52
+release_r3_rru_slice,rru_slice,c3f2c09,signoff,0.0072,0,0.0064,0,0,5332,release 1.0: make signoff on a clean clone with --record; SIGNOFF PASS (28 checks); layout identical to release_r2
+release_r3_longan_rru,longan_rru,c3f2c09,signoff,0.0096,0,0.0101,0,0,5265,release 1.0; SIGNOFF PASS (29 checks); mutants 27 of 30 and 19 of 20; head latency 11; flat timing passes SS and FF
+release_r3_rru_slice_eco,rru_slice,c3f2c09,signoff,0.0172,0,0.0064,0,0,5336,ECO of the same run; SIGNOFF PASS (29 checks); head latency 10; stride 1000
+release_r3_longan_rru_eco,longan_rru,c3f2c09,signoff,0.0096,0,0.0101,0,0,5265,ECO of the same run; SIGNOFF PASS (30 checks); mutants 27 of 30 and 19 of 20; flat on the sign-off parasitics

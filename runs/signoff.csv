@@ -1,6 +1,6 @@
 name,figure,value
 longan_rru,bench_cycles,5278
-longan_rru,bench_head_latency_cycles,10
+longan_rru,bench_head_latency_cycles,11
 longan_rru,bench_link_sectors_per_kcycle,2000
 longan_rru,bench_slice_return_time_cycles,323
 longan_rru,bench_slice_sectors_per_kcycle,1000
@@ -38,7 +38,7 @@ longan_rru_eco,synth_cells,20595
 longan_rru_eco,timed_endpoints,40126
 longan_rru_eco,wire_length_um,731217
 rru_slice,bench_cycles,5278
-rru_slice,bench_head_latency_cycles,10
+rru_slice,bench_head_latency_cycles,11
 rru_slice,bench_link_sectors_per_kcycle,2000
 rru_slice,bench_slice_return_time_cycles,323
 rru_slice,bench_slice_sectors_per_kcycle,1000

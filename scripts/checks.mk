@@ -13,7 +13,7 @@
 # lines here spell them out.
 CHECK_DIR       := build/checks
 CHECK_THREADS   ?= 4
-# A flat session holds eight slices and reached 7.6 GB, so four of them fit
+# A flat session holds eight slices and reached 9.6 GB, so four of them fit
 # beside nothing else on a 48 GB machine.
 FLAT_JOBS       ?= 4
 SIGNOFF_LOCK    ?= /var/cache/longan/signoff.lock

@@ -17,18 +17,20 @@ review table in doc/design_review.rst.
 
 ## Status
 
-The figures below come from one `make signoff` on a fresh clone of commit
-ff6256b, with the build folder empty at the start (run release_r2;
-runs/release_r2.rst). It rebuilt both levels and the bank map ECO of both
-from RTL to GDS, ran the four sign-off configurations with `--record`, and
-ran every project check in the same command.
+**Release 1.0 is commit c3f2c09.** The figures below come from one `make
+signoff` on a fresh clone of that commit, with the build folder empty at the
+start (run release_r3; runs/release_r3.rst). It rebuilt both levels and the
+bank map ECO of both from RTL to GDS, ran the four sign-off configurations
+with `--record`, and ran every project check in the same command. Later
+commits on main change documents, run records, the stream table proof and
+one comment of the checks' makefile, none of which changes a figure of the run.
 
 | configuration | verdict | checks |
 |---|---|---|
 | `rru_slice` | **SIGNOFF PASS** | 28 passed, record written |
 | `longan_rru` | **SIGNOFF PASS** | 29 passed, record written |
 | `rru_slice_eco` | **SIGNOFF PASS** | 29 passed, record written |
-| `longan_rru_eco` | SIGNOFF OPEN | 29 passed; mutants open (25 of 30 against 26), record written |
+| `longan_rru_eco` | **SIGNOFF PASS** | 30 passed, record written |
 
 Of the project's own checks, the equivalence proof of the placed slice, the
 four-state reset, the scan shift through all 37 chains, the bump check, the
@@ -37,19 +39,17 @@ block ECO's DEF equals the frozen one, and flat timing at SS and FF in both
 modes, frozen and ECO, passed. The targets check failed on the tag RAM power
 alone.
 
-**The design is not signed off, and release 1.0 is not marked.** In
-release_r2 two items were open: the tag RAM power at one beat per cycle
-(2.17 mW against 1.5 mW) and the block ECO's mutant score. The tag RAM power
-is missed after three attempts (runs/tag_ram_power.rst): both copies of the
-tag table are written at every allocation, which alone costs about 1.35 mW
-per RAM. The block ECO's mutants were answered after the run: the patched
-bench of 82b9f52 holds sectors at the queue's wrap, and the block ECO's
-mutant check alone on that tree reads 27 of 30 and 19 of 20, so its pending
-row was removed (b579915). Release 1.0 waits for one more `make signoff` from a clean
-clone in which the tag RAM power is the only open row.
+**The design is not signed off on the tag RAM power target.** At one beat
+per cycle from one slice each tag RAM draws 2.17 mW against 1.5 mW. Three
+attempts missed it (runs/tag_ram_power.rst): reads only for fills, writes
+skipped for directly loaded lines, and fills alternated between the two
+copies. Both copies of the tag table are written at every allocation, so
+that either can fill, and those writes alone cost about 1.35 mW per RAM.
+The item stands in signoff/pending, the only open row, and the release goes
+on from this layout.
 
 The table below gives each target of the specification's limits against the
-figure of that run.
+figure of run release_r3.
 
 | target | limit | slice (`rru_slice`) | block (`longan_rru`) |
 |---|---|---|---|
@@ -67,16 +67,16 @@ figure of that run.
 | cells as placed | plan about 225,000 for the block | 35,598 a slice | 322,116 (8 x 35,598 + 37,332) |
 | link rate, `FIGURE link_sectors_per_kcycle` | >= 2000 | 2000 | 2000 |
 | one slice, `FIGURE slice_sectors_per_kcycle` | >= 1000 | 1000 | 1000 |
-| head latency, `FIGURE head_latency_cycles` | <= 13 cycles | 10 cycles | 10 cycles |
+| head latency, `FIGURE head_latency_cycles` | <= 13 cycles | 11 cycles | 11 cycles (10 after the ECO) |
 | bank power at one beat per cycle | <= 2.5 mW | 1.53 mW | |
 | tag RAM power at one beat per cycle | <= 1.5 mW | 2.17 mW (open) | |
 | coverage, lines / branches | >= 90% | 98.4% / 97.9% | 98.6% / 97.6% |
-| mutants, all / control | >= 85% / 70% | 97% / 85% | 87% / 90% |
+| mutants, all / control | >= 85% / 70% | 97% / 85% | 90% / 95% |
 | flat timing, func SS (setup / hold) | >= 0 | | +15.3 / +28.5 ps |
 | flat timing, func FF (setup / hold) | >= 0 | | +191.2 / +10.2 ps |
 | flat timing, shift SS and FF (hold) | >= 0 | | +28.5 ps SS, +10.2 ps FF |
 | clock mean arrival spread, top and 8 slices | <= 15 ps | | 10.6 ps SS, 6.4 ps FF |
-| flat timing with the ECO slices, func SS / FF | >= 0 | | +11.6 / +29.6 ps, +193.2 / +10.6 ps |
+| flat timing of the ECO, func SS / FF (setup / hold) | >= 0 | | +15.4 / +28.5 ps, +191.0 / +10.2 ps |
 
 The block holds 322,116 placed cells. The plan's estimate of about 225,000
 counted synthesized cells only, and is corrected to the as-placed figure in
@@ -87,15 +87,18 @@ the estimate.
 
 ## Closed and open
 
-Closed in release_r2: every configuration ran in one command from a clean
-clone, the frozen ECO checks are the command's own at both levels (the slice
-keeps its placement but for 17 cells that the ECO's repair resized; the
-block starts from its frozen netlist, and `make check-eco-top-def` holds
-its DEF to the frozen one), and flat timing finished at SS and FF in both
-modes for the frozen and the ECO layouts.
+Closed in release_r3: the ECO's flat timing reads the netlists and the
+parasitics of each corner that the ECO levels' sign-off runs wrote, as the
+frozen flat timing does, and its clock arrivals now agree with the frozen
+ones on the same block layout; `FIGURE head_latency_cycles` covers every
+arrival order of a line's halves that the specification, section 8.1,
+names (11 cycles, 10 after the ECO); the latency case in which a flit waits
+behind flits held for another slice's credits (doc/design_review.rst, V1)
+runs in `+test=latency` and is checked, 14 cycles, its 9 alone plus 5
+cycles of wait; and the frozen bench holds the queue episodes that catch
+the frozen block's mutants 21 and 104.
 
-Open, with its figure (signoff/pending); the block ECO's mutant row of
-release_r2 was closed after the run, as above:
+Open, with its figure (signoff/pending):
 
 | item | figure | limit | record |
 |---|---|---|---|
@@ -103,18 +106,18 @@ release_r2 was closed after the run, as above:
 
 Weaknesses that are known and listed: the return bus's `ret_ready` input
 reaches each slice with a narrow setup margin (+17.4 ps in flat timing at
-SS); the slice's scan inputs have +6.4 ps of hold and +7.2 ps of setup; the
-latency case in which a flit waits behind flits held for another slice's
-credits is defined out of the latency target and is not run on the bench
-(doc/design_review.rst, V1); the bench's `head_latency_cycles` leaves out
-the one-flit arrival orders (V3); slice mutant 109 of the stream table is
-neither caught nor proved unobservable (runs/stream_table_mutants.rst);
-slice mutant 7 holds tag copy B's read enable pin high while its read clock
-gate keeps the real enable, changes no read and is not caught, since the
-bench may not look inside the design (runs/release_r2.rst, section 5); and
-the frozen block's queue mutants 21 and 104 survive, because the held-sector
-episodes that catch their kind are in the ECO's patched bench only. The RTL
-is frozen at commit fcc88f2.
+SS); the slice's scan inputs have +6.4 ps of hold and +7.2 ps of setup;
+slice mutant 109 of the stream table is neither caught nor proved
+unobservable, since the proof of the list invariant that it needs did not
+finish (runs/stream_table_mutants.rst, section 4); slice mutant 7 holds tag
+copy B's read enable pin high while its read clock gate keeps the real
+enable, changes no read and is not caught, since the bench may not look
+inside the design; the stream table mutants 2, 24, 25 and 92 of the block's
+draw, and 98 and 103 of the slice's, survive in the sign-off score and are
+proved unobservable by `make proof-stream-table`; and 32 of the 56 ordered
+pairs of the sector queue's positions have age bits that no bench episode
+reaches (runs/stream_table_mutants.rst, section 4). The RTL is frozen at
+commit fcc88f2.
 
 ## ECO
 
@@ -125,10 +128,13 @@ command's frozen check reads 20 cells added, 74 resized, 17 of them moved
 and no change of ports, netlist or clock tree in the block, whose routed
 DEF equals the frozen one. The ECO netlist is proved equal to the patched
 RTL. On the patched RTL the stride run gives 1,000 sectors per 1000
-cycles against 630 on the frozen design, with a head latency of 10 cycles.
-The slice's setup slack at SS goes from +7.2 to +17.2 ps with hold at
-+6.4 ps, and the block's stays at +9.6 and +10.1 ps (runs/release_r2.rst,
-section 5).
+cycles against 630 on the frozen design (runs/release_r2.rst, section 5),
+and the head latency figure falls from 11 to 10 cycles. The slice's setup
+slack at SS goes from +7.2 to +17.2 ps with hold at +6.4 ps, and the
+block's stays at +9.6 and +10.1 ps (runs/release_r3.rst, section 5). Flat
+timing of the ECO reads the parasitics of each corner from the ECO levels'
+own sign-off runs, and its clock arrivals agree with the frozen ones to
+0.1 ps (runs/release_r3.rst, section 4).
 
 ![Routed ECO slice](doc/images/rru_slice_eco_routed.png)
 
