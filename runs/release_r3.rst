@@ -11,8 +11,9 @@ Run record: make signoff of every level, release_r3 (release 1.0)
 
 ``make signoff SIGNOFF_RECORD=--record`` was run on a fresh clone of commit
 c3f2c09 with an empty build folder (``THREADS=8 SIGNOFF_JOBS=10
-CHECK_THREADS=4 FLAT_JOBS=4``, from 19:13 to 21:37 UTC, 144 minutes). It rebuilt the
-slice and the block from RTL to GDS, ran the whole sign-off of each, the
+CHECK_THREADS=4 FLAT_JOBS=4``, from 19:13 to 21:37 UTC, 144 minutes). It
+rebuilt the slice and the block from RTL to GDS, ran the whole sign-off of
+each, the
 single-slice power and IR run and the project's own checks, and then the
 bank map ECO of both levels with their own whole sign-off runs and flat
 timing. Every whole run wrote its figures to runs/signoff.csv, so its record
@@ -186,16 +187,16 @@ The table below gives the mean clock arrival of the top's registers and of
 each slice's in mode func, in ps, for the ECO in both runs and for the
 frozen layouts in this run (flat_timing clock tables).
 
-==========  ===============  ===============  ===============
-Level       ECO, release_r2  ECO, release_r3  Frozen, release_r3
-==========  ===============  ===============  ===============
-SS, top     591.5            610.6            610.6
-SS, slices  578.9 to 585.4   600.1 to 609.3   600.0 to 609.3
-SS, spread  12.7             10.6             10.6
-FF, top     371.6            392.6            392.6
-FF, slices  364.6 to 369.4   387.8 to 394.3   387.8 to 394.3
-FF, spread  6.9              6.4              6.4
-==========  ===============  ===============  ===============
+==========  ==================  ==================  ==================
+Level       ECO, release_r2     ECO, release_r3     Frozen, release_r3
+==========  ==================  ==================  ==================
+SS, top     591.5               610.6               610.6
+SS, slices  578.9 to 585.4      600.1 to 609.3      600.0 to 609.3
+SS, spread  12.7                10.6                10.6
+FF, top     371.6               392.6               392.6
+FF, slices  364.6 to 369.4      387.8 to 394.3      387.8 to 394.3
+FF, spread  6.9                 6.4                 6.4
+==========  ==================  ==================  ==================
 
 With the sign-off parasitics the ECO's clock arrivals agree with the frozen
 ones to 0.1 ps at both corners, as they must on the same block DEF, and the
