@@ -113,8 +113,9 @@ finish (runs/stream_table_mutants.rst, section 4); slice mutant 7 holds tag
 copy B's read enable pin high while its read clock gate keeps the real
 enable, changes no read and is not caught, since the bench may not look
 inside the design; the stream table mutants 2, 24, 25 and 92 of the block's
-draw, and 98 and 103 of the slice's, survive in the sign-off score and are
-proved unobservable by `make proof-stream-table`; and 32 of the 56 ordered
+draw (2, 25, 26 and 92 of the block ECO's), and 98 and 103 of the slice's,
+survive in the sign-off score and are proved unobservable by `make
+proof-stream-table`; and 32 of the 56 ordered
 pairs of the sector queue's positions have age bits that no bench episode
 reaches (runs/stream_table_mutants.rst, section 4). The RTL is frozen at
 commit fcc88f2.
