@@ -232,6 +232,31 @@ module stream_table_shadow (
   // asserts it, so m109 counts only where links passes.
   logic [127:0][6:0] links;
 
+  // Line lookups as one-hot selects
+  // Indexing a packed table by a line number becomes a shifter with a
+  // multiplied amount in the solvers' models, many times larger than a
+  // select.
+  function automatic logic [6:0] line_of(input logic [127:0][6:0] table_in, input logic [6:0] index);
+    line_of = '0;
+    for (int i = 0; i < 128; i++) begin
+      line_of |= table_in[i] & {7{index == i[6:0]}};
+    end
+  endfunction
+
+  function automatic logic [1:0] stream_of(input logic [127:0][1:0] table_in, input logic [6:0] index);
+    stream_of = '0;
+    for (int i = 0; i < 128; i++) begin
+      stream_of |= table_in[i] & {2{index == i[6:0]}};
+    end
+  endfunction
+
+  function automatic logic bit_of(input logic [127:0] table_in, input logic [6:0] index);
+    bit_of = 1'b0;
+    for (int i = 0; i < 128; i++) begin
+      bit_of |= table_in[i] & (index == i[6:0]);
+    end
+  endfunction
+
   for (genvar l = 0; l < 128; l++) begin : g_link
     assign links[l] = dut.u_line_state.link[l];
   end
@@ -244,9 +269,9 @@ module stream_table_shadow (
     always_comb begin
       if (!first) begin
 `ifdef LINKS_ONLY
-        assert (!g_stream[s].has_after || dut.u_streams.after_line[s] == links[next]);
+        assert (!g_stream[s].has_after || dut.u_streams.after_line[s] == line_of(links, next));
 `else
-        assume (!g_stream[s].has_after || dut.u_streams.after_line[s] == links[next]);
+        assume (!g_stream[s].has_after || dut.u_streams.after_line[s] == line_of(links, next));
 `endif
       end
     end
@@ -262,12 +287,18 @@ module stream_table_shadow (
   logic [127:0]      member;
   logic              freeing;
 
-  always_ff @(posedge core_clk) begin
-    if (dut.u_streams.alloc_take) begin
-      owner[dut.u_streams.alloc_line] <= dut.u_streams.alloc_stream;
-    end
-    if (dut.u_streams.link_write) begin
-      pred[dut.u_streams.alloc_line] <= dut.u_streams.link_write_line;
+  for (genvar l = 0; l < 128; l++) begin : g_ghost
+    logic taken;
+
+    assign taken = dut.u_streams.alloc_take & (dut.u_streams.alloc_line == l[6:0]);
+
+    always_ff @(posedge core_clk) begin
+      if (taken) begin
+        owner[l] <= dut.u_streams.alloc_stream;
+      end
+      if (taken & dut.u_streams.link_write) begin
+        pred[l] <= dut.u_streams.link_write_line;
+      end
     end
   end
 
@@ -275,27 +306,12 @@ module stream_table_shadow (
   // pick register, and is no member of its stream then.
   assign freeing = dut.u_pick.pick_valid & dut.u_pick.pick_last;
 
-  logic [127:0] line_holds;
-  logic [3:0]   stream_holds;
-
-  for (genvar l = 0; l < 128; l++) begin : g_line
-    logic [1:0] stream;
-    logic [6:0] link;
-    logic       end_line;
-    logic       linked;
-
+  for (genvar l = 0; l < 128; l++) begin : g_member
     assign member[l] = dut.u_line_state.allocated[l] & ~(freeing & (dut.u_pick.pick_line == l[6:0]));
-    assign stream    = owner[l];
-    assign link      = links[l];
-    assign end_line  = dut.u_streams.head_live[stream] &
-                       ((dut.u_streams.head_line[stream] == l[6:0]) | (dut.u_streams.tail_line[stream] == l[6:0]));
-    assign linked    = member[l] & ~end_line;
-
-    assign line_holds[l] = ~linked |
-                           (member[link] & (owner[link] == stream) & (pred[link] == l[6:0]) &
-                            ~(dut.u_streams.head_live[stream] & (link == dut.u_streams.head_line[stream])) &
-                            ~(dut.u_streams.multiple[stream] & (link == dut.u_streams.next_line[stream])));
   end
+
+  // Stream invariants
+  logic [3:0] stream_holds;
 
   for (genvar s = 0; s < 4; s++) begin : g_list
     logic [6:0] head;
@@ -308,19 +324,53 @@ module stream_table_shadow (
 
     assign stream_holds[s] = (~dut.u_streams.head_loaded[s] | dut.u_streams.head_live[s]) &
                              (~dut.u_streams.pending[s] | dut.u_streams.head_live[s]) &
-                             (~dut.u_streams.head_live[s] | (member[head] & (owner[head] == s[1:0]))) &
-                             (~dut.u_streams.head_live[s] | (member[tail] & (owner[tail] == s[1:0]))) &
-                             (~dut.u_streams.multiple[s] | (member[next] & (owner[next] == s[1:0]) & (next != head))) &
-                             (~g_stream[s].has_after | (dut.u_streams.after_line[s] == links[next])) &
+                             (~dut.u_streams.head_live[s] | (bit_of(member, head) & (stream_of(owner, head) == s[1:0]))) &
+                             (~dut.u_streams.head_live[s] | (bit_of(member, tail) & (stream_of(owner, tail) == s[1:0]))) &
+                             (~dut.u_streams.multiple[s] | (bit_of(member, next) & (stream_of(owner, next) == s[1:0]) & (next != head))) &
+                             (~g_stream[s].has_after | (dut.u_streams.after_line[s] == line_of(links, next))) &
                              (~dut.u_streams.stale[s] | (dut.u_streams.head_sent[s] == 2'b00));
   end
 
-  // The invariants are asserted for every stream and for one line, any one
-  // but fixed, and assumed for all lines one cycle earlier only. A first
-  // failure on any line is then a failure of this task.
-  logic [6:0] probe_line;
-  logic       held_before;
-  logic       checked_before;
+  // Line invariant at the probe line and at each stream's next line
+  // Only these lines' invariants are needed a cycle later: a link that was
+  // not written keeps its target, and the new next line of a stream is the
+  // link of its old next line, whose predecessor tells it from the probe's.
+  logic [6:0]      probe_line;
+  logic [4:0][6:0] checked_line;
+  logic [4:0]      line_holds;
+
+  assign checked_line[0] = probe_line;
+
+  for (genvar s = 0; s < 4; s++) begin : g_checked
+    assign checked_line[s + 1] = dut.u_streams.next_line[s];
+  end
+
+  for (genvar i = 0; i < 5; i++) begin : g_line
+    logic [6:0] line;
+    logic [1:0] stream;
+    logic [6:0] link;
+    logic       end_line;
+    logic       linked;
+
+    assign line     = checked_line[i];
+    assign stream   = stream_of(owner, line);
+    assign link     = line_of(links, line);
+    assign end_line = dut.u_streams.head_live[stream] &
+                      ((dut.u_streams.head_line[stream] == line) | (dut.u_streams.tail_line[stream] == line));
+    assign linked   = bit_of(member, line) & ~end_line;
+
+    assign line_holds[i] = ~linked |
+                           (bit_of(member, link) & (stream_of(owner, link) == stream) & (line_of(pred, link) == line) &
+                            ~(dut.u_streams.head_live[stream] & (link == dut.u_streams.head_line[stream])) &
+                            ~(dut.u_streams.multiple[stream] & (link == dut.u_streams.next_line[stream])));
+  end
+
+  // The invariants are asserted for every stream and for the probe line, any
+  // one but fixed, and assumed one cycle earlier for every stream and the
+  // lines above. Each assumption is an instance of the invariants of all
+  // lines, so a first failure on any line is a failure of this task.
+  logic held_before;
+  logic checked_before;
 
   always_ff @(posedge core_clk) begin
     probe_line     <= probe_line;
@@ -333,7 +383,7 @@ module stream_table_shadow (
       assume (held_before);
     end
     if (!first) begin
-      assert (line_holds[probe_line]);
+      assert (line_holds[0]);
       assert (stream_holds[0]);
       assert (stream_holds[1]);
       assert (stream_holds[2]);

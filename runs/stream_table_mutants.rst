@@ -170,9 +170,14 @@ list invariants that carry it:
 
 The owner and the predecessor of each line are ghost registers of the
 proof. A line that has moved on counts as free while its last beat is in
-the pick register. The invariants are believed to be inductive in one step,
-but the solvers did not show it. The attempts are listed below, each with
-its time when it was stopped.
+the pick register. The task asserts the invariants at one free line and
+assumes them a cycle earlier at that line and at each stream's next line,
+which are the only lines that the step needs. It cuts the tag RAM data and
+the head arrival bits, which only widens the choice of pick, and reads the
+tables through one-hot selects with the link table mapped to flops. With the
+slice's LINES set to 8 this induction passes in 41 s, and with 16 it was
+stopped at 15 min. At 128 lines the solvers did not show it. The attempts
+are listed below, each with its time when it was stopped.
 
 ======================================================  ========  ========
 Form of task links                                       Solver    Stopped
@@ -181,6 +186,10 @@ asserted at every line, depth 1                          z3        28 min
 asserted at every line, depth 1                          Yices     8 min
 asserted at every line, depth 2                          Yices     7 min
 at one free line, all lines assumed a cycle before       Yices     28 min
+at one free line, five lines assumed, depth 2            Yices     25 min
+the same, bit level                                      abc pdr   25 min
+five lines, cuts and one-hot selects, depth 1            Yices     25 min
+the same, link table mapped to flops (the task now)      Yices     25 min
 ======================================================  ========  ========
 
 A bounded check of links from reset, with Yices, found no failure up to
