@@ -2,7 +2,10 @@
 // stream_table_shadow.sv  slice with a mutated stream table beside its own
 // ============================================================================
 
-module stream_table_shadow (
+module stream_table_shadow #(
+  parameter int LINKS_PART   = 0,
+  parameter int LINKS_STREAM = 0
+) (
   input  logic                  core_clk,
   input  logic                  core_rst_n,
   input  logic [1:0]            in_valid,
@@ -20,10 +23,12 @@ module stream_table_shadow (
   input  logic [3:0]            scan_in,
   input  logic                  ret_ready,
 
-  // Outputs of the units that stand in for the rest of the slice, and a
-  // line of the link table
+  // Outputs of the units that stand in for the rest of the slice, a line
+  // of the link table, and the mutated stream and probe line
   input  logic [`FREE_BITS-1:0] free,
-  input  logic [6:0]            free_link
+  input  logic [6:0]            free_link,
+  input  logic [1:0]            free_stream,
+  input  logic [6:0]            free_line
 );
 
   // ==========================================================================
@@ -66,11 +71,22 @@ module stream_table_shadow (
     .ret_error      ()
   );
 
+  logic first = 1'b1;
+
+  always_ff @(posedge core_clk) begin
+    first <= 1'b0;
+  end
+
   // The mutated stream, any one, fixed for the whole run
+  // It is loaded from a free input at the first edge and held after. A
+  // register that only holds its value and has no initial value is removed
+  // by prep as undefined, which would fix the stream.
   logic [1:0] mutant_stream;
 
   always_ff @(posedge core_clk) begin
-    mutant_stream <= mutant_stream;
+    if (first) begin
+      mutant_stream <= free_stream;
+    end
   end
 
   logic                  link_write;
@@ -141,12 +157,6 @@ module stream_table_shadow (
 
   // Both copies start from one state, with the slice's reset register low,
   // so the first edge is a reset edge.
-  logic first = 1'b1;
-
-  always_ff @(posedge core_clk) begin
-    first <= 1'b0;
-  end
-
   always_comb begin
     if (first) begin
       assume (dut.rst_n == 1'b0);
@@ -216,7 +226,7 @@ module stream_table_shadow (
         assert (!has_next || u_shadow.next_line[s] == dut.u_streams.next_line[s]);
         assert (!has_after || u_shadow.after_line[s] == dut.u_streams.after_line[s]);
       end
-      if (!first) begin
+      if (!first && LINKS_PART == 0) begin
         assert (!dut.u_streams.stale[s] || dut.u_streams.head_sent[s] == 2'b00);
       end
     end
@@ -267,7 +277,7 @@ module stream_table_shadow (
     assign next = dut.u_streams.next_line[s];
 
     always_comb begin
-      if (!first) begin
+      if (!first && LINKS_PART == 0) begin
 `ifdef LINKS_ONLY
         assert (!g_stream[s].has_after || dut.u_streams.after_line[s] == line_of(links, next));
 `else
@@ -311,7 +321,8 @@ module stream_table_shadow (
   end
 
   // Stream invariants
-  logic [3:0] stream_holds;
+  logic [3:0][6:0] stream_terms;
+  logic [3:0]      stream_holds;
 
   for (genvar s = 0; s < 4; s++) begin : g_list
     logic [6:0] head;
@@ -322,13 +333,14 @@ module stream_table_shadow (
     assign tail = dut.u_streams.tail_line[s];
     assign next = dut.u_streams.next_line[s];
 
-    assign stream_holds[s] = (~dut.u_streams.head_loaded[s] | dut.u_streams.head_live[s]) &
-                             (~dut.u_streams.pending[s] | dut.u_streams.head_live[s]) &
-                             (~dut.u_streams.head_live[s] | (bit_of(member, head) & (stream_of(owner, head) == s[1:0]))) &
-                             (~dut.u_streams.head_live[s] | (bit_of(member, tail) & (stream_of(owner, tail) == s[1:0]))) &
-                             (~dut.u_streams.multiple[s] | (bit_of(member, next) & (stream_of(owner, next) == s[1:0]) & (next != head))) &
-                             (~g_stream[s].has_after | (dut.u_streams.after_line[s] == line_of(links, next))) &
-                             (~dut.u_streams.stale[s] | (dut.u_streams.head_sent[s] == 2'b00));
+    assign stream_terms[s][0] = ~dut.u_streams.head_loaded[s] | dut.u_streams.head_live[s];
+    assign stream_terms[s][1] = ~dut.u_streams.pending[s] | dut.u_streams.head_live[s];
+    assign stream_terms[s][2] = ~dut.u_streams.head_live[s] | (bit_of(member, head) & (stream_of(owner, head) == s[1:0]));
+    assign stream_terms[s][3] = ~dut.u_streams.head_live[s] | (bit_of(member, tail) & (stream_of(owner, tail) == s[1:0]));
+    assign stream_terms[s][4] = ~dut.u_streams.multiple[s] | (bit_of(member, next) & (stream_of(owner, next) == s[1:0]) & (next != head));
+    assign stream_terms[s][5] = ~g_stream[s].has_after | (dut.u_streams.after_line[s] == line_of(links, next));
+    assign stream_terms[s][6] = ~dut.u_streams.stale[s] | (dut.u_streams.head_sent[s] == 2'b00);
+    assign stream_holds[s]    = &stream_terms[s];
   end
 
   // Line invariant at the probe line and at each stream's next line
@@ -345,6 +357,8 @@ module stream_table_shadow (
     assign checked_line[s + 1] = dut.u_streams.next_line[s];
   end
 
+  logic [4:0][4:0] line_terms;
+
   for (genvar i = 0; i < 5; i++) begin : g_line
     logic [6:0] line;
     logic [1:0] stream;
@@ -359,10 +373,12 @@ module stream_table_shadow (
                       ((dut.u_streams.head_line[stream] == line) | (dut.u_streams.tail_line[stream] == line));
     assign linked   = bit_of(member, line) & ~end_line;
 
-    assign line_holds[i] = ~linked |
-                           (bit_of(member, link) & (stream_of(owner, link) == stream) & (line_of(pred, link) == line) &
-                            ~(dut.u_streams.head_live[stream] & (link == dut.u_streams.head_line[stream])) &
-                            ~(dut.u_streams.multiple[stream] & (link == dut.u_streams.next_line[stream])));
+    assign line_terms[i][0] = ~linked | bit_of(member, link);
+    assign line_terms[i][1] = ~linked | (stream_of(owner, link) == stream);
+    assign line_terms[i][2] = ~linked | (line_of(pred, link) == line);
+    assign line_terms[i][3] = ~linked | ~(dut.u_streams.head_live[stream] & (link == dut.u_streams.head_line[stream]));
+    assign line_terms[i][4] = ~linked | ~(dut.u_streams.multiple[stream] & (link == dut.u_streams.next_line[stream]));
+    assign line_holds[i]    = &line_terms[i];
   end
 
   // The invariants are asserted for every stream and for the probe line, any
@@ -373,7 +389,9 @@ module stream_table_shadow (
   logic checked_before;
 
   always_ff @(posedge core_clk) begin
-    probe_line     <= probe_line;
+    if (first) begin
+      probe_line <= free_line;
+    end
     held_before    <= (&line_holds) & (&stream_holds);
     checked_before <= !first;
   end
@@ -382,12 +400,29 @@ module stream_table_shadow (
     if (checked_before) begin
       assume (held_before);
     end
-    if (!first) begin
+    if (!first && LINKS_PART == 0) begin
       assert (line_holds[0]);
       assert (stream_holds[0]);
       assert (stream_holds[1]);
       assert (stream_holds[2]);
       assert (stream_holds[3]);
+    end
+  end
+
+  // Split tasks
+  // Part n asserts one term of the invariants for one stream, the stream
+  // terms for n of 1 to 7 and the probe line's terms for 8 to 12, where the
+  // probe line belongs to that stream. Every part assumes all terms a cycle
+  // earlier, so together the parts show that the whole is inductive.
+  localparam int STREAM_TERM = (LINKS_PART >= 1 && LINKS_PART <= 7) ? LINKS_PART - 1 : 0;
+  localparam int LINE_TERM   = (LINKS_PART >= 8 && LINKS_PART <= 12) ? LINKS_PART - 8 : 0;
+
+  always_comb begin
+    if (!first && LINKS_PART >= 1 && LINKS_PART <= 7) begin
+      assert (stream_terms[LINKS_STREAM][STREAM_TERM]);
+    end
+    if (!first && LINKS_PART >= 8 && LINKS_PART <= 12 && g_line[0].stream == LINKS_STREAM[1:0]) begin
+      assert (line_terms[0][LINE_TERM]);
     end
   end
 `endif

@@ -294,8 +294,12 @@ Survivors 2, 24, 25, 92, 98 and 103 are proved unobservable at the slice's
 ports by ``make proof-stream-table``, which the command does not run, so
 its score counts them. Slice survivor 7 holds tag copy B's read enable pin
 high, changes no read, and can only be seen inside the design. Slice
-survivor 109 stays open: its proof rests on a list invariant whose own
-induction did not finish.
+survivor 109 was open at the time of the run. After it, the list invariant
+behind its proof was shown inductive at the slice's 128 lines by 48 tasks,
+one for each term and stream, and ``make proof-stream-table`` now proves
+109 unobservable too (runs/stream_table_mutants.rst, section 4). The same
+work found that the proof harness had held the mutated stream fixed, and
+every mutant task was run again with it free and passed.
 
 7 Hand-off views
 ================

@@ -12,10 +12,11 @@ Run record: stream table and queue mutants
 The slice's mutant run left eight survivors, of which the control draw's six
 put its score at the bar of 70%. Four of them were sector queue faults that
 move a departure by a cycle, and the testbench now catches all four. The
-stream table survivors change no port of the slice: five of them, and the
-want-head survivor of the top's run, are proved so with SBY from reset, and
-one (slice run number 109) stays open, with a proof that rests on a list
-invariant whose own induction did not finish (section 4).
+stream table survivors change no port of the slice, and all seven (98, 103
+and 109 of the slice's run, 2, 24, 25 and 92 of the top's) are proved so
+with SBY from reset. The proof of 109 rests on list invariants of the link
+table, whose induction at the slice's 128 lines is split into one task for
+each term and stream (section 4).
 
 The table below gives both runs before and after, from
 ``signoff run signoff/rru_slice.toml --only mutants`` and
@@ -106,24 +107,37 @@ outputs the rest of the slice sees the same inputs, so the mutated slice's
 ports follow the original's. The front end reads no
 concurrent assertion, so the RTL's own are left out of the copies.
 
-The table below gives each task of ``proofs/stream_table_mutants.sby``, run
-with smtbmc and k-induction of depth 4, on z3 where the line state is free
-and on Yices where it is real (m109 and links, section 4).
+The mutated stream, and the probe line of the link tasks (section 4), were
+at first registers that only hold their value and have no initial value.
+Prep removes such a register as undefined (``Handling D = Q ... removing D
+path`` in its log), so in those runs the mutated stream was not free, and
+the probe line's terms of task links came out constant. Both registers now
+load a free input at the first edge and hold it after, and every task but
+links was run again with them. A probe line term changed on purpose then
+fails in the induction step, as it must.
 
-=========  ============================================  ===========  ========
-Task       Mutation or check                              Result       Time
-=========  ============================================  ===========  ========
-m98        after line equals tail, inverted in triple    proved       4 s
-m103       ``!pair`` at 0 in triple                      proved       6 s
-t2         ``pair`` at 0 in ``!pair`` of triple          proved       5 s
-t25        ``multiple`` at 1 in triple                   proved       7 s
-t92        after line write condition inverted           proved       8 s
-t24        ``want_head`` at 0                            proved       17 s
-pair       pair condition inverted (a caught fault)      fails        1 s
-m109       ``pick_valid`` at 1 in ``stale``              open         18 s
-links      list invariants behind m109's assumption      not proved   stopped
-reach      covers of the mutated conditions              3 of 3       6 s
-=========  ============================================  ===========  ========
+The table below gives each task of ``proofs/stream_table_mutants.sby``, run
+with smtbmc and k-induction of depth 4 (depth 1 for the link tasks), on z3
+where the line state is free and on Yices where it is real (m109 and the
+link tasks, section 4). The times of m109 and the link tasks are those of
+runs alone, the longest for the link tasks, and the others are those of
+``make proof-stream-table``.
+
+==========  ============================================  ===========  ========
+Task        Mutation or check                              Result       Time
+==========  ============================================  ===========  ========
+m98         after line equals tail, inverted in triple    proved       4 s
+m103        ``!pair`` at 0 in triple                      proved       6 s
+t2          ``pair`` at 0 in ``!pair`` of triple          proved       4 s
+t25         ``multiple`` at 1 in triple                   proved       4 s
+t92         after line write condition inverted           proved       9 s
+t24         ``want_head`` at 0                            proved       22 s
+pair        pair condition inverted (a caught fault)      fails        0 s
+m109        ``pick_valid`` at 1 in ``stale``              proved       19 s
+link tasks  terms of the list invariants, 48 tasks        proved       112 s
+links       the same invariants all at once               not proved   stopped
+reach       covers of the mutated conditions              3 of 3       6 s
+==========  ============================================  ===========  ========
 
 Task pair fails in step 1, as it must. Task reach reaches a head moving on
 with an allocation in a stream of three lines (step 4) and of more (step
@@ -140,6 +154,7 @@ the project's choosing (``WORK`` is its folder):
    sed -e "s|@ROOT@|$PWD|" -e "s|@WORK@|$WORK|" proofs/stream_table_mutants.sby \
        > $WORK/stream_table_mutants.sby
    cd $WORK && sby -j 4 -f stream_table_mutants.sby m98 m103 t2 t25 t92 t24 reach
+   cd $WORK && sby -j 4 -f stream_table_mutants.sby m109 loaded0 ... notnext3
    cd $WORK && ! sby -f stream_table_mutants.sby pair
 
 4 Open and not checked
@@ -154,12 +169,12 @@ in the cycle after the head last moved on, and no other stream can write
 it. The after line is therefore reloaded with its own value, and no input
 sequence was found in which a port changes. No testbench test was added.
 
-Tasks m109 and links keep the slice's real line state, with its allocation
-check and link table. Task m109 assumes that the after line equals the next
-line's link wherever the stream has an after line, and passes in 18 s.
-Without the assumption its induction fails on the after line (3.5 min).
-Task links asserts that property on the slice alone, together with the
-list invariants that carry it:
+Tasks m109 and the link tasks keep the slice's real line state, with its
+allocation check and link table. Task m109 assumes that the after line
+equals the next line's link wherever the stream has an after line, and
+passes in 19 s. Without the assumption its induction fails on the after
+line (3.5 min). The link tasks assert that property on the slice alone,
+together with the list invariants that carry it:
 
 - every head, next and tail line is allocated and owned by its stream, and
   the next line is not the head;
@@ -170,14 +185,18 @@ list invariants that carry it:
 
 The owner and the predecessor of each line are ghost registers of the
 proof. A line that has moved on counts as free while its last beat is in
-the pick register. The task asserts the invariants at one free line and
-assumes them a cycle earlier at that line and at each stream's next line,
-which are the only lines that the step needs. It cuts the tag RAM data and
-the head arrival bits, which only widens the choice of pick, and reads the
-tables through one-hot selects with the link table mapped to flops. With the
-slice's LINES set to 8 this induction passes in 41 s, and with 16 it was
-stopped at 15 min. At 128 lines the solvers did not show it. The attempts
-are listed below, each with its time when it was stopped.
+the pick register. The invariants are assumed a cycle earlier at one probe
+line, any one but fixed, and at each stream's next line, which are the only
+lines that the step needs. The tasks cut the tag RAM data and the head
+arrival bits, which only widens the choice of pick, and read the tables
+through one-hot selects with the link table mapped to flops.
+
+Asserted all at once (task links), the invariants did not finish at 128
+lines in any of the forms below, and with the slice's LINES set to 16 it
+was stopped at 15 min. Those runs, and a pass with LINES set to 8 in 41 s,
+had the probe line fixed by prep (section 3), so its terms were not
+checked. The attempts are listed below, each with its time when it was
+stopped.
 
 ======================================================  ========  ========
 Form of task links                                       Solver    Stopped
@@ -189,15 +208,45 @@ at one free line, all lines assumed a cycle before       Yices     28 min
 at one free line, five lines assumed, depth 2            Yices     25 min
 the same, bit level                                      abc pdr   25 min
 five lines, cuts and one-hot selects, depth 1            Yices     25 min
-the same, link table mapped to flops (the task now)      Yices     25 min
+the same, link table mapped to flops (task links)        Yices     25 min
+one task for each term, all four streams in each         Yices     9 min
 ======================================================  ========  ========
 
-A bounded check of links from reset, with Yices, found no failure up to
-step 2, and step 3 did not finish in 10 minutes. Task m109 therefore rests
-on an assumption that is not proved. Neither task is in
-``make proof-stream-table``, and mutant 109 stays open until the induction
-of links finishes. Both run by hand with
-``sby -f stream_table_mutants.sby m109 links`` in the target's folder.
+In the last form 9 of the 12 tasks passed, in 14 s to 318 s, and the after
+line and the probe line's two terms that exclude the head and the next line
+were stopped. The induction is now split into 48 tasks, one for each of
+the 12 terms (seven of a stream, five of the probe line) and each stream,
+a probe line term being asserted where the line belongs to that stream.
+Every task assumes all terms a cycle earlier and asserts its own term, so
+together the tasks show that the whole invariant is inductive at the
+slice's 128 lines. The base case is the reset. The first edge is a reset
+edge, after which no line is allocated, no head is live, no fill is in
+flight and the pick register is empty, so every term holds, and the step
+out of a reset is part of each task's induction. The table below gives the
+tasks, each run as its own SBY call with 11 at a time, and the time of a row
+is the longest of its four streams.
+
+=========================  ==========================================  ========
+Tasks                      Term asserted                               Time
+=========================  ==========================================  ========
+loaded0 to loaded3         a loaded head belongs to a live stream      18 s
+pending0 to pending3       a fill in flight belongs to a live stream   18 s
+head0 to head3             head line allocated and owned               18 s
+tail0 to tail3             tail line allocated and owned               18 s
+next0 to next3             next line allocated, owned, not the head    17 s
+after0 to after3           after line equals the next line's link      18 s
+stale0 to stale3           no half sent while the after line reloads   18 s
+member0 to member3         probe line's link allocated                 45 s
+owner0 to owner3           probe line's link owned by its stream       112 s
+pred0 to pred3             probe line is its link's predecessor        44 s
+nothead0 to nothead3       probe line's link not the head              37 s
+notnext0 to notnext3       probe line's link not the next line         78 s
+=========================  ==========================================  ========
+
+All 48 and m109 pass in ``make proof-stream-table``, which now runs them
+with ``-j 4`` and fails if any of them fails. The whole target took
+366 s. Mutant 109 is therefore proved unobservable at the slice's ports.
+Survivor 7 and the 32 queue pairs below stay open.
 
 Survivors 21 and 104 of the top's run were queue faults of one pair of
 positions each: the clear of ``older[3][1]`` in slice 2 stuck on, and

@@ -351,11 +351,17 @@ check-eco-top-def-bad:
 PROOF_DIR ?= $(CHECK_DIR)/proofs
 
 # Each mutant's stream table runs beside the slice's own from one state; the
-# pair task holds a fault that the bench catches and must fail.
+# pair task holds a fault that the bench catches and must fail. m109 rests on
+# the list invariants, whose induction is split into one task for each term
+# and stream.
+LINK_TERMS := loaded pending head tail next after stale member owner pred nothead notnext
+LINK_TASKS := $(foreach term,$(LINK_TERMS),$(addprefix $(term),0 1 2 3))
+
 proof-stream-table:
 	rm -rf $(PROOF_DIR) && mkdir -p $(PROOF_DIR)
 	python3 proofs/mutate_stream_table.py . $(abspath $(PROOF_DIR))
 	sed -e 's|@ROOT@|$(CURDIR)|' -e 's|@WORK@|$(abspath $(PROOF_DIR))|' proofs/stream_table_mutants.sby \
 	  > $(PROOF_DIR)/stream_table_mutants.sby
 	cd $(PROOF_DIR) && sby -j 4 -f stream_table_mutants.sby m98 m103 t2 t25 t92 t24 reach
+	cd $(PROOF_DIR) && sby -j 4 -f stream_table_mutants.sby m109 $(LINK_TASKS)
 	cd $(PROOF_DIR) && ! sby -f stream_table_mutants.sby pair

@@ -96,7 +96,10 @@ names (11 cycles, 10 after the ECO); the latency case in which a flit waits
 behind flits held for another slice's credits (doc/design_review.rst, V1)
 runs in `+test=latency` and is checked, 14 cycles, its 9 alone plus 5
 cycles of wait; and the frozen bench holds the queue episodes that catch
-the frozen block's mutants 21 and 104.
+the frozen block's mutants 21 and 104. After the run, the stream table
+proof was extended to slice mutant 109 (48 induction tasks of its list
+invariants at 128 lines), and a fault in the proof's harness, which had
+held the mutated stream fixed, was corrected and every task run again.
 
 Open, with its figure (signoff/pending):
 
@@ -107,15 +110,13 @@ Open, with its figure (signoff/pending):
 Weaknesses that are known and listed: the return bus's `ret_ready` input
 reaches each slice with a narrow setup margin (+17.4 ps in flat timing at
 SS); the slice's scan inputs have +6.4 ps of hold and +7.2 ps of setup;
-slice mutant 109 of the stream table is neither caught nor proved
-unobservable, since the proof of the list invariant that it needs did not
-finish (runs/stream_table_mutants.rst, section 4); slice mutant 7 holds tag
-copy B's read enable pin high while its read clock gate keeps the real
-enable, changes no read and is not caught, since the bench may not look
-inside the design; the stream table mutants 2, 24, 25 and 92 of the block's
-draw (2, 25, 26 and 92 of the block ECO's), and 98 and 103 of the slice's,
-survive in the sign-off score and are proved unobservable by `make
-proof-stream-table`; and 32 of the 56 ordered
+slice mutant 7 holds tag copy B's read enable pin high while its read clock
+gate keeps the real enable, changes no read and is not caught, since the
+bench may not look inside the design; the stream table mutants 2, 24, 25 and 92 of the block's
+draw (2, 25, 26 and 92 of the block ECO's), and 98, 103 and 109 of the
+slice's, survive in the sign-off score and are proved unobservable by `make
+proof-stream-table` (109 through list invariants of the link table,
+runs/stream_table_mutants.rst, section 4); and 32 of the 56 ordered
 pairs of the sector queue's positions have age bits that no bench episode
 reaches (runs/stream_table_mutants.rst, section 4). The RTL is frozen at
 commit fcc88f2.
