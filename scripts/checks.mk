@@ -365,3 +365,34 @@ proof-stream-table:
 	cd $(PROOF_DIR) && sby -j 4 -f stream_table_mutants.sby m98 m103 t2 t25 t92 t24 reach
 	cd $(PROOF_DIR) && sby -j 4 -f stream_table_mutants.sby m109 $(LINK_TASKS)
 	cd $(PROOF_DIR) && ! sby -f stream_table_mutants.sby pair
+
+# ============================================================================
+# Sector queue age pairs proved unobservable at the queue's outputs
+# ============================================================================
+
+.PHONY: proof-queue-pairs
+
+QUEUE_PROOF_DIR ?= $(CHECK_DIR)/queue_pairs
+
+# Each mutated queue runs beside the queue's own from a reset edge. The 24
+# pairs must pass. p12 drops a term that the bench catches, and held05 and
+# own06 run under weaker credit bounds; each of these must end in a
+# counterexample. The status of each task is read because sby's exit code
+# mixes the tasks, and an undecided task fails the target.
+QUEUE_PAIRS  := p05 p06 p07 p10 p16 p17 p20 p21 p27 p30 p31 p32 \
+                p41 p42 p43 p52 p53 p54 p63 p64 p65 p74 p75 p76
+QUEUE_FAULTS := p12 held05 own06
+
+proof-queue-pairs:
+	rm -rf $(QUEUE_PROOF_DIR) && mkdir -p $(QUEUE_PROOF_DIR)
+	python3 proofs/mutate_sector_queue.py . $(abspath $(QUEUE_PROOF_DIR))
+	sed -e 's|@ROOT@|$(CURDIR)|' -e 's|@WORK@|$(abspath $(QUEUE_PROOF_DIR))|' proofs/sector_queue_pairs.sby \
+	  > $(QUEUE_PROOF_DIR)/sector_queue_pairs.sby
+	cd $(QUEUE_PROOF_DIR) && { sby -j 4 -f sector_queue_pairs.sby $(QUEUE_PAIRS) $(QUEUE_FAULTS) || true; }
+	cd $(QUEUE_PROOF_DIR) && status=0; \
+	  for task in $(QUEUE_PAIRS); do \
+	    grep -q '^PASS' sector_queue_pairs_$$task/status || { echo "proof-queue-pairs: $$task did not pass"; status=1; }; \
+	  done; \
+	  for task in $(QUEUE_FAULTS); do \
+	    grep -q '^FAIL' sector_queue_pairs_$$task/status || { echo "proof-queue-pairs: $$task found no counterexample"; status=1; }; \
+	  done; exit $$status
