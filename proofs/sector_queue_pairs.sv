@@ -92,11 +92,11 @@ module sector_queue_pairs #(
 
   // Sectors and credits go around a loop of eight: the queue's count, its
   // credit register, the column's credit register, the strip's counter and
-  // the three registers from issue to in_valid. After a core reset only the
-  // strip's counter holds any, so the count, the arrivals and the credit
-  // register never add up to more than eight. A position that the read
-  // pointer passes can therefore take a sector two cycles later at the
-  // earliest.
+  // the three registers from issue to in_valid. The count, the arrivals and
+  // the credit register therefore never add up to more than eight while the
+  // reset is high, which credit_loop.sby proves for every slice from a core
+  // reset. A position that the read pointer passes can then take a sector
+  // two cycles later at the earliest.
   logic [4:0] occupancy;
 
 `ifdef OWN_BOUND

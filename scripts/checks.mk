@@ -367,6 +367,34 @@ proof-stream-table:
 	cd $(PROOF_DIR) && ! sby -f stream_table_mutants.sby pair
 
 # ============================================================================
+# Sector credit bound of each slice's queue
+# ============================================================================
+
+.PHONY: proof-credit-loop
+
+CREDIT_PROOF_DIR ?= $(CHECK_DIR)/credit_loop
+
+# One task for each slice must pass, and bound7, nocolumn and pulse must end
+# in a counterexample. The queue's concurrent assertions are taken out of its
+# copy because the formal front end does not read $onehot0.
+CREDIT_SLICES := s0 s1 s2 s3 s4 s5 s6 s7
+CREDIT_FAULTS := bound7 nocolumn pulse
+
+proof-credit-loop:
+	rm -rf $(CREDIT_PROOF_DIR) && mkdir -p $(CREDIT_PROOF_DIR)
+	grep -v '^ *assert property' rtl/slice/sector_queue.sv > $(CREDIT_PROOF_DIR)/sector_queue.sv
+	sed -e 's|@ROOT@|$(CURDIR)|' -e 's|@WORK@|$(abspath $(CREDIT_PROOF_DIR))|' proofs/credit_loop.sby \
+	  > $(CREDIT_PROOF_DIR)/credit_loop.sby
+	cd $(CREDIT_PROOF_DIR) && { sby -j 4 -f credit_loop.sby $(CREDIT_SLICES) $(CREDIT_FAULTS) || true; }
+	cd $(CREDIT_PROOF_DIR) && status=0; \
+	  for task in $(CREDIT_SLICES); do \
+	    grep -q '^PASS' credit_loop_$$task/status || { echo "proof-credit-loop: $$task did not pass"; status=1; }; \
+	  done; \
+	  for task in $(CREDIT_FAULTS); do \
+	    grep -q '^FAIL' credit_loop_$$task/status || { echo "proof-credit-loop: $$task found no counterexample"; status=1; }; \
+	  done; exit $$status
+
+# ============================================================================
 # Sector queue age pairs proved unobservable at the queue's outputs
 # ============================================================================
 
@@ -378,12 +406,13 @@ QUEUE_PROOF_DIR ?= $(CHECK_DIR)/queue_pairs
 # pairs must pass. p12 drops a term that the bench catches, and held05 and
 # own06 run under weaker credit bounds; each of these must end in a
 # counterexample. The status of each task is read because sby's exit code
-# mixes the tasks, and an undecided task fails the target.
+# mixes the tasks, and an undecided task fails the target. The credit bound
+# that the pairs assume is proved first.
 QUEUE_PAIRS  := p05 p06 p07 p10 p16 p17 p20 p21 p27 p30 p31 p32 \
                 p41 p42 p43 p52 p53 p54 p63 p64 p65 p74 p75 p76
 QUEUE_FAULTS := p12 held05 own06
 
-proof-queue-pairs:
+proof-queue-pairs: proof-credit-loop
 	rm -rf $(QUEUE_PROOF_DIR) && mkdir -p $(QUEUE_PROOF_DIR)
 	python3 proofs/mutate_sector_queue.py . $(abspath $(QUEUE_PROOF_DIR))
 	sed -e 's|@ROOT@|$(CURDIR)|' -e 's|@WORK@|$(abspath $(QUEUE_PROOF_DIR))|' proofs/sector_queue_pairs.sby \
