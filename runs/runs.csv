@@ -33,3 +33,7 @@ release_r3_rru_slice,rru_slice,c3f2c09,signoff,0.0072,0,0.0064,0,0,5332,release 
 release_r3_longan_rru,longan_rru,c3f2c09,signoff,0.0096,0,0.0101,0,0,5265,release 1.0; SIGNOFF PASS (29 checks); mutants 27 of 30 and 19 of 20; head latency 11; flat timing passes SS and FF
 release_r3_rru_slice_eco,rru_slice,c3f2c09,signoff,0.0172,0,0.0064,0,0,5336,ECO of the same run; SIGNOFF PASS (29 checks); head latency 10; stride 1000
 release_r3_longan_rru_eco,longan_rru,c3f2c09,signoff,0.0096,0,0.0101,0,0,5265,ECO of the same run; SIGNOFF PASS (30 checks); mutants 27 of 30 and 19 of 20; flat on the sign-off parasitics
+queue_pairs_rru_slice,rru_slice,f1553c3,bench coverage mutants,,,,,,,bench with six held-sector patterns; mutants 29 of 30 and 17 of 20 as in release_r3; coverage 98.4/97.9%
+queue_pairs_longan_rru,longan_rru,f1553c3,bench coverage mutants,,,,,,,+test=credits 25414 cycles; mutants 27 of 30 and 19 of 20 as in release_r3; coverage 98.6/97.6%
+queue_pairs_rru_slice_eco,rru_slice,f1553c3,bench coverage mutants,,,,,,,patched bench; mutants 29 of 30 and 17 of 20 as in release_r3
+queue_pairs_longan_rru_eco,longan_rru,f1553c3,bench coverage mutants,,,,,,,patched bench; +test=credits 26104 cycles; mutants 27 of 30 and 19 of 20 as in release_r3

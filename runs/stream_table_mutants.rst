@@ -246,7 +246,7 @@ notnext0 to notnext3       probe line's link not the next line         78 s
 All 48 and m109 pass in ``make proof-stream-table``, which now runs them
 with ``-j 4`` and fails if any of them fails. The whole target took
 366 s. Mutant 109 is therefore proved unobservable at the slice's ports.
-Survivor 7 and the 32 queue pairs below stay open.
+Survivor 7 stays open.
 
 Survivors 21 and 104 of the top's run were queue faults of one pair of
 positions each: the clear of ``older[3][1]`` in slice 2 stuck on, and
@@ -261,8 +261,9 @@ bench does. Hand-mutated RTL with each fault fails ``+test=credits`` (line
 27 of 30 and 19 of 20 on that bench. A sweep of hand-mutated RTL with a fault of
 kind 21 on one of the queue's 56 ordered pairs of positions in slice 0
 found 24 pairs caught (19 in ``+test=credits``, 5 more in
-``+test=prefetch``). The other 32 are caught by no test and stay a known
-gap, which a later draw of mutants can hit.
+``+test=prefetch``). The other 32 were caught by no test. The run record
+of the sector queue age-bit pairs gives the episodes
+that now reach every pair and the proof of the faults that none can reach.
 
 Survivor 7 of the slice's run holds the
 read enable pin of tag copy B's register file high, while the read clock

@@ -22,8 +22,13 @@ signoff` on a fresh clone of that commit, with the build folder empty at the
 start (run release_r3; runs/release_r3.rst). It rebuilt both levels and the
 bank map ECO of both from RTL to GDS, ran the four sign-off configurations
 with `--record`, and ran every project check in the same command. Later
-commits on main change documents, run records, the stream table proof and
-one comment of the checks' makefile, none of which changes a figure of the run.
+commits on main change documents, run records, the proofs and their make
+targets, and the testbench, and none of them changes the RTL, a layout
+script or a layout figure of the run. The testbench of commit f1553c3
+holds sectors in the queue in six patterns from every position, and the
+bench, coverage and mutant checks of all four configurations, run again on
+that commit, give release_r3's figures (run record of the sector queue
+age-bit pairs, section 4).
 
 | configuration | verdict | checks |
 |---|---|---|
@@ -100,6 +105,10 @@ the frozen block's mutants 21 and 104. After the run, the stream table
 proof was extended to slice mutant 109 (48 induction tasks of its list
 invariants at 128 lines), and a fault in the proof's harness, which had
 held the mutated stream fixed, was corrected and every task run again.
+After that, the testbench was given held-sector episodes that reach every
+pair of the sector queue's positions (commit f1553c3), and the queue faults
+that no episode can reach were proved unobservable, with the credit bound
+that the proof rests on (commits 2cc78e0 and 645f3d8).
 
 Open, with its figure (signoff/pending):
 
@@ -116,10 +125,16 @@ bench may not look inside the design; the stream table mutants 2, 24, 25 and 92 
 draw (2, 25, 26 and 92 of the block ECO's), and 98, 103 and 109 of the
 slice's, survive in the sign-off score and are proved unobservable by `make
 proof-stream-table` (109 through list invariants of the link table,
-runs/stream_table_mutants.rst, section 4); and 32 of the 56 ordered
-pairs of the sector queue's positions have age bits that no bench episode
-reaches (runs/stream_table_mutants.rst, section 4). The RTL is frozen at
-commit fcc88f2.
+runs/stream_table_mutants.rst, section 4). Of 280 faults on the sector
+queue's age bits (five kinds on each of the 56 ordered pairs of positions),
+a probe of hand-mutated RTL finds the bench catching 256 in every slice
+copy. The other 24, in the second pick on pairs five to seven positions
+apart, are proved unobservable at the queue's outputs by `make
+proof-queue-pairs` under the slice's credit bound (run record of the
+sector queue age-bit pairs, section 5). `make proof-credit-loop` proves that
+bound for every slice, for core resets of the length that the
+specification, section 9.2, asks for. A reset pulse that falls between two
+clock edges would break it. The RTL is frozen at commit fcc88f2.
 
 ## ECO
 
@@ -164,6 +179,7 @@ level. Other targets:
 | `make check-eco-top-def` | the block ECO's DEF against the frozen block's (`check-eco-top-def-bad` shows it failing on a moved pin) |
 | `make eco-picture-slice` | picture of the routed ECO slice |
 | `make checks` | equivalence, four-state reset, scan shift, flat timing and target checks |
+| `make proof-stream-table`, `make proof-queue-pairs`, `make proof-credit-loop` | SBY proofs that the surviving stream table mutants and the far second-pick faults of the sector queue change no output, and of the slice credit bound (outside CI) |
 | `make model` | the Murphi models (needs the Debian package rumur; outside CI) |
 
 Each layout stage writes its own database under build/, which is a folder of
@@ -186,6 +202,7 @@ as installed.
 | rtl/ | SystemVerilog of the slice (rtl/slice), the top (rtl/top), the wrappers (rtl/common) and the SRAM simulation models |
 | tb/ | self-checking testbench and reference model |
 | model/ | Murphi models of the protocol and the slice pipeline |
+| proofs/ | SBY harnesses and the generators of their mutated copies |
 | constraints/ | SDC of both levels, by mode |
 | flow/ | layout scripts of each level, one a stage |
 | scripts/ | the project's own checks |
