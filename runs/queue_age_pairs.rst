@@ -45,8 +45,9 @@ second  ignored in the second pick of b
 ======  ==================================================================
 
 The probe is a diagnosis and not part of the repository, since scoring
-mutants is the sign-off command's own check. Its figures name the bench
-that it ran, and the sign-off runs of section 4 are the figures of record.
+mutants is the sign-off command's own check. Its figures below name the
+bench that each run used, and the sign-off runs of section 4 give the
+figures of record.
 
 3 Episodes
 ==========
@@ -94,8 +95,7 @@ counts of the rows after the change, with the same 24 survivors.
 In the four-state simulator ``+test=credits`` grows from 17,980 to 25,442
 cycles on the frozen bench and from 17,972 to 26,110 on the ECO's. The
 sign-off runs of section 4, which run the bench in Verilator, read 25,414
-and 26,104 cycles. Both lie well inside the bench's watchdog.
-Most catches of the second-pick kind rest on the unallocated sector count,
+and 26,104 cycles. Both lie well inside the bench's watchdog. Most catches of the second-pick kind rest on the unallocated sector count,
 which ``check_counters`` compares at the end of the test.
 
 4 Sign-off runs
