@@ -16,6 +16,9 @@ CHECK_THREADS   ?= 4
 # A flat session holds eight slices and reached 9.6 GB, so four of them fit
 # beside nothing else on a 48 GB machine.
 FLAT_JOBS       ?= 4
+# One whole sign-off run at a time on a machine, across clones. The lock's
+# folder is made by each recipe that takes it, since flock cannot open a file
+# in a missing folder.
 SIGNOFF_LOCK    ?= /var/cache/longan/signoff.lock
 
 # Final layouts and what the sign-off runs write from them
@@ -249,6 +252,7 @@ SIGNOFF_RUN = flock $(SIGNOFF_LOCK) signoff run $(SIGNOFF_RECORD)
 # then the same for the ECO. Every step runs even after a failure, so that
 # one run shows all that is open; the exit status is 1 if any failed.
 signoff:
+	@mkdir -p $(dir $(SIGNOFF_LOCK))
 	@status=0; \
 	step() { echo "== $$*"; "$$@" || { echo "== FAILED: $$*"; status=1; }; }; \
 	step $(MAKE) --no-print-directory gds-slice views-slice picture-slice; \
@@ -310,6 +314,7 @@ signoff-one-slice:
 # its proof against the patched RTL, then each ECO level's whole sign-off
 # run and flat timing on the ECO's parasitics. Steps run on after a failure.
 signoff-eco:
+	@mkdir -p $(dir $(SIGNOFF_LOCK))
 	@status=0; \
 	step() { echo "== $$*"; "$$@" || { echo "== FAILED: $$*"; status=1; }; }; \
 	step $(MAKE) --no-print-directory eco-tree eco-synth-slice; \
