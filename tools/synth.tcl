@@ -6,7 +6,8 @@
 # Arguments
 # ----------------------------------------------------------------------------
 
-set options [dict create params "" sdc_dir "" dont_use "" keep "" blackbox "" threads 8]
+set options [dict create params "" sdc_dir "" dont_use "" keep "" blackbox "" threads 8 \
+                 clock_gate "" gate_bits ""]
 foreach word $argv {
     if {![regexp {^([a-z_]+)=(.*)$} $word -> key value]} {
         error "synth.tcl: argument '$word' is not key=value"
@@ -105,6 +106,22 @@ if {[dict get $options sdc_dir] ne ""} {
     lappend sdc_options -read_dir [dict get $options sdc_dir]
 }
 read_sdc {*}$sdc_options [dict get $options sdc]
+
+# ----------------------------------------------------------------------------
+# Clock gating
+# ----------------------------------------------------------------------------
+
+# Enables become integrated clock gates in place of the hold multiplexers.
+# gate_bits is least:most, the register bits that share a gate.
+set gate_cell [dict get $options clock_gate]
+if {$gate_cell ne ""} {
+    set gating_options [list -cells $gate_cell]
+    if {[dict get $options gate_bits] ne ""} {
+        lassign [split [dict get $options gate_bits] ":"] least most
+        lappend gating_options -min_bits $least -max_bits $most
+    }
+    set_clock_gating {*}$gating_options
+}
 
 # ----------------------------------------------------------------------------
 # Synthesis
