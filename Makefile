@@ -53,6 +53,11 @@ DONT_USE     := DFFHQx4_* DFFLQx4_* SDF* *x1p*_ASAP7* *xp*_ASAP7*
 
 export PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS LIBS_SS LIBS_TT LIBS_FF
 
+# Register enables become clock gates of 4 to 32 bits, in place of the hold
+# multiplexers. Smaller sets keep their multiplexers.
+CLOCK_GATE   := ICGx1_ASAP7_75t_R
+GATE_BITS    := 4:32
+
 # ----------------------------------------------------------------------------
 # Content stamps
 # ----------------------------------------------------------------------------
@@ -94,13 +99,13 @@ slice_sources = $(shell sed -e 's|//.*||' -e 's|\#.*||' $(SLICE_FILES) 2>/dev/nu
 # Synthesis
 $(SLICE_DIR)/1_synth.stamp: FORCE
 	$(call write_stamp,$(SLICE_FILES) $(slice_sources) $(SLICE_SDC) $(SYNTH_SCRIPT), \
-	  $(SYNTH) $(SLICE_LINES) $(LIBS_SS) $(DONT_USE))
+	  $(SYNTH) $(SLICE_LINES) $(LIBS_SS) $(DONT_USE) $(CLOCK_GATE) $(GATE_BITS))
 
 $(SLICE_DIR)/1_synth.v: $(SLICE_DIR)/1_synth.stamp
 	@mkdir -p $(SLICE_LOGS)
 	$(SYNTH_RUN) top=rru_slice files=$(SLICE_FILES) params=LINES=$(SLICE_LINES) \
 	  sdc=$(SLICE_SDC) sdc_dir=/opt/signoff keep=bank_map \
-	  libs="$(LIBS_SS)" dont_use="$(DONT_USE)" \
+	  libs="$(LIBS_SS)" dont_use="$(DONT_USE)" clock_gate=$(CLOCK_GATE) gate_bits=$(GATE_BITS) \
 	  out=$@ reports=$(SLICE_DIR)/reports 2>&1 | tee $(SLICE_LOGS)/1_synth.log; \
 	  test $${PIPESTATUS[0]} -eq 0
 

@@ -53,13 +53,13 @@ $(ECO_SLICE_FILES): $(ECO_TREE)/patched
 
 $(ECO_SLICE_DIR)/1_synth.stamp: $(ECO_SLICE_FILES) FORCE
 	$(call write_stamp,$(ECO_SLICE_FILES) $(eco_slice_sources) $(ECO_SLICE_SDC) $(SYNTH_SCRIPT), \
-	  $(SYNTH) $(SLICE_LINES) $(LIBS_SS) $(DONT_USE))
+	  $(SYNTH) $(SLICE_LINES) $(LIBS_SS) $(DONT_USE) $(CLOCK_GATE) $(GATE_BITS))
 
 $(ECO_SLICE_DIR)/1_synth.v: $(ECO_SLICE_DIR)/1_synth.stamp
 	@mkdir -p $(ECO_SLICE_DIR)/logs
 	$(SYNTH_RUN) top=rru_slice files=$(ECO_SLICE_FILES) params=LINES=$(SLICE_LINES) \
 	  sdc=$(ECO_SLICE_SDC) sdc_dir=/opt/signoff keep=bank_map \
-	  libs="$(LIBS_SS)" dont_use="$(DONT_USE)" \
+	  libs="$(LIBS_SS)" dont_use="$(DONT_USE)" clock_gate=$(CLOCK_GATE) gate_bits=$(GATE_BITS) \
 	  out=$@ reports=$(ECO_SLICE_DIR)/reports 2>&1 | tee $(ECO_SLICE_DIR)/logs/1_synth.log; \
 	  test $${PIPESTATUS[0]} -eq 0
 

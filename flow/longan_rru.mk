@@ -15,6 +15,7 @@ SLICE_VIEW_DIR ?= build/rru_slice/views
 TOP_SLICE_LEF   := $(TOP_DIR)/slice/rru_slice.lef
 
 TOP_COMMON      = $(TOP_FLOW)/libraries.tcl $(TOP_FLOW)/constraints.tcl flow/common/scan.tcl \
+                  flow/common/clock_gates.tcl \
                   flow/common/hooks.tcl $(wildcard $(FLOW_HOOKS)/*.tcl)
 TOP_SLICE_VIEWS = $(TOP_SLICE_LEF) $(SLICE_VIEW_DIR)/rru_slice_ss.lib $(SLICE_VIEW_DIR)/rru_slice_ff.lib
 TOP_ENV         = TOP_DIR=$(TOP_DIR) TOP_SDC=$(TOP_SDC) SLICE_VIEW_DIR=$(SLICE_VIEW_DIR) \
@@ -29,13 +30,14 @@ top_sources = $(shell sed -e 's|//.*||' -e 's|\#.*||' $(TOP_FILES) 2>/dev/null |
 # The slices are hardened apart, so synthesis reads only their port list.
 $(TOP_DIR)/1_synth.stamp: FORCE
 	$(call write_stamp,$(TOP_FILES) $(top_sources) rtl/slice/rru_slice.sv $(TOP_SDC) $(SYNTH_SCRIPT), \
-	  $(SYNTH_RUN) $(LIBS_SS) $(DONT_USE))
+	  $(SYNTH_RUN) $(LIBS_SS) $(DONT_USE) $(CLOCK_GATE) $(GATE_BITS))
 
 $(TOP_DIR)/1_synth.v: $(TOP_DIR)/1_synth.stamp
 	@mkdir -p $(TOP_LOGS)
 	{ cat $(TOP_FILES); echo rtl/slice/rru_slice.sv; } > $(TOP_DIR)/synth_files.f
 	SIGNOFF_MODE=func $(SYNTH_RUN) top=longan_rru files=$(TOP_DIR)/synth_files.f blackbox=rru_slice \
 	  sdc=$(TOP_SDC) sdc_dir=/opt/signoff libs="$(LIBS_SS)" dont_use="$(DONT_USE)" \
+	  clock_gate=$(CLOCK_GATE) gate_bits=$(GATE_BITS) \
 	  out=$@ reports=$(TOP_DIR)/reports 2>&1 | tee $(TOP_LOGS)/1_synth.log; \
 	  test $${PIPESTATUS[0]} -eq 0
 

@@ -42,6 +42,36 @@ proc swap_scan_flops {flop_map enable_port} {
 }
 
 # ----------------------------------------------------------------------------
+# Clock gate test enables
+# ----------------------------------------------------------------------------
+
+# Synthesis ties the test pin of the gates that it infers low. Each gate's SE
+# is moved to the scan enable, so that shift mode opens every gate, and a tie
+# cell left with no load is removed. Returns the number of gates moved.
+proc connect_gate_test_enables {enable_port} {
+    set block  [ord::get_db_block]
+    set enable [[$block findBTerm $enable_port] getNet]
+    set moved 0
+    foreach inst [$block getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set pin [$inst findITerm SE]
+        set net [$pin getNet]
+        if {$net eq $enable} {
+            continue
+        }
+        if {$net ne "NULL"} {
+            $pin disconnect
+            remove_dangling_drivers $net
+        }
+        $pin connect $enable
+        incr moved
+    }
+    return $moved
+}
+
+# ----------------------------------------------------------------------------
 # Stitch
 # ----------------------------------------------------------------------------
 

@@ -51,6 +51,8 @@ source flow/longan_rru/constraints.tcl
 source flow/common/scan.tcl
 set swapped [swap_scan_flops {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3} scan_en]
 puts "scan flops swapped in: $swapped"
+set gates [connect_gate_test_enables scan_en]
+puts "clock gates opened by scan_en: $gates"
 
 # ============================================================================
 # Slices

@@ -235,6 +235,16 @@ dict for {column span} $columns {
 }
 
 # ============================================================================
+# Clock gates
+# ============================================================================
+
+# With the registers in their arrays, the flops of each wide enable are shared
+# out among its gates by place, so that the placer can set every gate beside
+# its own flops.
+source flow/common/clock_gates.tcl
+puts "clock gates: [regroup_gated_flops] flops moved to a nearer gate"
+
+# ============================================================================
 # Global placement
 # ============================================================================
 
@@ -247,6 +257,7 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus PLACED
   }
 }
+puts "clock gates: [place_gates_at_flops] set at the centre of their flops"
 
 # ============================================================================
 # Scan chains
@@ -258,10 +269,19 @@ foreach inst [$block getInsts] {
 proc scan_flops {clock_port} {
   set block [ord::get_db_block]
   set clock [[$block findBTerm $clock_port] getNet]
+
+  # Flops behind a clock gate belong to the gate's clock.
+  set clock_nets [list $clock]
+  foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]] && [[$inst findITerm CLK] getNet] eq $clock} {
+      lappend clock_nets [[$inst findITerm GCLK] getNet]
+    }
+  }
+
   set flops {}
   foreach inst [$block getInsts] {
     set si [$inst findITerm SI]
-    if {$si ne "NULL" && [[$inst findITerm CLK] getNet] eq $clock} {
+    if {$si ne "NULL" && [[$inst findITerm CLK] getNet] in $clock_nets} {
       lappend flops [list [lindex [inst_centre $inst] 0] $inst]
     }
   }

@@ -4,6 +4,7 @@
 
 source flow/common/platform.tcl
 source flow/common/scan.tcl
+source flow/common/clock_gates.tcl
 source flow/rru_slice/settings.tcl
 
 load_stage 3_1_scan
@@ -16,9 +17,10 @@ set_dont_use $dont_use_cells
 # ----------------------------------------------------------------------------
 
 # A placement by wire length alone gives the flop places that the chains
-# follow. The timing-driven placement then goes on from there with the chains
-# in.
+# and the regrouping of gated flops follow. The timing-driven placement then
+# goes on from there with the chains in.
 global_placement -density $place_density -skip_io
+puts "clock gates: [regroup_gated_flops] flops moved to a nearer gate"
 set lengths [stitch_scan_chains $scan_chains $scan_in_port $scan_out_port $sync_first_stage $scan_band]
 puts "scan: chains of $lengths flops"
 
@@ -36,6 +38,7 @@ buffer_ports -inputs -buffer_cell $port_buffer
 # ----------------------------------------------------------------------------
 
 global_placement -density $place_density -timing_driven -skip_initial_place
+puts "clock gates: [place_gates_at_flops] set at the centre of their flops"
 
 # scan_en is held at 0 by case analysis in the functional constraints, and
 # repair leaves such ports unbuffered unless told, so its tree is built here.

@@ -12,6 +12,9 @@ read_db [stage_path 2_5_pins odb]
 set swapped [swap_scan_flops $scan_flop_map $scan_enable_port]
 puts "scan: $swapped flops swapped for scan flops"
 
+set gates [connect_gate_test_enables $scan_enable_port]
+puts "scan: $gates clock gates opened by $scan_enable_port"
+
 # A flop type that has no scan twin would leave a register off the chains.
 foreach inst [[ord::get_db_block] getInsts] {
     set master [[$inst getMaster] getName]

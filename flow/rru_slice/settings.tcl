@@ -6,11 +6,11 @@
 # Outline
 # ----------------------------------------------------------------------------
 
-# 3040 sites of 0.054 um by 489 rows of 0.270 um, 21,674 um2, for 56% of
-# the routed cells, taps and macros at RTL freeze. The ingress edge faces the
-# strip and is the south edge of the master, the return edge is the north.
+# 3040 sites of 0.054 um by 461 rows of 0.270 um, 20,433 um2, for 56% of
+# the routed cells, taps and macros with clock gating. The ingress edge faces
+# the strip and is the south edge of the master, the return edge is the north.
 set die_width          164.160
-set die_height         132.030
+set die_height         124.470
 set site_name          asap7sc7p5t
 set target_utilization 56.0
 
