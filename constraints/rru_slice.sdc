@@ -105,8 +105,10 @@ if {$mode eq "func"} {
   port_budget input  $core_outside 350 $strip_inputs
   port_budget output $core_outside 350 $strip_outputs
 
-  # Return bus through the block's port buffer band
-  port_budget input  $core_outside 620 $return_inputs
+  # Return bus through the block's port buffer band. ret_ready also takes a
+  # hold buffer at the top, since its short paths into the slice are held to
+  # the same pin, so the slice keeps 80 ps less of the cycle on it.
+  port_budget input  $core_outside 700 $return_inputs
   port_budget output $core_outside 620 $return_outputs
 
   # Scan, across the strip from the east edge

@@ -74,12 +74,20 @@ Ports                                           Direction  func    shift    Top'
 ``cfg_crit_first``, ``core_rst_n``
 ``in_credit``, ``err_*``                        output     350     4000     150 um of strip wire and the column register's
                                                                             setup (2 x 65 + 30 = 160 ps, 168 ps derated)
-``ret_ready``                                   input      620     4000     block port (550 ps), port buffer and 20 um
+``ret_ready``                                   input      700     4000     block port (550 ps), port buffer, hold buffer
+                                                                            and 20 um
 ``ret_*`` outputs                               output     620     4000     20 um, port buffer and block port (550 ps)
 ``scan_en``, ``scan_in``                        input      800     4400     block port (40%), port buffer and up to
                                                                             500 um of strip wire (63 + 5 x 70 = 413 ps)
 ``scan_out``                                    output     800     4400     the same path in reverse
 ==============================================  =========  ======  =======  ==============================================
+
+The top's hold repair puts a buffer of about 40 ps into ``ret_ready`` as
+well as its port buffer, because the slice's shortest paths from that pin
+need hold time there. With the register clock gates of release 1.1 the top's
+setup into ``ret_ready`` missed by 4.3 ps against a budget of 620 ps (run
+cg_top_r1 in the run record of register clock gating), so the slice takes 700 ps, which its repair
+meets by shortening its own paths from the pin.
 
 The strip groups carry about 110 ps of margin for detours and for the fanout
 of a column register to both slices of its column. The slice keeps 620 ps of

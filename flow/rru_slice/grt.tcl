@@ -31,7 +31,13 @@ report_tns
 # ----------------------------------------------------------------------------
 
 global_route -start_incremental
-repair_design -slew_margin $slew_margin
+# Case analysis holds scan_en constant, which hides the slews of its tree
+# from repair. That tree, now also driving the clock gates' test pins, read
+# 0.34 ns against the limit of 0.32 ns at sign-off, so it is repaired here
+# with the case lifted.
+unset_case_analysis [get_ports $scan_enable_port]
+repair_design -slew_margin $slew_margin -case_ports
+set_case_analysis 0 [get_ports $scan_enable_port]
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
