@@ -24,10 +24,13 @@ UTILIZATION_TOLERANCE = 1.0
 CHANNEL_MAX_UM = 10.0
 SLVT_MAX_PCT = 28.0
 BALANCE_MAX_PS = 50.0
+# Power of each level on the workload, from the sign-off power check
+LEVEL_POWER_MAX_MW = {"rru_slice": 25.0, "longan_rru": 230.0}
 MACRO_BUDGET_MW = {"fakeram7_64x256": 2.5, "fakeregfile_128x64": 1.5}
 PHYSICAL_ONLY = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 
-TARGETS = ["utilization", "channels", "slvt", "clocks", "power_workload", "power_one_slice", "clock_slew"]
+TARGETS = ["utilization", "channels", "slvt", "clocks", "power_workload", "power_one_slice", "power_levels",
+           "clock_slew"]
 
 
 class Missing(Exception):
@@ -221,6 +224,20 @@ def power_workload(args):
 def power_one_slice(args):
     """Macro power in the busiest 1,000 cycles of the single-slice run."""
     return macro_power(args.power_one_slice)
+
+
+def power_levels(args):
+    """Power of the slice and of the block on the workload, as the sign-off runs give it."""
+    lines, ok = [], True
+    for level, path in (("rru_slice", args.slice_report), ("longan_rru", args.top_report)):
+        figures = json.load(open(need(path))).get("figures", {})
+        if "power_mw" not in figures:
+            raise Missing(f"{path} gives no power_mw")
+        power = float(figures["power_mw"])
+        limit = LEVEL_POWER_MAX_MW[level]
+        ok = ok and power <= limit
+        lines.append(f"{level} {power:.1f} mW, at most {limit:.1f} mW")
+    return ok, ", ".join(lines)
 
 
 def clock_slew(args):

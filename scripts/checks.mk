@@ -222,6 +222,8 @@ check-targets-bad:
 	  $(CHECK_DIR)/bad/workload.tsv fakeram7_64x256 10
 	python3 scripts/doctor.py scale-power $(POWER_DIR)/instances.tsv $(CHECK_DIR)/bad/one_slice.tsv fakeram7_64x256 10
 	python3 scripts/doctor.py limit-slew constraints/longan_rru.sdc $(CHECK_DIR)/bad/longan_rru.sdc
+	python3 scripts/doctor.py scale-figure $(SIGNOFF_OUT)/rru_slice/report.json $(CHECK_DIR)/bad/slice_report.json \
+	  power_mw 1.5
 	status=0; for run in \
 	  "utilization --slice-def $(CHECK_DIR)/bad/slice.def" \
 	  "channels --top-def $(CHECK_DIR)/bad/top.def" \
@@ -229,6 +231,7 @@ check-targets-bad:
 	  "clocks --clocks-dir $(CHECK_DIR)/bad/clocks" \
 	  "power_workload --power-workload $(CHECK_DIR)/bad/workload.tsv" \
 	  "power_one_slice --power-one-slice $(CHECK_DIR)/bad/one_slice.tsv" \
+	  "power_levels --slice-report $(CHECK_DIR)/bad/slice_report.json" \
 	  "clock_slew --sdc $(CHECK_DIR)/bad/longan_rru.sdc"; do \
 	  set -- $$run; \
 	  if python3 scripts/check_targets.py $(target_inputs) --only $$run; then \

@@ -18,8 +18,10 @@ usage: doctor.py KIND IN OUT [ARGUMENT...]
   shift-clock    clock table: level ARGUMENT arrives later by ARGUMENT ps
   scale-power    power table: every macro of cell ARGUMENT draws ARGUMENT times more
   limit-slew     constraints: a clock-path slew limit is added
+  scale-figure   sign-off report: figure ARGUMENT is ARGUMENT times larger
 """
 
+import json
 import re
 import sys
 
@@ -98,6 +100,16 @@ def scale_power(text, words):
     return "\n".join(out) + "\n"
 
 
+def scale_figure(text, words):
+    name, factor = words[0], float(words[1])
+    report = json.loads(text)
+    figures = report.get("figures", {})
+    if name not in figures:
+        return text
+    figures[name] = figures[name] * factor
+    return json.dumps(report, indent=1) + "\n"
+
+
 def limit_slew(text, _):
     return text + "\nset_max_transition -clock_path 60 [all_clocks]\n"
 
@@ -105,7 +117,7 @@ def limit_slew(text, _):
 KINDS = {"swap-gate": swap_gate, "cut-clock": cut_clock, "remove-line": remove_line, "replace": replace,
          "widen-rows": widen_rows,
          "move": move, "move-pin": move_pin, "all-slvt": all_slvt, "shift-clock": shift_clock, "scale-power": scale_power,
-         "limit-slew": limit_slew}
+         "limit-slew": limit_slew, "scale-figure": scale_figure}
 
 
 def main(argv):

@@ -41,3 +41,9 @@ $(WORST_PATH_RUNS): worst-paths-%:
 	  sta -no_splash -exit scripts/worst_paths.tcl > $(WORST_DIR)/$(subst -,_,$*).log 2>&1; \
 	  status=$$?; grep '^worst: FAIL' $(WORST_DIR)/$(subst -,_,$*).log; \
 	  test -s $(WORST_DIR)/$(subst -,_,$*).rst || { tail -n 5 $(WORST_DIR)/$(subst -,_,$*).log; exit 1; }; exit $$status
+
+# Distance from each register clock gate to the flops behind it, on the
+# final layouts of both levels
+.PHONY: report-gates
+report-gates:
+	python3 scripts/gate_spread.py $(SLICE_FINAL_DEF) $(TOP_FINAL_DEF)
