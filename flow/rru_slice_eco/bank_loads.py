@@ -136,7 +136,10 @@ def classify(synth, routed, bank_net, source, polarity):
         else:
             stand_in = replaced_cells(synth, routed, name)
             polarities = {q2 for (n2, p2), q2 in missing_bank.items() if n2 in stand_in}
-            if stand_in and polarities and q in polarities:
+            # An XOR that repair rebuilt may carry an inversion over to its
+            # other input, so the pin keeps the polarity that it has.
+            parity = routed.master[name].startswith(('XOR', 'XNOR'))
+            if stand_in and polarities and (q in polarities or parity):
                 role = 'bank'
             else:
                 sys.exit('bank_loads: cannot place %s/%s (%s)' % (name, pin, routed.master[name]))
