@@ -82,19 +82,20 @@ Ports                                           Direction  func    shift    Top'
 ``scan_out``                                    output     800     4400     the same path in reverse
 ==============================================  =========  ======  =======  ==============================================
 
-The top's hold repair puts a buffer of about 40 ps into ``ret_ready`` as
-well as its port buffer, because the slice's shortest paths from that pin
-need hold time there. With the register clock gates of release 1.1 the top's
-setup into ``ret_ready`` missed by 4.3 ps against a budget of 620 ps (run
-cg_top_r1 in the run record of register clock gating), so the slice takes 700 ps, which its repair
-meets by shortening its own paths from the pin.
+The top's hold repair puts a buffer of about 40 ps into ``ret_ready`` as well
+as its port buffer, because the slice's shortest paths from that pin need hold
+time there. With the register clock gates of release 1.1 the top's setup into
+``ret_ready`` missed by 4.3 ps against a budget of 620 ps (run cg_top_r1 in
+the run record of register clock gating), so the slice takes 700 ps, which its
+repair meets by shortening its own paths from the pin.
 
 The strip groups carry about 110 ps of margin for detours and for the fanout
 of a column register to both slices of its column. The slice keeps 620 ps of
 the cycle on these ports after the 30 ps setup uncertainty, which its input
 register and its registered outputs need only in part. The return bus leaves
-the slice 350 ps, and scan leaves it 170 ps, so the slice must start and end
-each chain at a register close to its scan pins.
+the slice 350 ps on its outputs and 270 ps on ``ret_ready``, and scan leaves
+it 170 ps, so the slice must start and end each chain at a register close to
+its scan pins.
 
 ``cfg_crit_first`` and ``core_rst_n`` count as strip inputs, so the top must
 register them in each column register bank, like the sector and allocation

@@ -676,8 +676,11 @@ A sector lost with a flit without credit or of unknown type leaves its line
 incomplete, which stops its stream until a core reset. This is a failure of
 the link, not of the block, and CNT_NOCREDIT and CNT_TYPE make it visible.
 
-10 Clock gating and macro power
-===============================
+10 Clock gating and power
+=========================
+
+10.1 Macro clock gates
+----------------------
 
 Each macro's clock goes through a ``clock_gate`` beside the macro (both
 clocks of a tag RAM, each through its own gate) that is enabled only for an
@@ -744,6 +747,85 @@ on each copy and one read pulse on one of them. Even a table that wrote each
 entry into one copy only and read it once would need about 1.6 mW per tag RAM
 at one beat per cycle. The item is open. Before the alternation, copy A took
 every fill and read 2.83 mW.
+
+10.2 Register clock gates
+-------------------------
+
+Most registers of both levels load on few cycles and hold on the rest. Up to
+release 1.0 each of them held through a multiplexer in front of a
+free-running scan flop, so every such flop's clock pin switched on every
+cycle. These flops were 5,340 of the slice's 6,518 flops and drew 6.3 mW, and
+5,252 of the top's 6,257 flops and drew 7.8 mW (sign-off power check of
+release 1.0, typical corner, workload). From release 1.1 the clock of these
+registers is gated.
+
+The gates are inferred by synthesis from the enables that the RTL already
+has, and are not instantiated in the RTL. The RTL therefore stays as
+released at commit fcc88f2, and the testbench, its coverage, the mutants
+that the sign-off command draws from the RTL and the proofs of the project
+all stand unchanged. A register behind a gate loses its hold multiplexer, so
+the gate's enable alone decides whether it loads. Synthesis puts in
+``ICGx1_ASAP7_75t_R``, and the layout's repair sizes each gate for the flops
+and tree behind it.
+
+Registers that share one enable form a set. A set of 4 bits or more gets
+gates, with at most 32 bits behind one gate. A smaller set keeps its
+multiplexers. The table below gives the reasons for the two bounds.
+
+=============  =======  =====================================================
+Bound          Value    Reason
+=============  =======  =====================================================
+least bits     4        ``ICGx1`` (0.262 um2) takes the area of two hold
+                        multiplexers (``AO22x1``, 0.131 um2), and its clock
+                        pin (2.19 fF) loads the tree like four or five flop
+                        clock pins (0.48 fF each), so a smaller set saves
+                        little
+most bits      32       one gate and at most one level of tree buffers
+                        behind it, so the enable loses little of the
+                        register clock's latency at the gate's pin
+=============  =======  =====================================================
+
+The upper bound was set from synthesis trials of the slice, with the
+``ret_ready`` budget of release 1.0. With no upper bound, synthesis put at
+most six bits behind each of 972 gates and missed its clock estimate by 8 ps.
+With 8 to 64 bits it missed by 24 ps, since a deeper tree behind a gate takes
+that latency from the enable's setup. With 4 to 32 bits it met the clock with
+5 ps to spare. The layout sizes up gates with many flops, up to
+``ICGx8DC`` (0.700 um2), in which case a gate of four bits costs more area
+than its multiplexers did, and saves only clock power.
+
+The table below gives the gated registers of each level in the routed
+layouts.
+
+==========  =====  ===========  ===============  ============================
+Level       Gates  Gated flops  Ungated flops    Largest gated groups
+                                with an enable
+==========  =====  ===========  ===============  ============================
+slice       280    5,000        340              ``u_queue.lane_store``,
+                                                 ``u_return.skid_data``,
+                                                 ``u_line_state.link``
+top         170    5,239        13               ``u_flit_ingress.buffer_bus``,
+                                                 ``u_flit_ingress.t1_bus``,
+                                                 ``u_column*.column_bus``
+==========  =====  ===========  ===============  ============================
+
+The smallest gated group is 4 bits. Each 7-bit ``link`` entry of a line gets
+one gate, while the one-bit ``poisoned`` flag of each line keeps its
+multiplexer. No synchronizer flop has an enable, so none is behind a gate.
+
+Every gate's test enable (``SE``) is driven by ``scan_en``. Synthesis ties
+the test pin of the gates that it adds low, and the layout's scan stage
+moves each to ``scan_en`` when it swaps the flops for scan flops, so that
+every gate is open in shift mode and every chain shifts. The top's chains
+take the flops behind gates with the others of their clock.
+
+A gate checks its enable at its own clock pin, which lies earlier in the
+tree than the flops that it feeds. Synthesis splits a wide enable's flops
+among its gates by bit index, and in the top's register arrays such a group
+can span a whole array. Before global placement the layout therefore shares
+each enable's flops out again among its gates by place, and after it sets
+each gate at the centre of its own flops, where legalization finds room. The
+clock tree is built through the gates to the flops and balanced over both.
 
 11 Scan
 =======
@@ -964,11 +1046,15 @@ strip on its ingress edge, and the block's port buffers on its return edge.
 The column registers drive the slice inputs and capture the slice outputs, so
 each strip crossing is one register, one wire of at most about 150 um with
 repeaters, and the slice's port buffer. The return bus crosses only the 4 um
-port-buffer band, so its slice budget is the block's budget plus that band.
+port-buffer band, so its slice budget is the block's budget plus that band,
+and for ``ret_ready`` also the top's hold buffer on that input.
 
 Every slice input goes to a register through its port buffer alone, and every
 slice output comes from a register, except ``ret_ready``, which reaches the
-output buffer's control through a few gates. This leaves most of the cycle to
+output buffer's control through a few gates. From release 1.1 that control
+includes the enables of the clock gates of the output buffer's registers
+(``u_return.out_data`` and ``out_meta``), which are checked at the gates' own
+clock pins, up to about 70 ps ahead of the registers' clock at SS. This leaves most of the cycle to
 the top on the strip crossings, and to the slice on the return bus. The
 Longan-RRU timing budgets document, section 3, derives the figures from the
 top's stage delays and gives them for both modes. Minimum delays are 0, so

@@ -47,3 +47,9 @@ $(WORST_PATH_RUNS): worst-paths-%:
 .PHONY: report-gates
 report-gates:
 	python3 scripts/gate_spread.py $(SLICE_FINAL_DEF) $(TOP_FINAL_DEF)
+
+# Power of the repeaters behind each register bus of the top, from the
+# top's sign-off power table
+.PHONY: report-bus-power
+report-bus-power:
+	python3 scripts/bus_power.py $(TOP_FINAL_V) $(SIGNOFF_OUT)/longan_rru/power/instances.tsv

@@ -36,10 +36,11 @@ name      = ["in_credit*", "err_*"]
 modes     = ["func"]
 output_ns = [0.0, 0.35]
 
+# ret_ready passes a hold buffer at the top as well as its port buffer
 [[timing.port]]
 name      = ["ret_*"]
 modes     = ["func"]
-input_ns  = [0.0, 0.62]
+input_ns  = [0.0, 0.70]
 output_ns = [0.0, 0.62]
 
 [[timing.port]]
