@@ -32,12 +32,23 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # reach into the bands to meet the M8 straps there: where both grids dropped
 # vias onto one M8 crossing, their V7 cuts broke the spacing rule.
 
+# The M8 straps come in pairs, VSS and then VDD 3.2 um above it. At the
+# block height of 297.54 um the pair pattern leaves the north port-buffer band
+# without a VDD strap, and its port buffers drew 9.1% of VDD drop through the
+# M5 straps. The pairs therefore start 3.0 um from the south edge, which puts
+# the last VSS strap into the north band, and one narrow VDD strap runs along
+# the north edge, as pdngen leaves one along the south edge. Spreading the
+# pairs evenly instead put a fourth pair over the strip, whose via stacks
+# took tracks from the sector bus, which then missed setup by 108 ps.
 define_pdn_grid -name block -voltage_domains CORE -pins M9
 
 add_pdn_stripe -grid block -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid block -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid block -layer M5 -width 0.216 -spacing 0.072 -pitch 10.8 -offset 1.8
-add_pdn_stripe -grid block -layer M8 -width 2.0   -spacing 1.2   -pitch 10.8 -offset 4.0
+add_pdn_stripe -grid block -layer M8 -width 2.0   -spacing 1.2   -pitch 10.8 -offset 3.0
+set die_height [ord::dbu_to_microns [[[ord::get_db_block] getDieArea] dy]]
+add_pdn_stripe -grid block -layer M8 -width 0.5   -pitch 10.8 -offset [expr {$die_height - 0.74}] \
+  -nets VDD -number_of_straps 1
 add_pdn_stripe -grid block -layer M9 -width 2.0   -spacing 1.2   -pitch 10.8 -offset 4.0
 
 add_pdn_connect -grid block -layers {M1 M2}
