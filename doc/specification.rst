@@ -874,31 +874,43 @@ that lets sectors leave in order per bank (section 5.2) added about 6% of
 cells. At RTL freeze the routed slice held 5,284 um2 of cells and 51 um2 of
 taps, which with the macros make 12,124 um2. At 56% these need 21,650 um2.
 
-The extra area goes into the height, for two reasons. The cells that grew
+The extra area went into the height, for two reasons. The cells that grew
 are the sector queue's, which lie in the ingress band along the full width
 of the slice, so a taller band gives them room where they are placed, while
 the centre column between the banks keeps the width that the bank pins and
 the read mux were routed in. The block also stacks two slices in height and
 four in width, so a micron of slice height costs the block about half the
-area of a micron of width (section 12.2). The table below gives the outline.
+area of a micron of width (section 12.2).
+
+The register clock gates of release 1.1 (section 10.2) took the hold
+multiplexers out, and the routed slice holds 4,714 um2 of cells and taps
+against 5,332 um2 in release 1.0 (sign-off runs release_r4 and release_r3).
+With the macros these make 11,500 um2, which at 56% need 20,536 um2. The
+outline gives the area back in height, for the same reasons, and keeps the
+width, the ingress band and the bank stack. The table below gives the outline
+of release 1.1.
 
 ==============================  ===========================================
 Item                            Value
 ==============================  ===========================================
 width                           3,040 sites of 0.054 um = 164.16 um
-height                          489 rows of 0.270 um = 132.03 um
-area                            21,674 um2
-utilization at freeze           12,124 / 21,674 = 55.9%
+height                          461 rows of 0.270 um = 124.47 um
+area                            20,433 um2
+utilization, release 1.1        11,500 / 20,433 = 56.3%
 two banks, stacked              2 x 46.80 + 0.27 um = 93.87 um
-ingress band                    25.0 um (20.0 um before the resize)
-space under the lower banks     132.03 - 93.87 - 25.0 = 13.16 um
+ingress band                    25.0 um
+space under the lower banks     124.47 - 93.87 - 25.0 = 5.60 um
 ==============================  ===========================================
 
-The width is unchanged, so the pin columns along the ingress and return
-edges keep their positions and order (section 12.3). The power grid's M6
-straps keep their pitch of 5.4 um from an offset of 0.513 um, which gives 25
-straps over the new height, and the tap columns keep their distance of
-25 um. Each of these follows from the outline in the layout scripts.
+Release 1.0 used 489 rows (132.03 um, 21,674 um2) for 12,124 um2 at RTL
+freeze. The width is unchanged, and the pins keep their edges and layers
+(section 12.3). Their places along each edge follow the placement, as the
+generated pin tables of both levels give them. The lower banks
+keep a 2 um halo above the ingress band, which leaves 3.6 um of rows between
+them and the band. The power grid's M6 straps keep their pitch of 5.4 um from
+an offset of 0.513 um, which gives 23 straps over the new height, and the tap
+columns keep their distance of 25 um. Each of these follows from the outline
+in the layout scripts.
 
 The slice is laid out from its data flow, with the ingress edge (south in the
 slice's own frame) facing the strip and the return edge opposite:
@@ -933,18 +945,25 @@ four slices in a row                            4 x 164.16 um = 656.64 um
 three channels between slices                   3 x 5.04 um = 15.12 um
 rounding to the site grid and M5 tracks         0.05 um
 **width**                                       **671.81 um**
-two slice rows                                  2 x 132.03 um = 264.06 um
+two slice rows                                  2 x 124.47 um = 248.94 um
 strip                                           150 rows = 40.50 um
 north and south port-buffer bands               2 x 15 rows = 8.10 um
-**height**                                      **312.66 um**
+**height**                                      **297.54 um**
 ==============================================  ==========================
 
-The block is 671.81 x 312.66 um (210,049 um2, against the limit of
-211,000 um2). A channel is the slice pitch, a whole number of return-edge
-pin pitches, less the slice width, and its 5.04 um (against the limit of
-10 um) hold no standard cells. Had the slice gained its area in width
-(170.80 x 126.90 um), the block would be 698.32 x 302.40 um (211,172 um2),
-over its limit.
+The block is 671.81 x 297.54 um (199,890 um2, against the limit of
+211,000 um2). In release 1.0 it was 312.66 um high (210,049 um2), on the
+slice of 132.03 um. A channel is the slice pitch, a whole number of
+return-edge pin pitches, less the slice width, and its 5.04 um (against the
+limit of 10 um) hold no standard cells. Had the slice of release 1.0 gained
+its area in width (170.80 x 126.90 um), the block would have been 698.32 x
+302.40 um (211,172 um2), over its limit.
+
+The block's M8 straps run east to west every 10.8 um in pairs, VSS and then
+VDD 3.2 um above it, from 3.0 um above the south edge. At this height the
+last pair puts its VSS strap into the north port-buffer band, and a narrow
+VDD strap runs along the north edge, as one does along the south edge, so
+that the port buffers of both bands have both supplies within a few microns.
 
 12.3 Pins and layers
 --------------------
