@@ -45,6 +45,15 @@ set ::SIGNOFF_MODE     $mode
 set ::clock_tree_built 1
 read_sdc [require $::env(FLAT_SDC)]
 
+# sta passes no rising edge through a clock gate whose test pin is held at
+# 1, so in shift mode the registers behind gates would have no clock. The
+# case on scan_en is lifted here instead: the gates then pass the clock, and
+# both the scan and the data inputs of every flop are timed at the shift
+# period, which holds the shift paths and more.
+if {$mode eq "shift"} {
+    unset_case_analysis [get_ports scan_en]
+}
+
 # ----------------------------------------------------------------------------
 # Slack
 # ----------------------------------------------------------------------------
