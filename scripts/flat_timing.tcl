@@ -46,12 +46,13 @@ set ::clock_tree_built 1
 read_sdc [require $::env(FLAT_SDC)]
 
 # sta passes no rising edge through a clock gate whose test pin is held at
-# 1, so in shift mode the registers behind gates would have no clock. The
-# case on scan_en is lifted here instead: the gates then pass the clock, and
-# both the scan and the data inputs of every flop are timed at the shift
-# period, which holds the shift paths and more.
+# 1, so in shift mode every register behind a gate would have no clock. The
+# gates' test pins are held at 0 in their place: the clock then passes each
+# gate as it does in shift, the scan inputs of the flops stay selected, and
+# each gate's enable check is timed at the shift period as well.
 if {$mode eq "shift"} {
-    unset_case_analysis [get_ports scan_en]
+    set gates [get_cells -hierarchical -filter "ref_name =~ ICG*"]
+    set_case_analysis 0 [get_pins -of_objects $gates -filter "direction == input && name == SE"]
 }
 
 # ----------------------------------------------------------------------------
