@@ -296,3 +296,67 @@ at two a cycle, freedom from deadlock with reads before writes, both halves
 in one flit before and after the ECO, allocation in the cycle of a sector,
 reallocation after a line is freed, the fill ports and the output buffer
 under ``ret_ready`` changes.
+
+6 Reading of release 1.1
+========================
+
+Release 1.1 gates the register clocks (specification, section 10.2), redraws
+both outlines (section 12) and raises the slice's ``ret_ready`` budget to
+700 ps (Longan-RRU timing budgets, section 3). These changes were read
+against the requirements by one reviewer who had no part in them, with the
+plan, the constraints, the flow scripts and the logs of the trial layouts.
+The table below lists the faults reported, each with a failing case.
+
++------+------------------------------------+----------+--------------------------------+---------------------------------+
+| ID   | Failing case                       | Severity | Fix, or reason for none        | Test or run                     |
++======+====================================+==========+================================+=================================+
+| G1   | At the block height of 297.54 um   | serious  | The M8 pairs start at 3.0 um,  | Sign-off IR drop of the block,  |
+|      | the M8 pair pattern from 4.0 um    |          | which puts the last VSS strap  | release_r7 (1.38% VDD).         |
+|      | drops the last pair's VDD strap,   |          | into the north band, and a     | layout of cg_top_r6).           |
+|      | and the north port-buffer band has |          | narrow VDD strap runs along    |                                 |
+|      | none within 4.5 um: 9.1% of VDD    |          | the north edge (section 12.2). |                                 |
+|      | drop against 2.0%.                 |          |                                |                                 |
++------+------------------------------------+----------+--------------------------------+---------------------------------+
+| G2   | The plan still gave the outlines   | minor    | Sections 12.1 and 12.2, the    | Reading only.                   |
+|      | of release 1.0: 489 rows, 13.16 um |          | integration notes and the      |                                 |
+|      | under the lower banks, 25 M6       |          | README give the new outlines:  |                                 |
+|      | straps, a block 312.66 um high.    |          | 461 rows, 5.60 um, 23 straps,  |                                 |
+|      |                                    |          | 297.54 um.                     |                                 |
++------+------------------------------------+----------+--------------------------------+---------------------------------+
+| G3   | The 700 ps ``ret_ready`` budget    | minor    | All three slice configurations | Sign-off sdc check of the slice |
+|      | stood in the constraints only: the |          | hold ``ret_ready`` to 0.70 ns; | in release_r7.                  |
+|      | slice's sign-off files still held  |          | section 13.2 and the budgets   |                                 |
+|      | 0.62 ns, so a return to 620 ps     |          | give the path through the      |                                 |
+|      | would pass, and section 13.2 did   |          | gates' enables; the run record |                                 |
+|      | not state that ``ret_ready`` now   |          | of register clock gating keeps |                                 |
+|      | ends on gate enables checked up to |          | cg_top_r1.                     |                                 |
+|      | about 70 ps before the registers'  |          |                                |                                 |
+|      | clock.                             |          |                                |                                 |
++------+------------------------------------+----------+--------------------------------+---------------------------------+
+| G4   | Section 10.2 counted 5,340 enabled | minor    | The table now counts from the  | ``make report-gates`` on the    |
+|      | flops in the slice, and its table  |          | routed layout: 5,000 flops     | release_r7 layouts.             |
+|      | 5,008 gated and 340 ungated bits,  |          | behind 280 gates and 340 with  |                                 |
+|      | 5,348.                             |          | multiplexers. Synthesis's own  |                                 |
+|      |                                    |          | note counts 5,008 gated bits;  |                                 |
+|      |                                    |          | the 8 bits of difference were  |                                 |
+|      |                                    |          | not traced.                    |                                 |
++------+------------------------------------+----------+--------------------------------+---------------------------------+
+| G5   | The 4-bit bound rests on           | minor    | Section 10.2 states that a     | Reading only.                   |
+|      | ``ICGx1`` (0.262 um2), but the     |          | sized-up gate of four bits     |                                 |
+|      | layout sizes 48 of the slice's and |          | costs more area than its       |                                 |
+|      | all 170 of the top's gates up to   |          | multiplexers and saves clock   |                                 |
+|      | ``ICGx8DC`` (0.700 um2), so a      |          | power only. The sizes are kept |                                 |
+|      | 4-bit group in the top costs more  |          | for the gates of 32 flops.     |                                 |
+|      | than its 0.525 um2 of              |          |                                |                                 |
+|      | multiplexers.                      |          |                                |                                 |
++------+------------------------------------+----------+--------------------------------+---------------------------------+
+
+The reviewer found no fault in the reset of gated registers (a reset is part
+of each gate's enable, and a short gated pulse when the top's reset asserts
+is cleared within the 32 cycles of reset), in synchronizers (none has an
+enable), in the fabric domain's gated registers and chain 36, in the test
+enable of every gate, in the chains' count of flops, in the regrouping of
+flops among gates of the same clock, enable and test enable, in the budgets
+across the boundary (the top needs 74 ps of the 150 ps that ``ret_ready``
+now leaves it), or in the floorplan arithmetic and the area and channel
+limits.

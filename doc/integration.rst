@@ -55,8 +55,10 @@ The insertion delay of each clock, from its pin to the mean arrival at the
 registers, is part of the block's Liberty view (``min_clock_tree_path`` and
 ``max_clock_tree_path``), and the port budgets count from that arrival.
 Inside each slice, ``core_clk`` enters on the ingress edge, and its mean
-arrival at the slice's registers is 145.6 ps at SS, 110.4 ps at TT and
-90.7 ps at FF. The slice's ``core_rst_n`` is a synchronous reset driven by
+arrival at the slice's registers is 163.2 ps at SS, 122.2 ps at TT and
+99.3 ps at FF in release 1.1 (release_r7's views; 145.6, 110.4 and 90.7 ps in
+release 1.0), later than before because the registers behind clock gates
+take their clock through the gates. The slice's ``core_rst_n`` is a synchronous reset driven by
 the column reset register in the strip, and is timed as a strip input.
 
 Each block reset is active low, asserts at once and is released by a
@@ -140,8 +142,8 @@ no line is in flight.
 7 Floorplan abstract
 ====================
 
-The block is a hard macro of 671.814 x 312.66 um on the enlarged slice
-(164.16 x 132.03 um). The table below gives its pins by edge, with the layers
+The block is a hard macro of 671.814 x 297.54 um on the slice of release 1.1
+(164.16 x 124.47 um). The table below gives its pins by edge, with the layers
 that the chip connects to.
 
 =======  ==========================================================  =======
@@ -201,11 +203,12 @@ measured.
 ==============  =========  ===============  ====================================
 Level           Share      Measured         Run
 ==============  =========  ===============  ====================================
-slice           1.0%       0.41%            release_r2, rru_slice sign-off
-slice, one      1.0%       0.51%            release_r3, single-slice power and
-beat a cycle                                IR run (slice 6 activity)
-block grid      2.0%       1.47% VDD,       release_r2, longan_rru sign-off
-                           1.42% VSS
+slice           1.0%       0.27% VDD,       release_r7, rru_slice sign-off
+                           0.26% VSS
+slice, one      1.0%       0.44% VDD,       release_r7, single-slice power and
+beat a cycle               0.55% VSS        IR run (slice 6 activity)
+block grid      2.0%       1.38% VDD,       release_r7, longan_rru sign-off
+                           1.19% VSS
 ==============  =========  ===============  ====================================
 
 The figures rest on static power of the workload test and on the SRAMs'
@@ -300,8 +303,14 @@ lists what is open, with its figure and the run or check that gave it.
 ========================================  ==============  ========  ==================================
 Item                                      Figure          Limit     Source
 ========================================  ==============  ========  ==================================
-tag RAM power, one beat per cycle         2.17 mW         1.5 mW    release_r3, targets check
+tag RAM power, one beat per cycle         2.17 mW         1.5 mW    release_r3 and release_r7,
+                                                                    targets check
 ========================================  ==============  ========  ==================================
 
 Every other check of release_r3 passed, the block ECO's mutant check
-included (27 of 30, against 25 of 30 in release_r2).
+included (27 of 30, against 25 of 30 in release_r2). The views that this
+document describes are those of release 1.1. Its release run, release_r7
+(commit f88c4d4), passed the whole sign-off of both frozen levels and failed
+the pin table check on the block table's header line, which was generated
+again after it, and was stopped before the ECO's whole sign-off runs. Release
+1.0 stays the signed-off release until one whole run passes to its end.

@@ -883,9 +883,10 @@ four in width, so a micron of slice height costs the block about half the
 area of a micron of width (section 12.2).
 
 The register clock gates of release 1.1 (section 10.2) took the hold
-multiplexers out, and the routed slice holds 4,714 um2 of cells and taps
-against 5,332 um2 in release 1.0 (sign-off runs release_r4 and release_r3).
-With the macros these make 11,500 um2, which at 56% need 20,536 um2. The
+multiplexers out, and the routed slice holds 4,714 um2 of cells against
+5,332 um2 in release 1.0 (sign-off runs release_r7 and release_r3), and
+58 um2 of taps. With the macros these make 11,558 um2, which at 56% need
+20,639 um2. The
 outline gives the area back in height, for the same reasons, and keeps the
 width, the ingress band and the bank stack. The table below gives the outline
 of release 1.1.
@@ -896,7 +897,7 @@ Item                            Value
 width                           3,040 sites of 0.054 um = 164.16 um
 height                          461 rows of 0.270 um = 124.47 um
 area                            20,433 um2
-utilization, release 1.1        11,500 / 20,433 = 56.3%
+utilization, release 1.1        11,558 / 20,433 = 56.6%
 two banks, stacked              2 x 46.80 + 0.27 um = 93.87 um
 ingress band                    25.0 um
 space under the lower banks     124.47 - 93.87 - 25.0 = 5.60 um
@@ -951,7 +952,7 @@ north and south port-buffer bands               2 x 15 rows = 8.10 um
 **height**                                      **297.54 um**
 ==============================================  ==========================
 
-The block is 671.81 x 297.54 um (199,890 um2, against the limit of
+The block is 671.81 x 297.54 um (199,892 um2, against the limit of
 211,000 um2). In release 1.0 it was 312.66 um high (210,049 um2), on the
 slice of 132.03 um. A channel is the slice pitch, a whole number of
 return-edge pin pitches, less the slice width, and its 5.04 um (against the
@@ -1007,28 +1008,32 @@ The plan estimated about 26,000 cells for a slice and 17,000 for the top,
 about 225,000 for the block. Those were synthesis figures, and the layout
 adds clock trees, port buffers, and the buffers of timing, slew and hold
 repair, which the plan did not count. The plan's estimate is corrected to the
-as-placed count of the routed layouts, 322,116 cells, which the table below
-breaks down (runs release_r2 and release_r3, taps and macros excluded). The
-design is neither padded nor cut to meet the estimate.
+as-placed count of the routed layouts, which the table below breaks down for
+both releases (runs release_r3 and release_r7, taps and macros excluded, cells
+grouped by the names that synthesis and repair give them). The design is
+neither padded nor cut to meet the estimate.
 
-==============================================  ===========  ===========
-Cells                                           Slice        Top
-==============================================  ===========  ===========
-synthesized netlist                             29,829       20,595
-logic of the netlist after layout               29,387       20,761
-timing repair buffers                           3,418        5,257
-slew and wire-length repair buffers                          5,113
-hold buffers                                    1,925        2,615
-port buffers                                    604          3,333
-clock tree buffers                              264          253
-**placed**                                      **35,598**   **37,332**
-==============================================  ===========  ===========
+====================================  ==========  ==========  ==========  ==========
+Cells                                 Slice 1.0   Slice 1.1   Top 1.0     Top 1.1
+====================================  ==========  ==========  ==========  ==========
+synthesized netlist                   29,829      21,595      20,595      13,313
+logic of the netlist after layout     29,387      21,642      20,761      13,558
+timing repair buffers                 3,418       2,666       5,257       5,911
+slew and wire-length repair buffers               6           5,113       7,587
+hold buffers                          1,925       3,581       2,615       4,804
+port buffers                          604         604         3,333       3,339
+clock tree buffers                    264         225         253         235
+**placed**                            **35,598**  **28,724**  **37,332**  **35,434**
+====================================  ==========  ==========  ==========  ==========
 
-The block holds 8 x 35,598 + 37,332 = 322,116 placed cells. The logic of the
-netlist changes in count during layout because synthesis's buffers are
-removed and cells are remapped while timing is repaired. The sign-off
-command's size check compares the synthesized netlists, 29,829 and 20,595
-cells, with 1.5 times its cells setting of each level (78,000 and 51,000).
+The block of release 1.1 holds 8 x 28,724 + 35,434 = 265,226 placed cells
+(322,116 in release 1.0). The clock gates of release 1.1 took the hold
+multiplexers out of the netlist, and its gated registers' clocks arrive
+through the gates, which the layout's hold repair answers with more buffers.
+The logic of the netlist changes in count during layout because synthesis's
+buffers are removed and cells are remapped while timing is repaired. The
+sign-off command's size check compares the synthesized netlists with 1.5
+times its cells setting of each level (78,000 and 51,000).
 
 13 Port budgets
 ===============
@@ -1116,8 +1121,10 @@ After the tree is built, the layout therefore tries one buffer of each size
 in front of every slice's clock pin, keeps the one (or none) that gives the
 smaller *d* at the worse corner, and stops if *d* then exceeds 10 ps at SS
 or FF. With the slices' own spread of about 4 ps between columns, the mean
-arrivals of the eight slices and of the strip lie within 15 ps of each
-other, which flat timing reports. The offsets that remain decide which ports
+arrivals of the eight slices and of the strip lie within about 15 ps of each
+other, which flat timing reports (10.6 ps at SS and 6.4 ps at FF in release
+1.0, 15.9 ps and 12.3 ps in release 1.1, whose gated slices' trees differ
+more between the columns). The offsets that remain decide which ports
 lose hold slack in flat timing, and the layout repairs those ports for hold
 with 0.9 times the larger offset more than the budget asks (at least 1 ps),
 and the other side with 1 ps. A fixed allowance for both sides was tried
@@ -1190,18 +1197,21 @@ that it targets, and flat timing must close again at both levels.
 The RTL is frozen at commit fcc88f2, the last commit that changed rtl/. The
 whole sign-off run of the slice on that RTL passed. A later change to the RTL
 needs a reason from a report, a review or a failing test, and is recorded in
-runs/.
+runs/. Release 1.1 changes no RTL: its clock gates come from synthesis
+(section 10.2).
 
-At freeze the slice's cells, taps and macros set the outlines below at 56%
-slice utilization. The layouts of this commit still use the smaller slice
-outline of section 12.1.
+The outline joins the limits at freeze. The table below gives the outlines
+of both releases, each at 56% slice utilization, against the die area goals
+of the limits.
 
-=======  ==========================  ==============
-Level    Outline at 56%              Die area
-=======  ==========================  ==============
-slice    about 167.4 x 129.3 um      21,650 um2
-block    about 684.8 x 307.2 um      210,400 um2
-=======  ==========================  ==============
+=======  ============================  ============================  ===========
+Level    Release 1.0                   Release 1.1                   Goal
+=======  ============================  ============================  ===========
+slice    164.16 x 132.03 um,           164.16 x 124.47 um,           21,700 um2
+         21,674 um2                    20,433 um2
+block    671.81 x 312.66 um,           671.81 x 297.54 um,           211,000 um2
+         210,049 um2                   199,892 um2
+=======  ============================  ============================  ===========
 
-The block outline keeps the 5.04 um channels and the 48.6 um of strip and
-port-buffer bands of the current layout.
+Both block outlines keep the 5.04 um channels and the 48.6 um of strip and
+port-buffer bands.

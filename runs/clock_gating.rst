@@ -14,7 +14,7 @@ both levels, with gates that synthesis infers from the RTL's enables
 (specification, section 10.2). The runs below led from the first gated
 netlists to the layouts of the release run. Each found one fault, and the
 fix went into the next run. The release run's figures are in the run record
-of release_r4.
+of release_r7.
 
 The table below gives the runs of this record.
 
@@ -39,8 +39,8 @@ cg_top_r4     block       M8 pairs spread evenly          setup misses by 108 ps
                                                           flow
 cg_top_r5     block       M8 straps from 3.9 um           VDD drop 12.0% at the north
                                                           edge
-cg_top_r6     block       M8 straps from 3.0 um and a     see section 5
-                          narrow VDD strap at the north
+cg_top_r6     block       M8 straps from 3.0 um and a     slack, electrical, clocks,
+                          narrow VDD strap at the north   power and IR pass
                           edge
 ============  ==========  =============================  ================================
 
@@ -155,7 +155,9 @@ read 12.0% at the north edge.
 
 The straps now start at 3.0 um, so that the last VSS strap lies in the north
 band, and a narrow VDD strap is added along the north edge, as pdngen's
-pattern leaves one along the south edge (cg_top_r6).
+pattern leaves one along the south edge (cg_top_r6). Its slack, electrical,
+clocks, power and IR checks passed: VDD drop 1.37%, setup +9.8 ps and hold
++10.6 ps. The release run's layout of the block is byte for byte this one.
 
 6 Strip repeaters
 =================

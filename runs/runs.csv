@@ -37,3 +37,15 @@ queue_pairs_rru_slice,rru_slice,f1553c3,bench coverage mutants,,,,,,,bench with 
 queue_pairs_longan_rru,longan_rru,f1553c3,bench coverage mutants,,,,,,,+test=credits 25414 cycles; mutants 27 of 30 and 19 of 20 as in release_r3; coverage 98.6/97.6%
 queue_pairs_rru_slice_eco,rru_slice,f1553c3,bench coverage mutants,,,,,,,patched bench; mutants 29 of 30 and 17 of 20 as in release_r3
 queue_pairs_longan_rru_eco,longan_rru,f1553c3,bench coverage mutants,,,,,,,patched bench; +test=credits 26104 cycles; mutants 27 of 30 and 19 of 20 as in release_r3
+cg_slice_r1,rru_slice,fd3afcf,signoff,0.0142,0,0.0056,0,0,4630,first gated slice on 461 rows; electrical fails on the scan_en tree (0.3416 ns against 0.32 ns); 23.97 mW
+cg_top_r1,longan_rru,fd3afcf,signoff,-0.0043,-0.0043,0.0065,0,0,5126,first gated top; setup into ret_ready[5] misses; clock-pin slew 86.8 ps at TT; VDD drop 9.11% at the north band
+cg_slice_r2,rru_slice,e4c8caf+,signoff slack electrical,0.0155,0,0.0065,0,,,scan_en tree repaired on global routes with the case lifted
+cg_top_r2,longan_rru,e4c8caf+,detailed route,0.0022,0,0.0102,0,0,,flops shared out among gates by place; median farthest flop 13.1 um; one gate 147 um away
+cg_slice_r3,rru_slice,e4c8caf,signoff slack electrical clocks power,0.0059,0,0.0044,0,,4714,ret_ready at 700 ps and gates at the centre of their flops; 24.0 mW
+cg_top_r3,longan_rru,e4c8caf,signoff slack electrical clocks power,0.0256,0,0.0053,0,,,gates at the centre of their flops (farthest flop 25.2 um); 30.3 mW own; IR not run
+cg_top_r4,longan_rru,f261878+,detailed route,-0.1082,-24.593,0.0082,0,0,,M8 pairs spread evenly; a fourth pair over the strip; sector bus to column 3 misses setup
+cg_top_r5,longan_rru,f261878+,signoff slack electrical clocks power ir,0.0172,0,0.0006,0,,,M8 straps from 3.9 um; VDD drop 12.05% at the north edge
+cg_top_r6,longan_rru,154aaa7,signoff slack electrical clocks power ir,0.0098,0,0.0106,0,,,M8 straps from 3.0 um and a narrow VDD strap at the north edge; VDD drop 1.37%
+release_r4,both,060997f,make signoff,0.0059,0,0.0044,0,0,4714,frozen levels SIGNOFF PASS; stopped in flat timing: shift sessions found no clock behind the gates
+release_r5,both,0e4a69d,make signoff,,,,,,,stopped in its first run: the slice ECO's frozen list named release 1.0 cells
+release_r6,both,4d337c2,make signoff,,,,,,,stopped in its first run: the shift fix of flat timing timed scan_en as data

@@ -4,19 +4,19 @@ longan_rru,bench_head_latency_cycles,11
 longan_rru,bench_link_sectors_per_kcycle,2000
 longan_rru,bench_slice_return_time_cycles,323
 longan_rru,bench_slice_sectors_per_kcycle,1000
-longan_rru,cell_area_um2,5264.68
-longan_rru,core_area_um2,210049
-longan_rru,die_area_um2,210049
+longan_rru,cell_area_um2,5113.86
+longan_rru,core_area_um2,199892
+longan_rru,die_area_um2,199892
 longan_rru,excepted_endpoints,316
 longan_rru,exceptions,10
-longan_rru,hold_slack_ns,0.010099
+longan_rru,hold_slack_ns,0.010629
 longan_rru,max_delays_ns,1
 longan_rru,period_ns,1
-longan_rru,power_mw,277.389
-longan_rru,setup_slack_ns,0.009643
-longan_rru,synth_cells,20595
-longan_rru,timed_endpoints,40126
-longan_rru,wire_length_um,731217
+longan_rru,power_mw,222.445
+longan_rru,setup_slack_ns,0.00982
+longan_rru,synth_cells,13313
+longan_rru,timed_endpoints,40466
+longan_rru,wire_length_um,740176
 longan_rru_eco,bench_cycles,5278
 longan_rru_eco,bench_head_latency_cycles,10
 longan_rru_eco,bench_link_sectors_per_kcycle,2000
@@ -42,18 +42,18 @@ rru_slice,bench_head_latency_cycles,11
 rru_slice,bench_link_sectors_per_kcycle,2000
 rru_slice,bench_slice_return_time_cycles,323
 rru_slice,bench_slice_sectors_per_kcycle,1000
-rru_slice,cell_area_um2,5331.64
-rru_slice,core_area_um2,21674
-rru_slice,die_area_um2,21674
+rru_slice,cell_area_um2,4713.9
+rru_slice,core_area_um2,20433
+rru_slice,die_area_um2,20433
 rru_slice,excepted_endpoints,0
 rru_slice,exceptions,2
-rru_slice,hold_slack_ns,0.006412
+rru_slice,hold_slack_ns,0.004394
 rru_slice,period_ns,1
-rru_slice,power_mw,30.4246
-rru_slice,setup_slack_ns,0.007226
-rru_slice,synth_cells,29829
-rru_slice,timed_endpoints,29212
-rru_slice,wire_length_um,371975
+rru_slice,power_mw,23.9973
+rru_slice,setup_slack_ns,0.005938
+rru_slice,synth_cells,21595
+rru_slice,timed_endpoints,29772
+rru_slice,wire_length_um,342953
 rru_slice_eco,bench_cycles,5278
 rru_slice_eco,bench_head_latency_cycles,10
 rru_slice_eco,bench_link_sectors_per_kcycle,2000

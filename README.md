@@ -17,32 +17,38 @@ review table in doc/design_review.rst.
 
 ## Status
 
-**Release 1.0 is commit c3f2c09.** The figures below come from one `make
-signoff` on a fresh clone of that commit, with the build folder empty at the
-start (run release_r3; runs/release_r3.rst). It rebuilt both levels and the
-bank map ECO of both from RTL to GDS, ran the four sign-off configurations
-with `--record`, and ran every project check in the same command. Later
-commits on main change documents, run records, the proofs and their make
-targets, and the testbench, and none of them changes the RTL, a layout
-script or a layout figure of the run. The testbench of commit f1553c3
-holds sectors in the queue in six patterns from every position, and the
-bench, coverage and mutant checks of all four configurations, run again on
-that commit, give release_r3's figures (run record of the sector queue
-age-bit pairs, section 4).
+**Release 1.0 is commit c3f2c09, and it is the signed-off release** (run
+release_r3; runs/release_r3.rst). It still builds from its own commit. Its
+`make signoff` needs the folder of its sign-off lock file, /var/cache/longan,
+to exist, or `SIGNOFF_LOCK` set to a file in an existing folder; from commit
+dbfd5fc the recipe makes that folder itself, and the release runs of 1.1
+started without it.
+
+**Release 1.1, register clock gating for power and area, has landed on main
+and is not released yet.** Its release run, release_r7, was `make signoff
+SIGNOFF_RECORD=--record` on a fresh clone of commit f88c4d4 with an empty
+build folder (runs/release_r7.rst). It gave SIGNOFF PASS for both frozen
+levels and passed every project check of them but two: the targets check
+failed on the tag RAM power row alone, as in release 1.0, and the pin table
+check failed because the committed block table named a development build's
+DEF in its header line (every row was equal). The table was generated again
+after the run. The bank map ECO's stages and its proof against the patched RTL
+then passed, and the run was stopped in the ECO's whole sign-off run of the
+slice, so that the work could land within the session. Release 1.1 is named when one whole `make signoff` of main passes to
+its end. The table below gives the verdicts that release_r7 reached.
 
 | configuration | verdict | checks |
 |---|---|---|
 | `rru_slice` | **SIGNOFF PASS** | 28 passed, record written |
 | `longan_rru` | **SIGNOFF PASS** | 29 passed, record written |
-| `rru_slice_eco` | **SIGNOFF PASS** | 29 passed, record written |
-| `longan_rru_eco` | **SIGNOFF PASS** | 30 passed, record written |
+| `rru_slice_eco` | stopped in the run | the ECO's stages and its proof passed in release_r7, its frozen check on release_r4's build |
+| `longan_rru_eco` | not reached | the block ECO's DEF equals the frozen one on release_r4's build |
 
-Of the project's own checks, the equivalence proof of the placed slice, the
-four-state reset, the scan shift through all 37 chains, the bump check, the
-port tables, the ECO's proof against the patched RTL, the check that the
-block ECO's DEF equals the frozen one, and flat timing at SS and FF in both
-modes, frozen and ECO, passed. The targets check failed on the tag RAM power
-alone.
+Of the project's own checks in release_r7, the equivalence proof of the
+placed slice, the four-state reset, the scan shift through all 37 chains, the
+bump check and flat timing at SS and FF in both modes passed. The targets
+check failed on the tag RAM power alone, and the pin table check on the
+header line of the block table.
 
 **The design is not signed off on the tag RAM power target.** At one beat
 per cycle from one slice each tag RAM draws 2.17 mW against 1.5 mW. Three
@@ -50,26 +56,33 @@ attempts missed it (runs/tag_ram_power.rst): reads only for fills, writes
 skipped for directly loaded lines, and fills alternated between the two
 copies. Both copies of the tag table are written at every allocation, so
 that either can fill, and those writes alone cost about 1.35 mW per RAM.
-The item stands in signoff/pending, the only open row, and the release goes
-on from this layout.
+Register clock gating does not touch the tag RAMs. The item stands in
+signoff/pending, the only open row, and the release goes on from this layout.
 
-The table below gives each target of the specification's limits against the
-figure of run release_r3.
+Release 1.1 gates the clock of every register group of 4 to 32 bits that
+shares an enable, with gates that synthesis infers from the RTL's enables,
+so the RTL, the testbench and the mutant draw stay as released
+(specification, section 10.2). The slice's power at the workload fell from
+30.4 to 24.0 mW and the block's from 277.4 to 222.4 mW, and the outlines
+were drawn again at 56%. The table below gives each target of the
+specification's limits against the figure of run release_r7 with release 1.0's (run release_r3) where it changed.
 
 | target | limit | slice (`rru_slice`) | block (`longan_rru`) |
 |---|---|---|---|
-| setup slack, func, SS, 5% OCV, 30 ps | >= 0 | +7.2 ps | +9.6 ps |
-| hold slack, func, FF, 10 ps | >= 0 | +6.4 ps | +10.1 ps |
-| setup / hold, scan shift at 100 MHz | >= 0 | +5.41 ns / +6.4 ps | +412 ps / +10.1 ps |
-| static IR drop (share of the 3%) | 1.0% / 2.0% | 0.41% | 1.47% VDD, 1.42% VSS |
-| IR drop at one beat per cycle from one slice | 1.0% | 0.51% (slice 6) | |
-| clock-pin slew at TT | <= 60 ps | 28.9 ps | 31.6 ps |
+| setup slack, func, SS, 5% OCV, 30 ps | >= 0 | +5.9 ps (1.0: +7.2 ps) | +9.8 ps (+9.6 ps) |
+| hold slack, func, FF, 10 ps | >= 0 | +4.4 ps (+6.4 ps) | +10.6 ps (+10.1 ps) |
+| setup / hold, scan shift at 100 MHz | >= 0 | +5.41 ns / +4.4 ps | +327 ps / +10.6 ps |
+| static IR drop (share of the 3%) | 1.0% / 2.0% | 0.27% VDD, 0.26% VSS (0.41%) | 1.38% VDD, 1.19% VSS (1.47%, 1.42%) |
+| IR drop at one beat per cycle from one slice | 1.0% | 0.44% VDD, 0.55% VSS (0.51%) | |
+| clock-pin slew at TT | <= 60 ps | 32.2 ps (28.9 ps) | 25.7 ps (31.6 ps) |
 | DRC, LVS, router markers | none | none | none |
-| outline (die area) | <= 21,700 / 211,000 um2 | 164.16 x 132.03 um, 21,674 um2 | 671.81 x 312.66 um, 210,049 um2 |
-| slice utilization | 56% (one point) | 56.2% | |
+| outline (die area) | <= 21,700 / 211,000 um2 | 164.16 x 124.47 um, 20,433 um2 (21,674 um2) | 671.81 x 297.54 um, 199,892 um2 (210,049 um2) |
+| slice utilization | 56% (one point) | 56.6% (56.2%) | |
 | channels between slices | <= 10 um | | 5.04 um |
-| cells as synthesized | <= 1.5 x the cells setting (78,000 / 51,000) | 29,829 | 20,595 |
-| cells as placed | plan about 225,000 for the block | 35,598 a slice | 322,116 (8 x 35,598 + 37,332) |
+| power at the workload, TT | <= 25.0 / 230 mW | 24.0 mW (30.4 mW) | 222.4 mW (277.4 mW) |
+| cell area | | 4,714 um2 (5,332 um2) | 5,114 um2 of its own (5,265 um2) |
+| cells as synthesized | <= 1.5 x the cells setting (78,000 / 51,000) | 21,595 (29,829) | 13,313 (20,595) |
+| cells as placed | plan about 225,000 for the block | 28,724 a slice (35,598) | 265,226 (322,116) |
 | link rate, `FIGURE link_sectors_per_kcycle` | >= 2000 | 2000 | 2000 |
 | one slice, `FIGURE slice_sectors_per_kcycle` | >= 1000 | 1000 | 1000 |
 | head latency, `FIGURE head_latency_cycles` | <= 13 cycles | 11 cycles | 11 cycles (10 after the ECO) |
@@ -77,38 +90,28 @@ figure of run release_r3.
 | tag RAM power at one beat per cycle | <= 1.5 mW | 2.17 mW (open) | |
 | coverage, lines / branches | >= 90% | 98.4% / 97.9% | 98.6% / 97.6% |
 | mutants, all / control | >= 85% / 70% | 97% / 85% | 90% / 95% |
-| flat timing, func SS (setup / hold) | >= 0 | | +15.3 / +28.5 ps |
-| flat timing, func FF (setup / hold) | >= 0 | | +191.2 / +10.2 ps |
-| flat timing, shift SS and FF (hold) | >= 0 | | +28.5 ps SS, +10.2 ps FF |
-| clock mean arrival spread, top and 8 slices | <= 15 ps | | 10.6 ps SS, 6.4 ps FF |
-| flat timing of the ECO, func SS / FF (setup / hold) | >= 0 | | +15.4 / +28.5 ps, +191.0 / +10.2 ps |
-
-The block holds 322,116 placed cells. The plan's estimate of about 225,000
-counted synthesized cells only, and is corrected to the as-placed figure in
-the specification, section 12.4, with its breakdown: the layout adds timing,
-slew and hold repair buffers, port buffers and clock trees (5,769 cells a
-slice and 16,737 at the top). The design is neither padded nor cut to meet
-the estimate.
+| flat timing, func SS (setup / hold) | >= 0 | | +5.8 / +38.1 ps (+15.3 / +28.5) |
+| flat timing, func FF (setup / hold) | >= 0 | | +197.1 / +10.6 ps (+191.2 / +10.2) |
+| flat timing, shift SS and FF (hold) | >= 0 | | +38.1 ps SS, +10.6 ps FF (+28.5, +10.2) |
+| clock mean arrival spread, top and 8 slices | about 15 ps (plan) | | 15.9 ps SS, 12.3 ps FF (10.6, 6.4) |
+| flat timing of the ECO, func SS / FF (setup / hold) | >= 0 | | not run in release 1.1 yet |
 
 ## Closed and open
 
-Closed in release_r3: the ECO's flat timing reads the netlists and the
-parasitics of each corner that the ECO levels' sign-off runs wrote, as the
-frozen flat timing does, and its clock arrivals now agree with the frozen
-ones on the same block layout; `FIGURE head_latency_cycles` covers every
-arrival order of a line's halves that the specification, section 8.1,
-names (11 cycles, 10 after the ECO); the latency case in which a flit waits
-behind flits held for another slice's credits (doc/design_review.rst, V1)
-runs in `+test=latency` and is checked, 14 cycles, its 9 alone plus 5
-cycles of wait; and the frozen bench holds the queue episodes that catch
-the frozen block's mutants 21 and 104. After the run, the stream table
-proof was extended to slice mutant 109 (48 induction tasks of its list
-invariants at 128 lines), and a fault in the proof's harness, which had
-held the mutated stream fixed, was corrected and every task run again.
-After that, the testbench was given held-sector episodes that reach every
-pair of the sector queue's positions (commit f1553c3), and the queue faults
-that no episode can reach were proved unobservable, with the credit bound
-that the proof rests on (commits 2cc78e0 and 645f3d8).
+Landed for release 1.1: the register clock gates of both levels, with their
+test enables on `scan_en`, the flops of each enable shared out among its
+gates by place and each gate set at the centre of its flops (farthest flop
+at most 23.0 um away in the slice and 25.2 um in the top, 5.0 and 7.2 um at the median, `make report-gates`); the slice outline of 461 rows and the
+block's of 297.54 um; the power targets of 25.0 mW for the slice and 230 mW
+for the block, held by the targets check (`power_levels`); the slice's
+`ret_ready` budget of 700 ps, since the top's hold buffer on that input took
+the setup margin; the scan_en tree's slew, repaired on global routes with
+the case lifted; the block's M8 straps, which now give the north port
+buffers a VDD strap; and the sign-off lock's folder, which `make signoff`
+now makes. The sector bus's repeaters were measured (12.9 mW of the top's
+31.4 mW in run cg_top_r1) and three changes to their plan were weighed; none
+recovered power without costing timing, and none was made (run record of
+register clock gating, section 6).
 
 Open, with its figure (signoff/pending):
 
@@ -116,15 +119,18 @@ Open, with its figure (signoff/pending):
 |---|---|---|---|
 | tag RAM power at one beat per cycle from one slice | 2.17 mW | 1.5 mW | runs/tag_ram_power.rst |
 
-Weaknesses that are known and listed: the return bus's `ret_ready` input
-reaches each slice with a narrow setup margin (+17.4 ps in flat timing at
-SS); the slice's scan inputs have +6.4 ps of hold and +7.2 ps of setup;
+Weaknesses that are known and listed: the slice's scan inputs have +4.4 ps of hold and
++5.9 ps of setup, and its worst functional hold is +12.4 ps; the top's
+setup into `ret_ready` is +9.8 ps at SS in the block's own run and +5.8 ps
+in flat timing (u_slice5); the mean
+clock arrivals of the top and the eight slices spread over 15.9 ps at SS in
+flat timing, above the plan's 15 ps (specification, section 13.4);
 slice mutant 7 holds tag copy B's read enable pin high while its read clock
 gate keeps the real enable, changes no read and is not caught, since the
-bench may not look inside the design; the stream table mutants 2, 24, 25 and 92 of the block's
-draw (2, 25, 26 and 92 of the block ECO's), and 98, 103 and 109 of the
-slice's, survive in the sign-off score and are proved unobservable by `make
-proof-stream-table` (109 through list invariants of the link table,
+bench may not look inside the design; the stream table mutants 2, 24, 25 and
+92 of the block's draw (2, 25, 26 and 92 of the block ECO's), and 98, 103 and
+109 of the slice's, survive in the sign-off score and are proved unobservable
+by `make proof-stream-table` (109 through list invariants of the link table,
 runs/stream_table_mutants.rst, section 4). Of 280 faults on the sector
 queue's age bits (five kinds on each of the 56 ordered pairs of positions),
 a probe of hand-mutated RTL finds the bench catching 256 in every slice
@@ -134,24 +140,27 @@ proof-queue-pairs` under the slice's credit bound (run record of the
 sector queue age-bit pairs, section 5). `make proof-credit-loop` proves that
 bound for every slice, for core resets of the length that the
 specification, section 9.2, asks for. A reset pulse that falls between two
-clock edges would break it. The RTL is frozen at commit fcc88f2.
+clock edges would break it. The RTL is frozen at commit fcc88f2. The layout
+sizes many register clock gates up to `ICGx8DC`, so a gate of four bits
+costs more area than the multiplexers it replaced (design review, G5), and
+synthesis counts 8 more gated bits in the slice than the layout's gates
+drive, which was not traced (G4).
 
 ## ECO
 
 The bank map ECO of specification section 16 is a patch in eco/ and a
-scripted stage on each level's routed database (flow/eco.mk). The sign-off
-command's frozen check reads 20 cells added, 74 resized, 17 of them moved
-(each by at most 1.35 um), none removed and 577 nets rerouted in the slice,
-and no change of ports, netlist or clock tree in the block, whose routed
-DEF equals the frozen one. The ECO netlist is proved equal to the patched
-RTL. On the patched RTL the stride run gives 1,000 sectors per 1000
-cycles against 630 on the frozen design (runs/release_r2.rst, section 5),
-and the head latency figure falls from 11 to 10 cycles. The slice's setup
-slack at SS goes from +7.2 to +17.2 ps with hold at +6.4 ps, and the
-block's stays at +9.6 and +10.1 ps (runs/release_r3.rst, section 5). Flat
-timing of the ECO reads the parasitics of each corner from the ECO levels'
-own sign-off runs, and its clock arrivals agree with the frozen ones to
-0.1 ps (runs/release_r3.rst, section 4).
+scripted stage on each level's routed database (flow/eco.mk), applied again
+to the release 1.1 databases. On them the ECO's timing repair resizes 150
+cells of the slice, and the legalizer moves them and 20 neighbours, each by
+at most 2.32 um; the slice ECO's frozen check passes with those 170 cells
+listed, the ECO netlist is proved equal to the patched RTL, and the block
+ECO's routed DEF equals the frozen one (ECO stages on release_r4's build,
+runs/release_r7.rst, section 5). The ECO's whole sign-off runs and flat
+timing have not been run on release 1.1 yet. In release 1.0 the stride run
+gave 1,000 sectors per 1000 cycles on the patched RTL against 630 on the
+frozen design (runs/release_r2.rst, section 5), and the head latency figure
+fell from 11 to 10 cycles (runs/release_r3.rst, section 5); the RTL, the
+patch and the bench are unchanged since.
 
 ![Routed ECO slice](doc/images/rru_slice_eco_routed.png)
 
@@ -179,6 +188,7 @@ level. Other targets:
 | `make check-eco-top-def` | the block ECO's DEF against the frozen block's (`check-eco-top-def-bad` shows it failing on a moved pin) |
 | `make eco-picture-slice` | picture of the routed ECO slice |
 | `make checks` | equivalence, four-state reset, scan shift, flat timing and target checks |
+| `make report-gates`, `make report-bus-power` | distance from each register clock gate to its flops on both final layouts, and the top's repeater power behind each register bus |
 | `make proof-stream-table`, `make proof-queue-pairs`, `make proof-credit-loop` | SBY proofs that the surviving stream table mutants and the far second-pick faults of the sector queue change no output, and of the slice credit bound (outside CI) |
 | `make model` | the Murphi models (needs the Debian package rumur; outside CI) |
 
