@@ -49,3 +49,4 @@ cg_top_r6,longan_rru,154aaa7,signoff slack electrical clocks power ir,0.0098,0,0
 release_r4,both,060997f,make signoff,0.0059,0,0.0044,0,0,4714,frozen levels SIGNOFF PASS; stopped in flat timing: shift sessions found no clock behind the gates
 release_r5,both,0e4a69d,make signoff,,,,,,,stopped in its first run: the slice ECO's frozen list named release 1.0 cells
 release_r6,both,4d337c2,make signoff,,,,,,,stopped in its first run: the shift fix of flat timing timed scan_en as data
+release_r7,both,f88c4d4,make signoff,0.0059,0,0.0044,0,0,4714,frozen levels SIGNOFF PASS and flat timing pass; pin table header fails; ECO stages and proof pass; stopped in the ECO's whole runs
