@@ -65,7 +65,8 @@ so the RTL, the testbench and the mutant draw stay as released
 (specification, section 10.2). The slice's power at the workload fell from
 30.4 to 24.0 mW and the block's from 277.4 to 222.4 mW, and the outlines
 were drawn again at 56%. The table below gives each target of the
-specification's limits against the figure of run release_r7 with release 1.0's (run release_r3) where it changed.
+specification's limits against the figure of run release_r7, with release
+1.0's (run release_r3) where it changed.
 
 | target | limit | slice (`rru_slice`) | block (`longan_rru`) |
 |---|---|---|---|
@@ -85,7 +86,7 @@ specification's limits against the figure of run release_r7 with release 1.0's (
 | cells as placed | plan about 225,000 for the block | 28,724 a slice (35,598) | 265,226 (322,116) |
 | link rate, `FIGURE link_sectors_per_kcycle` | >= 2000 | 2000 | 2000 |
 | one slice, `FIGURE slice_sectors_per_kcycle` | >= 1000 | 1000 | 1000 |
-| head latency, `FIGURE head_latency_cycles` | <= 13 cycles | 11 cycles | 11 cycles (10 after the ECO) |
+| head latency, `FIGURE head_latency_cycles` | <= 13 cycles | 11 cycles | 11 cycles (10 after the ECO in release 1.0) |
 | bank power at one beat per cycle | <= 2.5 mW | 1.53 mW | |
 | tag RAM power at one beat per cycle | <= 1.5 mW | 2.17 mW (open) | |
 | coverage, lines / branches | >= 90% | 98.4% / 97.9% | 98.6% / 97.6% |
@@ -101,7 +102,8 @@ specification's limits against the figure of run release_r7 with release 1.0's (
 Landed for release 1.1: the register clock gates of both levels, with their
 test enables on `scan_en`, the flops of each enable shared out among its
 gates by place and each gate set at the centre of its flops (farthest flop
-at most 23.0 um away in the slice and 25.2 um in the top, 5.0 and 7.2 um at the median, `make report-gates`); the slice outline of 461 rows and the
+at most 23.0 um away in the slice and 25.2 um in the top, 5.0 and 7.2 um at
+the median, `make report-gates`); the slice outline of 461 rows and the
 block's of 297.54 um; the power targets of 25.0 mW for the slice and 230 mW
 for the block, held by the targets check (`power_levels`); the slice's
 `ret_ready` budget of 700 ps, since the top's hold buffer on that input took
@@ -119,32 +121,36 @@ Open, with its figure (signoff/pending):
 |---|---|---|---|
 | tag RAM power at one beat per cycle from one slice | 2.17 mW | 1.5 mW | runs/tag_ram_power.rst |
 
-Weaknesses that are known and listed: the slice's scan inputs have +4.4 ps of hold and
-+5.9 ps of setup, and its worst functional hold is +12.4 ps; the top's
-setup into `ret_ready` is +9.8 ps at SS in the block's own run and +5.8 ps
-in flat timing (u_slice5); the mean
-clock arrivals of the top and the eight slices spread over 15.9 ps at SS in
-flat timing, above the plan's 15 ps (specification, section 13.4);
-slice mutant 7 holds tag copy B's read enable pin high while its read clock
-gate keeps the real enable, changes no read and is not caught, since the
-bench may not look inside the design; the stream table mutants 2, 24, 25 and
-92 of the block's draw (2, 25, 26 and 92 of the block ECO's), and 98, 103 and
-109 of the slice's, survive in the sign-off score and are proved unobservable
-by `make proof-stream-table` (109 through list invariants of the link table,
-runs/stream_table_mutants.rst, section 4). Of 280 faults on the sector
-queue's age bits (five kinds on each of the 56 ordered pairs of positions),
-a probe of hand-mutated RTL finds the bench catching 256 in every slice
-copy. The other 24, in the second pick on pairs five to seven positions
-apart, are proved unobservable at the queue's outputs by `make
-proof-queue-pairs` under the slice's credit bound (run record of the
-sector queue age-bit pairs, section 5). `make proof-credit-loop` proves that
-bound for every slice, for core resets of the length that the
-specification, section 9.2, asks for. A reset pulse that falls between two
-clock edges would break it. The RTL is frozen at commit fcc88f2. The layout
-sizes many register clock gates up to `ICGx8DC`, so a gate of four bits
-costs more area than the multiplexers it replaced (design review, G5), and
-synthesis counts 8 more gated bits in the slice than the layout's gates
-drive, which was not traced (G4).
+Also open: the release run of 1.1, one whole `make signoff
+SIGNOFF_RECORD=--record` of main on a fresh clone, with the ECO's whole
+runs, its flat timing and `make handoff`, which release_r7 did not reach
+(runs/release_r7.rst, section 7).
+
+Weaknesses that are known and listed: the slice's scan inputs have +4.4 ps
+of hold and +5.9 ps of setup, and its worst functional hold is +12.4 ps; the
+top's setup into `ret_ready` is +9.8 ps at SS in the block's own run and
++5.8 ps in flat timing (u_slice5); the mean clock arrivals of the top and
+the eight slices spread over 15.9 ps at SS in flat timing, above the plan's
+15 ps (specification, section 13.4); slice mutant 7 holds tag copy B's read
+enable pin high while its read clock gate keeps the real enable, changes no
+read and is not caught, since the bench may not look inside the design; the
+stream table mutants 2, 24, 25 and 92 of the block's draw (2, 25, 26 and 92
+of the block ECO's), and 98, 103 and 109 of the slice's, survive in the
+sign-off score and are proved unobservable by `make proof-stream-table` (109
+through list invariants of the link table, runs/stream_table_mutants.rst,
+section 4). Of 280 faults on the sector queue's age bits (five kinds on each
+of the 56 ordered pairs of positions), a probe of hand-mutated RTL finds the
+bench catching 256 in every slice copy. The other 24, in the second pick on
+pairs five to seven positions apart, are proved unobservable at the queue's
+outputs by `make proof-queue-pairs` under the slice's credit bound (run
+record of the sector queue age-bit pairs, section 5). `make
+proof-credit-loop` proves that bound for every slice, for core resets of the
+length that the specification, section 9.2, asks for. A reset pulse that
+falls between two clock edges would break it. The RTL is frozen at commit
+fcc88f2. The layout sizes many register clock gates up to `ICGx8DC`, so a
+gate of four bits costs more area than the multiplexers it replaced (design
+review, G5), and synthesis counts 8 more gated bits in the slice than the
+layout's gates drive, which was not traced (G4).
 
 ## ECO
 
