@@ -18,7 +18,7 @@ was set to a file in a folder that did not exist at the start
 that folder before the first whole run. The run rebuilt the slice and the
 block from RTL to GDS and ran the whole sign-off of each with ``--record``,
 the single-slice power and IR run and the project's own checks, and was in
-the bank map ECO's whole sign-off runs when it was stopped at 12:50 UTC, so
+the block ECO's whole sign-off run when it was stopped at 12:50 UTC, so
 that the work could land within the session. Release 1.1 is therefore not named yet: that needs
 one such run of f88c4d4 to its end. The table below gives the verdict of each step
 that the run reached.
@@ -46,9 +46,9 @@ ECO tree, synthesis, layout         PASS; the ECO stage's own timing at SS setup
                                     +7.4 ps, hold +37.5 ps, at FF setup +83.2 ps,
                                     hold +6.6 ps
 ECO proof against the patched RTL   EQUIVALENT (exit 0)
-rru_slice_eco, whole sign-off       stopped in the run
-block ECO DEF, longan_rru_eco,      not reached; the DEF check passed on
-ECO flat timing                     release_r4's build
+rru_slice_eco, whole sign-off       SIGNOFF PASS, 29 checks, record written
+block ECO DEF against the frozen    PASS, every section equal
+longan_rru_eco, ECO flat timing     stopped in the run
 ==================================  ===============================================
 
 .. code-block:: text
@@ -71,7 +71,7 @@ development run cg_top_r6 under its own path, which the table's header line
 names, and the check compares whole files. Every row of the table equals the
 run's, since the DEFs are byte for byte the same. The table is generated
 again from the default path after the run, so that the next release run of
-main compares equal. The run was stopped at 12:50 UTC in the ECO's whole sign-off runs.
+main compares equal. The run was stopped at 12:50 UTC in the block ECO's whole sign-off run.
 
 Three earlier release runs of this job did not finish. release_r4 (commit
 060997f, from 09:12) passed the whole sign-off of both frozen levels, the
@@ -236,10 +236,14 @@ The bank map ECO was applied again, by its own patch and scripted stages,
 to the release 1.1 databases. Its slice stage stopped at first on a gate
 that repair had rebuilt (an XOR of a bank compare whose inversion repair had
 moved to its other input), and the ECO's load search now lets such a gate
-keep its polarity (commit 6d98b49). In release_r7 the ECO's slice stage and
-its proof against the patched RTL passed, and the run was stopped in the
-ECO's whole sign-off runs. The figures below also come from the ECO stages
-run on release_r4's build (the same frozen layouts and the same ECO scripts as
+keep its polarity (commit 6d98b49). In release_r7 the ECO's slice stage, its
+proof against the patched RTL, the slice ECO's whole sign-off run (SIGNOFF
+PASS, 29 checks: frozen check with 312 cells added, none removed, 1,698
+resized, 170 moved and 5,284 nets rerouted; setup +11.5 ps, hold +4.1 ps;
+stride 1,000 sectors per 1000 cycles, head latency 10 cycles; mutants 29 of
+30 and 17 of 20; 24.1 mW) and the block ECO's DEF check passed, and the run
+was stopped in the block ECO's whole run. The figures below also come from
+the ECO stages run on release_r4's build (the same frozen layouts and the same ECO scripts as
 f88c4d4), with ``make eco-tree eco-synth-slice eco-layout-slice
 eco-equiv-slice eco-gds-top check-eco-top-def`` and the slice ECO's frozen
 check alone (``signoff run signoff/rru_slice_eco.toml --only frozen``).
@@ -304,9 +308,9 @@ rru_slice/frozen/rru_slice_tt.spef       56,438,361  TT
 
 The following failed or went unchecked in this record:
 
-- The ECO's whole sign-off runs (rru_slice_eco and longan_rru_eco), the
-  ECO's flat timing and its hand-off views were not run in release_r7,
-  which was stopped in the ECO's stages. Their figures of release 1.0 stand
+- The block ECO's whole sign-off run (longan_rru_eco), the ECO's flat
+  timing and its hand-off views were not finished in release_r7, which was
+  stopped in the block ECO's run. Their figures of release 1.0 stand
   in runs/release_r3.rst; this record gives only the ECO stages of section 5
   on release_r4's build.
 - The targets check fails, as in release 1.0, on the tag RAM power at one

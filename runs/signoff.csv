@@ -61,15 +61,15 @@ rru_slice_eco,bench_slice_return_time_cycles,293
 rru_slice_eco,bench_slice_sectors_per_kcycle,1000
 rru_slice_eco,bench_stride_head_latency_cycles,22
 rru_slice_eco,bench_stride_sectors_per_kcycle,1000
-rru_slice_eco,cell_area_um2,5336.34
-rru_slice_eco,core_area_um2,21674
-rru_slice_eco,die_area_um2,21674
+rru_slice_eco,cell_area_um2,4751.69
+rru_slice_eco,core_area_um2,20433
+rru_slice_eco,die_area_um2,20433
 rru_slice_eco,excepted_endpoints,0
 rru_slice_eco,exceptions,2
-rru_slice_eco,hold_slack_ns,0.006391
+rru_slice_eco,hold_slack_ns,0.004108
 rru_slice_eco,period_ns,1
-rru_slice_eco,power_mw,30.4612
-rru_slice_eco,setup_slack_ns,0.017221
-rru_slice_eco,synth_cells,29347
-rru_slice_eco,timed_endpoints,29212
-rru_slice_eco,wire_length_um,372589
+rru_slice_eco,power_mw,24.1051
+rru_slice_eco,setup_slack_ns,0.011526
+rru_slice_eco,synth_cells,21606
+rru_slice_eco,timed_endpoints,29772
+rru_slice_eco,wire_length_um,345990

@@ -32,17 +32,18 @@ levels and passed every project check of them but two: the targets check
 failed on the tag RAM power row alone, as in release 1.0, and the pin table
 check failed because the committed block table named a development build's
 DEF in its header line (every row was equal). The table was generated again
-after the run. The bank map ECO's stages and its proof against the patched RTL
-then passed, and the run was stopped in the ECO's whole sign-off run of the
-slice, so that the work could land within the session. Release 1.1 is named when one whole `make signoff` of main passes to
+after the run. The bank map ECO's stages, its proof against the patched RTL, the slice
+ECO's whole run and the block ECO's DEF check then passed, and the run was
+stopped in the block ECO's whole run, so that the work could land within the
+session. Release 1.1 is named when one whole `make signoff` of main passes to
 its end. The table below gives the verdicts that release_r7 reached.
 
 | configuration | verdict | checks |
 |---|---|---|
 | `rru_slice` | **SIGNOFF PASS** | 28 passed, record written |
 | `longan_rru` | **SIGNOFF PASS** | 29 passed, record written |
-| `rru_slice_eco` | stopped in the run | the ECO's stages and its proof passed in release_r7, its frozen check on release_r4's build |
-| `longan_rru_eco` | not reached | the block ECO's DEF equals the frozen one on release_r4's build |
+| `rru_slice_eco` | **SIGNOFF PASS** | 29 passed, record written; stride 1,000, head latency 10 |
+| `longan_rru_eco` | stopped in the run | the block ECO's DEF equals the frozen one |
 
 Of the project's own checks in release_r7, the equivalence proof of the
 placed slice, the four-state reset, the scan shift through all 37 chains, the
@@ -161,8 +162,7 @@ cells of the slice, and the legalizer moves them and 20 neighbours, each by
 at most 2.32 um; the slice ECO's frozen check passes with those 170 cells
 listed, the ECO netlist is proved equal to the patched RTL, and the block
 ECO's routed DEF equals the frozen one (ECO stages on release_r4's build,
-runs/release_r7.rst, section 5). The ECO's whole sign-off runs and flat
-timing have not been run on release 1.1 yet. In release 1.0 the stride run
+runs/release_r7.rst, section 5). In release_r7 the slice ECO's whole run passed (29 checks; 312 cells added, 1,698 resized, 170 moved, setup +11.5 ps, hold +4.1 ps, stride 1,000 sectors per 1000 cycles, head latency 10 cycles); the block ECO's whole run and the ECO's flat timing were not finished. In release 1.0 the stride run
 gave 1,000 sectors per 1000 cycles on the patched RTL against 630 on the
 frozen design (runs/release_r2.rst, section 5), and the head latency figure
 fell from 11 to 10 cycles (runs/release_r3.rst, section 5); the RTL, the
