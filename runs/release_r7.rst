@@ -255,7 +255,7 @@ ECO netlist against the patched RTL        EQUIVALENT (exit 0)
 block ECO's DEF against the frozen one     PASS, every section equal
 slice ECO's frozen check                   PASS, 6 of 6 items, with the 170
                                            moved cells listed
-ECO whole sign-off runs, ECO flat timing   not run in this session
+ECO whole sign-off runs, ECO flat timing   see release_r7 above
 =========================================  =====================================
 
 On this layout the ECO's timing repair resized 150 cells, and the legalizer
