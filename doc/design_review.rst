@@ -338,8 +338,12 @@ The table below lists the faults reported, each with a failing case.
 |      | 5,008 gated and 340 ungated bits,  |          | behind 280 gates and 340 with  |                                 |
 |      | 5,348.                             |          | multiplexers. Synthesis's own  |                                 |
 |      |                                    |          | note counts 5,008 gated bits;  |                                 |
-|      |                                    |          | the 8 bits of difference were  |                                 |
-|      |                                    |          | not traced.                    |                                 |
+|      |                                    |          | the 8 are the unread diagonal  | Traced from release_r7's        |
+|      |                                    |          | of the queue's age matrix,     | synthesized netlist.            |
+|      |                                    |          | which synthesis counts behind  |                                 |
+|      |                                    |          | eight gates and then removes   |                                 |
+|      |                                    |          | (run record of register clock  |                                 |
+|      |                                    |          | gating, section 2).            |                                 |
 +------+------------------------------------+----------+--------------------------------+---------------------------------+
 | G5   | The 4-bit bound rests on           | minor    | Section 10.2 states that a     | Reading only.                   |
 |      | ``ICGx1`` (0.262 um2), but the     |          | sized-up gate of four bits     |                                 |

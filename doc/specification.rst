@@ -1156,6 +1156,37 @@ Flat timing across both levels, with each slice's extracted parasitics, must
 close at SS and FF in both modes, for the frozen design and again after the
 ECO.
 
+In mode ``shift`` the sign-off timing of each level holds ``scan_en`` at 1
+by case analysis, and so the test pin (``SE``) of every register clock gate.
+Its sessions still clock every register: in release_r8 the slice's shift
+sessions hold 6,518 clock sinks and the top's 6,257, as many as mode
+``func``, and its audit lists 13,035 and 12,504 register data pins, none
+of them untimed in either mode. Each level's 5,000 and 5,239 flops behind
+gates have their scan inputs timed there, at worst +10.8 ps (slice) and
++10.6 ps (top) of hold at FF. No register of either level takes no clock
+in those sessions.
+
+OpenSTA as the flow and the flat timing use it does otherwise. Under a case
+of 1 on ``SE`` (or on ``ENA``) it disables two of the three ``CLK`` to
+``GCLK`` arcs of ``ICGx1_ASAP7_75t_R`` and its sizes: the rising arc, which
+has no ``when`` condition and is disabled by the constant, and the falling
+arc with ``when: !ENA * !SE``. Only the falling arc with
+``when: (ENA) + (!ENA * SE)`` stays, so ``GCLK`` takes no rising edge and the
+flops behind the gate have no clock. ``scripts/icg_case.tcl`` shows this on
+one gate and one flop. The flat timing's shift sessions therefore hold the
+gates' test pins at 0 instead, with ``scan_en`` at 1 at the scan flops,
+which leaves the rising arc and the same clock arrivals; they also time the
+gates' enable checks, which shift does not need.
+
+The shift paths of the gated registers are so timed by: the sign-off's
+shift sessions of each level, at SS, TT and FF; hold at FF in mode ``func``
+on the same tree and the same ``Q`` to ``SI`` paths; the flat timing's
+shift sessions across both levels, at SS and FF; and the scan shift
+simulation through all 37 chains, which checks their function without
+delays. No shift path of a register is timed by none of them. ``scan_en``
+itself is constant in both modes and its change between them is timed in
+neither (Longan-RRU timing budgets, sections 3 and 4).
+
 15 Protocol models
 ==================
 

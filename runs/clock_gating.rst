@@ -70,6 +70,24 @@ earlier by that much. The top took the same bounds: 170 gates over 5,239 bits,
 gates. eqcheck proved the slice's netlist with no bound equal to the RTL
 (``scan_en`` held at 0) without hints.
 
+Synthesis's note counts 5,008 gated bits, while the netlist that it writes
+and the routed layout have 5,000 flops behind the 280 gates (release_r7's
+netlist, ``build/rru_slice/1_synth.v``, traced from each gate's clock
+output to the flops). The eight are the diagonal bits of the sector queue's
+age matrix, ``u_queue.older[i][i]`` (flat bits 0, 9, 18, ..., 63). The RTL
+writes ``older[i][j]`` whenever position ``i`` or ``j`` is filled, so
+``older[i][i]`` is written, always to 0, under ``fill0[i] || fill1[i]``,
+the same enable as that position's ``bank``, ``line``, ``half`` and
+``status`` fields (12 bits). Synthesis groups the 13 bits of each position
+behind one gate and counts them, and then removes the diagonal bits, which
+nothing reads (every use of ``older`` is guarded by ``j != i``), leaving
+eight gates of 12 flops each. The netlist holds 56 of the 64 ``older``
+flops, all with their multiplexers, and none of 0, 9, ..., 63; an RTL read
+of the slice (``proc``, ``flatten``, ``memory``, ``opt_dff``) gives the
+same 6,518 registers and 5,340 enabled bits as the netlist. Nothing is lost:
+the eight flops never existed in any netlist, and the 5,000 gated plus 340
+multiplexed bits are every enabled register of the slice.
+
 3 Slice
 =======
 

@@ -230,12 +230,6 @@ The bank map ECO was applied again, by its own patch and scripted stages,
 to the release 1.1 databases. Its slice stage stopped at first on a gate
 that repair had rebuilt (an XOR of a bank compare whose inversion repair had
 moved to its other input), and the ECO's load search now lets such a gate
-keep its polarity (commit 6d98b49). The table below gives the ECO's figures.
-
-The bank map ECO was applied again, by its own patch and scripted stages,
-to the release 1.1 databases. Its slice stage stopped at first on a gate
-that repair had rebuilt (an XOR of a bank compare whose inversion repair had
-moved to its other input), and the ECO's load search now lets such a gate
 keep its polarity (commit 6d98b49). In release_r7 the ECO's slice stage, its
 proof against the patched RTL, the slice ECO's whole sign-off run (SIGNOFF
 PASS, 29 checks: frozen check with 312 cells added, none removed, 1,698
