@@ -1160,8 +1160,8 @@ In mode ``shift`` the sign-off timing of each level holds ``scan_en`` at 1
 by case analysis, and so the test pin (``SE``) of every register clock gate.
 Its sessions still clock every register: in release_r8 the slice's shift
 sessions hold 6,518 clock sinks and the top's 6,257, as many as mode
-``func``, and its audit lists 13,035 and 12,504 register data pins, none
-of them untimed in either mode. Each level's 5,000 and 5,239 flops behind
+``func``, and its timing audit at SS lists 13,035 and 12,504 register data
+pins, none of them untimed in either mode. Each level's 5,000 and 5,239 flops behind
 gates have their scan inputs timed there, at worst +10.8 ps (slice) and
 +10.6 ps (top) of hold at FF. No register of either level takes no clock
 in those sessions.

@@ -50,3 +50,4 @@ release_r4,both,060997f,make signoff,0.0059,0,0.0044,0,0,4714,frozen levels SIGN
 release_r5,both,0e4a69d,make signoff,,,,,,,stopped in its first run: the slice ECO's frozen list named release 1.0 cells
 release_r6,both,4d337c2,make signoff,,,,,,,stopped in its first run: the shift fix of flat timing timed scan_en as data
 release_r7,both,f88c4d4,make signoff,0.0059,0,0.0044,0,0,4714,frozen levels SIGNOFF PASS and flat timing pass; pin table header fails; ECO stages and proof pass; stopped in the ECO's whole runs
+release_r8,both,d8bf716,make signoff,0.0059,0,0.0044,0,0,4714,release 1.1: all four configurations SIGNOFF PASS; every project check passes but targets (tag RAM power); ECO flat timing pass (func SS +2.7 ps); make handoff 44 views

@@ -24,19 +24,19 @@ longan_rru_eco,bench_slice_return_time_cycles,293
 longan_rru_eco,bench_slice_sectors_per_kcycle,1000
 longan_rru_eco,bench_stride_head_latency_cycles,22
 longan_rru_eco,bench_stride_sectors_per_kcycle,1000
-longan_rru_eco,cell_area_um2,5264.68
-longan_rru_eco,core_area_um2,210049
-longan_rru_eco,die_area_um2,210049
+longan_rru_eco,cell_area_um2,5113.86
+longan_rru_eco,core_area_um2,199892
+longan_rru_eco,die_area_um2,199892
 longan_rru_eco,excepted_endpoints,316
 longan_rru_eco,exceptions,10
-longan_rru_eco,hold_slack_ns,0.010069
+longan_rru_eco,hold_slack_ns,0.010629
 longan_rru_eco,max_delays_ns,1
 longan_rru_eco,period_ns,1
-longan_rru_eco,power_mw,277.685
-longan_rru_eco,setup_slack_ns,0.009643
-longan_rru_eco,synth_cells,20595
-longan_rru_eco,timed_endpoints,40126
-longan_rru_eco,wire_length_um,731217
+longan_rru_eco,power_mw,223.31
+longan_rru_eco,setup_slack_ns,0.006013
+longan_rru_eco,synth_cells,13313
+longan_rru_eco,timed_endpoints,40466
+longan_rru_eco,wire_length_um,740176
 rru_slice,bench_cycles,5278
 rru_slice,bench_head_latency_cycles,11
 rru_slice,bench_link_sectors_per_kcycle,2000

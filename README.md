@@ -17,43 +17,41 @@ review table in doc/design_review.rst.
 
 ## Status
 
-**Release 1.0 is commit c3f2c09, and it is the signed-off release** (run
-release_r3; runs/release_r3.rst). It still builds from its own commit. Its
-`make signoff` needs the folder of its sign-off lock file, /var/cache/longan,
-to exist, or `SIGNOFF_LOCK` set to a file in an existing folder; from commit
-dbfd5fc the recipe makes that folder itself, and the release runs of 1.1
-started without it.
+**Release 1.1 is commit d8bf716, and it is the signed-off release** (run
+release_r8; run record of release_r8). It gates the clock of the registers of
+both levels (specification, section 10.2). Its release run was `make signoff
+SIGNOFF_RECORD=--record` on a fresh clone of d8bf716 with an empty build
+folder and a missing lock folder, from 13:12 to 15:46 UTC: every
+configuration gave SIGNOFF PASS, and every project check passed but the
+targets check, which fails on the tag RAM power row alone, as in release 1.0.
+`make handoff-frozen` and `make handoff-eco` wrote the 44 views of both
+levels, frozen and ECO, beside the run on its build, and `make handoff` after
+it found all of them current. Later commits on main change documents, records and the
+project's probes only. The figures in this README come from run release_r8
+unless a run is named.
 
-**Release 1.1, register clock gating for power and area, has landed on main
-and is not released yet.** Its release run, release_r7, was `make signoff
-SIGNOFF_RECORD=--record` on a fresh clone of commit f88c4d4 with an empty
-build folder (runs/release_r7.rst). It gave SIGNOFF PASS for both frozen
-levels and passed every project check of them but two: the targets check
-failed on the tag RAM power row alone, as in release 1.0, and the pin table
-check failed because the committed block table named a development build's
-DEF in its header line (every row was equal). The table was generated again
-after the run. The bank map ECO's stages, its proof against the patched RTL, the slice
-ECO's whole run and the block ECO's DEF check then passed, and the run was
-stopped in the block ECO's whole run, so that the work could land within the
-session. Release 1.1 is named when one whole `make signoff` of main passes to
-its end. The table below gives the verdicts that release_r7 reached.
+**Release 1.0 is commit c3f2c09, the previous release** (run release_r3;
+run record of release_r3). It still builds from its own commit. Its `make
+signoff` needs the folder of its sign-off lock file, /var/cache/longan, to
+exist, or `SIGNOFF_LOCK` set to a file in an existing folder; from commit
+dbfd5fc the recipe makes that folder itself.
 
 | configuration | verdict | checks |
 |---|---|---|
 | `rru_slice` | **SIGNOFF PASS** | 28 passed, record written |
 | `longan_rru` | **SIGNOFF PASS** | 29 passed, record written |
 | `rru_slice_eco` | **SIGNOFF PASS** | 29 passed, record written; stride 1,000, head latency 10 |
-| `longan_rru_eco` | stopped in the run | the block ECO's DEF equals the frozen one |
+| `longan_rru_eco` | **SIGNOFF PASS** | 30 passed, record written; stride 1,000, head latency 10 |
 
-Of the project's own checks in release_r7, the equivalence proof of the
-placed slice, the four-state reset, the scan shift through all 37 chains, the
-bump check and flat timing at SS and FF in both modes passed. The targets
-check failed on the tag RAM power alone, and the pin table check on the
-header line of the block table.
+The project's own checks in release_r8: equivalence proof of the placed
+slice EQUIVALENT; four-state reset, scan shift through all 37 chains, bump
+list and both pin tables pass; flat timing passes at SS and FF in both modes
+for the frozen layouts and for the ECO; the ECO netlist is proved equal to
+the patched RTL and the block ECO's DEF equals the frozen one. The targets check fails on the tag RAM power alone.
 
 **The design is not signed off on the tag RAM power target.** At one beat
 per cycle from one slice each tag RAM draws 2.17 mW against 1.5 mW. Three
-attempts missed it (runs/tag_ram_power.rst): reads only for fills, writes
+attempts missed it (run record of tag RAM power): reads only for fills, writes
 skipped for directly loaded lines, and fills alternated between the two
 copies. Both copies of the tag table are written at every allocation, so
 that either can fill, and those writes alone cost about 1.35 mW per RAM.
@@ -66,7 +64,7 @@ so the RTL, the testbench and the mutant draw stay as released
 (specification, section 10.2). The slice's power at the workload fell from
 30.4 to 24.0 mW and the block's from 277.4 to 222.4 mW, and the outlines
 were drawn again at 56%. The table below gives each target of the
-specification's limits against the figure of run release_r7, with release
+specification's limits against the figure of run release_r8, with release
 1.0's (run release_r3) where it changed.
 
 | target | limit | slice (`rru_slice`) | block (`longan_rru`) |
@@ -87,7 +85,7 @@ specification's limits against the figure of run release_r7, with release
 | cells as placed | plan about 225,000 for the block | 28,724 a slice (35,598) | 265,226 (322,116) |
 | link rate, `FIGURE link_sectors_per_kcycle` | >= 2000 | 2000 | 2000 |
 | one slice, `FIGURE slice_sectors_per_kcycle` | >= 1000 | 1000 | 1000 |
-| head latency, `FIGURE head_latency_cycles` | <= 13 cycles | 11 cycles | 11 cycles (10 after the ECO in release 1.0) |
+| head latency, `FIGURE head_latency_cycles` | <= 13 cycles | 11 cycles | 11 cycles, 10 after the ECO (as in release 1.0) |
 | bank power at one beat per cycle | <= 2.5 mW | 1.53 mW | |
 | tag RAM power at one beat per cycle | <= 1.5 mW | 2.17 mW (open) | |
 | coverage, lines / branches | >= 90% | 98.4% / 97.9% | 98.6% / 97.6% |
@@ -96,11 +94,13 @@ specification's limits against the figure of run release_r7, with release
 | flat timing, func FF (setup / hold) | >= 0 | | +197.1 / +10.6 ps (+191.2 / +10.2) |
 | flat timing, shift SS and FF (hold) | >= 0 | | +38.1 ps SS, +10.6 ps FF (+28.5, +10.2) |
 | clock mean arrival spread, top and 8 slices | about 15 ps (plan) | | 15.9 ps SS, 12.3 ps FF (10.6, 6.4) |
-| flat timing of the ECO, func SS / FF (setup / hold) | >= 0 | | not run in release 1.1 yet |
+| flat timing of the ECO, func SS / FF (setup / hold) | >= 0 | | +2.7 / +37.9 ps SS, +191.2 / +10.6 ps FF (+15.4 / +28.5, +191.0 / +10.2) |
+| flat timing of the ECO, shift SS and FF (hold) | >= 0 | | +37.9 ps SS, +10.6 ps FF (+28.5, +10.2) |
+| block ECO's own run, setup func SS | >= 0 | | +6.0 ps into `u_slice5/ret_ready` (+9.6 ps) |
 
 ## Closed and open
 
-Landed for release 1.1: the register clock gates of both levels, with their
+Closed in release 1.1: the register clock gates of both levels, with their
 test enables on `scan_en`, the flops of each enable shared out among its
 gates by place and each gate set at the centre of its flops (farthest flop
 at most 23.0 um away in the slice and 25.2 um in the top, 5.0 and 7.2 um at
@@ -120,17 +120,13 @@ Open, with its figure (signoff/pending):
 
 | item | figure | limit | record |
 |---|---|---|---|
-| tag RAM power at one beat per cycle from one slice | 2.17 mW | 1.5 mW | runs/tag_ram_power.rst |
-
-Also open: the release run of 1.1, one whole `make signoff
-SIGNOFF_RECORD=--record` of main on a fresh clone, with the ECO's whole
-runs, its flat timing and `make handoff`, which release_r7 did not reach
-(runs/release_r7.rst, section 7).
+| tag RAM power at one beat per cycle from one slice | 2.17 mW | 1.5 mW | run record of tag RAM power |
 
 Weaknesses that are known and listed: the slice's scan inputs have +4.4 ps
 of hold and +5.9 ps of setup, and its worst functional hold is +12.4 ps; the
 top's setup into `ret_ready` is +9.8 ps at SS in the block's own run and
-+5.8 ps in flat timing (u_slice5); the mean clock arrivals of the top and
++5.8 ps in flat timing (u_slice5), and after the ECO +6.0 ps and +2.7 ps,
+the tightest margins of the release; the mean clock arrivals of the top and
 the eight slices spread over 15.9 ps at SS in flat timing, above the plan's
 15 ps (specification, section 13.4); slice mutant 7 holds tag copy B's read
 enable pin high while its read clock gate keeps the real enable, changes no
@@ -138,7 +134,7 @@ read and is not caught, since the bench may not look inside the design; the
 stream table mutants 2, 24, 25 and 92 of the block's draw (2, 25, 26 and 92
 of the block ECO's), and 98, 103 and 109 of the slice's, survive in the
 sign-off score and are proved unobservable by `make proof-stream-table` (109
-through list invariants of the link table, runs/stream_table_mutants.rst,
+through list invariants of the link table, run record of stream table and queue mutants,
 section 4). Of 280 faults on the sector queue's age bits (five kinds on each
 of the 56 ordered pairs of positions), a probe of hand-mutated RTL finds the
 bench catching 256 in every slice copy. The other 24, in the second pick on
@@ -150,8 +146,22 @@ length that the specification, section 9.2, asks for. A reset pulse that
 falls between two clock edges would break it. The RTL is frozen at commit
 fcc88f2. The layout sizes many register clock gates up to `ICGx8DC`, so a
 gate of four bits costs more area than the multiplexers it replaced (design
-review, G5), and synthesis counts 8 more gated bits in the slice than the
-layout's gates drive, which was not traced (G4).
+review, G5). Synthesis counts 8 more gated bits in the slice than the
+layout's gates drive: they are the unread diagonal bits of the sector
+queue's age matrix, which synthesis counts in their positions' gate groups
+and then removes, so no register is lost (run record of register clock
+gating, section 2; design review, G4).
+
+Shift timing of the gated registers: the sign-off's own shift sessions hold
+`scan_en` at 1 and still clock every register of both levels (6,518 clock
+sinks in the slice and 6,257 in the top, as in mode func, and no register
+data pin untimed in the timing audit), so no register is left without a
+clock there. sta, as the flow and flat timing use it, passes no rising edge
+through `ICGx1_ASAP7_75t_R` with `SE` held at 1 (it disables the
+unconditional rising `CLK` to `GCLK` arc; `scripts/icg_case.tcl`), so the
+flat timing's shift sessions hold the gates' test pins at 0 instead. No
+shift path of a register is timed by none of the checks (specification,
+section 14; run record of release_r8, section 4).
 
 ## ECO
 
@@ -161,12 +171,17 @@ to the release 1.1 databases. On them the ECO's timing repair resizes 150
 cells of the slice, and the legalizer moves them and 20 neighbours, each by
 at most 2.32 um; the slice ECO's frozen check passes with those 170 cells
 listed, the ECO netlist is proved equal to the patched RTL, and the block
-ECO's routed DEF equals the frozen one (ECO stages on release_r4's build,
-runs/release_r7.rst, section 5). In release_r7 the slice ECO's whole run passed (29 checks; 312 cells added, 1,698 resized, 170 moved, setup +11.5 ps, hold +4.1 ps, stride 1,000 sectors per 1000 cycles, head latency 10 cycles); the block ECO's whole run and the ECO's flat timing were not finished. In release 1.0 the stride run
-gave 1,000 sectors per 1000 cycles on the patched RTL against 630 on the
-frozen design (runs/release_r2.rst, section 5), and the head latency figure
-fell from 11 to 10 cycles (runs/release_r3.rst, section 5); the RTL, the
-patch and the bench are unchanged since.
+ECO's routed DEF equals the frozen one (run record of release_r8, section
+5). In release_r8 both ECO configurations passed their whole runs (slice: 29
+checks, 312 cells added, 1,698 resized, 170 moved, setup +11.5 ps, hold
++4.1 ps, 24.1 mW; block: 30 checks, setup +6.0 ps, hold +10.6 ps, 223.3 mW;
+stride 1,000 sectors per 1000 cycles and head latency 10 cycles in both),
+and the ECO's flat timing passed at SS and FF in both modes, with +2.7 ps of
+setup into `u_slice5/ret_ready` at SS, its tightest margin. In release 1.0
+the stride run gave 1,000 sectors per 1000 cycles on the patched RTL against
+630 on the frozen design (run record of release_r2, section 5), and the head
+latency figure fell from 11 to 10 cycles (run record of release_r3, section
+5); the RTL, the patch and the bench are unchanged since.
 
 ![Routed ECO slice](doc/images/rru_slice_eco_routed.png)
 
