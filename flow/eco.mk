@@ -70,9 +70,13 @@ $(ECO_OUT_DIR)/6_eco.gds: $(ECO_OUT_DIR)/6_eco.def flow/common/stream_gds.py
 # Picture of the routed ECO slice
 ECO_PICTURES := $(ECO_OUT_DIR)/rru_slice_eco_routed.png
 
-$(ECO_PICTURES): $(ECO_OUT_DIR)/6_eco.def $(SLICE_FLOW)/picture.tcl
+# The Makefile sets SLICE_FLOW after it includes this file, so the script is
+# named here.
+ECO_PICTURE_SCRIPT := flow/rru_slice/picture.tcl
+
+$(ECO_PICTURES): $(ECO_OUT_DIR)/6_eco.def $(ECO_PICTURE_SCRIPT)
 	QT_QPA_PLATFORM=offscreen BUILD_DIR=$(ECO_OUT_DIR) PICTURE_DEF=$< PICTURE_OUT=$@ \
-	  openroad -no_splash -exit $(SLICE_FLOW)/picture.tcl > $(ECO_LOGS)/picture.log 2>&1 \
+	  openroad -no_splash -exit $(ECO_PICTURE_SCRIPT) > $(ECO_LOGS)/picture.log 2>&1 \
 	  || { tail -20 $(ECO_LOGS)/picture.log; exit 1; }
 
 eco-picture-slice: $(ECO_PICTURES)
