@@ -26,8 +26,8 @@ configuration gave SIGNOFF PASS, and every project check passed but the
 targets check, which fails on the tag RAM power row alone, as in release 1.0.
 `make handoff-frozen` and `make handoff-eco` wrote the 44 views of both
 levels, frozen and ECO, beside the run on its build, and `make handoff` after
-it found all of them current. Later commits on main change documents, records and the
-project's probes only. The figures in this README come from run release_r8
+it found all of them current. Later commits on main change documents, records, a probe
+script and the ECO picture's make target only. The figures in this README come from run release_r8
 unless a run is named.
 
 **Release 1.0 is commit c3f2c09, the previous release** (run release_r3;
