@@ -1161,19 +1161,21 @@ by case analysis, and so the test pin (``SE``) of every register clock gate.
 Its sessions still clock every register: in release_r8 the slice's shift
 sessions hold 6,518 clock sinks and the top's 6,257, as many as mode
 ``func``, and its timing audit at SS lists 13,035 and 12,504 register data
-pins, none of them untimed in either mode. Each level's 5,000 and 5,239 flops behind
-gates have their scan inputs timed there, at worst +10.8 ps (slice) and
+pins, none of them untimed in either mode. Each level's 5,000 and 5,239
+flops behind gates have their scan inputs timed there, at worst +10.8 ps (slice) and
 +10.6 ps (top) of hold at FF. No register of either level takes no clock
 in those sessions.
 
 OpenSTA as the flow and the flat timing use it does otherwise. Under a case
 of 1 on ``SE`` (or on ``ENA``) it disables two of the three ``CLK`` to
-``GCLK`` arcs of ``ICGx1_ASAP7_75t_R`` and its sizes: the rising arc, which
+``GCLK`` arcs of ``ICGx1_ASAP7_75t_R``: the rising arc, which
 has no ``when`` condition and is disabled by the constant, and the falling
 arc with ``when: !ENA * !SE``. Only the falling arc with
 ``when: (ENA) + (!ENA * SE)`` stays, so ``GCLK`` takes no rising edge and the
 flops behind the gate have no clock. ``scripts/icg_case.tcl`` shows this on
-one gate and one flop. The flat timing's shift sessions therefore hold the
+one gate and one flop; the same probe with the cell name changed gave the
+same for the RVT sizes ``ICGx2`` to ``ICGx5`` and ``ICGx8DC``. The layouts
+also use LVT and SLVT flavours of these gates, which were not probed. The flat timing's shift sessions therefore hold the
 gates' test pins at 0 instead, with ``scan_en`` at 1 at the scan flops,
 which leaves the rising arc and the same clock arrivals; they also time the
 gates' enable checks, which shift does not need.

@@ -272,7 +272,9 @@ and its falling arc with ``when: !ENA * !SE``; only the falling arc with
 
 With the expectation of the ``se1`` case turned round, the same script
 prints ``icg_case: se1 differs from what the run record states`` and
-``icg_case: FAIL`` and exits 1. The flat timing's shift sessions therefore
+``icg_case: FAIL`` and exits 1. With the cell name changed, the probe gave
+the same for the RVT sizes ``ICGx2`` to ``ICGx5`` and ``ICGx8DC``; the
+layouts' LVT and SLVT flavours of the gates were not probed. The flat timing's shift sessions therefore
 hold the gates' test pins at 0, which keeps the rising arc and the same
 clock arrivals, and time the gates' enable checks as well. The shift paths
 of the gated registers are timed by the sign-off's shift sessions of each
@@ -383,6 +385,9 @@ variant's slice.
   bits of the sector queue's age matrix, which synthesis counts in their
   positions' groups and then removes (run record of register clock gating,
   section 2). Nothing is lost.
+- The case probe of section 4 was run on the RVT gate cells only; the
+  layouts' LVT and SLVT gates were not probed, though the flat timing's
+  shift sessions clock every register through them.
 - Slice mutant 7 and the stream table survivors stand as before (README).
 - The SRAMs have typical views only, so every power and timing figure that
   rests on them is an estimate; asap7 has no LVS deck, so the LVS check
