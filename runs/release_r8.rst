@@ -386,8 +386,8 @@ variant's slice.
   positions' groups and then removes (run record of register clock gating,
   section 2). Nothing is lost.
 - The case probe of section 4 was run on the RVT gate cells only; the
-  layouts' LVT and SLVT gates were not probed, though the flat timing's
-  shift sessions clock every register through them.
+  layouts' LVT and SLVT gates were not probed. The flat timing's shift
+  sessions, which hold every gate's test pin at 0, passed on them.
 - Slice mutant 7 and the stream table survivors stand as before (README).
 - The SRAMs have typical views only, so every power and timing figure that
   rests on them is an estimate; asap7 has no LVS deck, so the LVS check
