@@ -294,23 +294,166 @@ arcs include the block's own clock insertion. Every input is timed with a
 budgets are internal to the block, and the Longan-RRU timing budgets document
 derives them.
 
-12 Known misses
-===============
+12 Known weaknesses and limits
+==============================
 
-The block is not signed off on the tag RAM power target. The table below
-lists what is open, with its figure and the run or check that gave it.
+The views that this document describes are those of release 1.1 (commit
+d8bf716, run release_r8). Every sign-off configuration of both levels gave
+SIGNOFF PASS in that run, and the block is not signed off on the tag RAM
+power target alone. The sections below give the known weaknesses and limits
+of the release, each with its reason. Earlier runs and the figures that they
+gave are kept in the Longan-RRU release history.
+
+12.1 Tag RAM power
+------------------
+
+The table below gives the one target that is missed, with its figure and
+the runs and check that gave it.
 
 ========================================  ==============  ========  ==================================
 Item                                      Figure          Limit     Source
 ========================================  ==============  ========  ==================================
-tag RAM power, one beat per cycle         2.17 mW         1.5 mW    release_r3 and release_r7,
-                                                                    targets check
+tag RAM power, one beat per cycle         2.17 mW         1.5 mW    release_r3, release_r7 and
+                                                                    release_r8, targets check
 ========================================  ==============  ========  ==================================
 
-Every other check of release_r3 passed, the block ECO's mutant check
-included (27 of 30, against 25 of 30 in release_r2). The views that this
-document describes are those of release 1.1. Its release run, release_r7
-(commit f88c4d4), passed the whole sign-off of both frozen levels and failed
-the pin table check on the block table's header line, which was generated
-again after it, and was stopped before the ECO's whole sign-off runs. Release
-1.0 stays the signed-off release until one whole run passes to its end.
+Both copies of the tag table are written at every allocation, so that
+either copy can fill a line, and those writes alone cost about 1.35 mW on
+each RAM. Three changes to the tag table brought the worse copy down from
+the plan's estimate of about 2.7 mW to 2.17 mW: reads only for fills, no
+write for lines loaded at allocation, and lone fills alternated between the
+two copies (run record of tag RAM power at one beat per cycle, sections 2
+and 3). Register clock
+gating does not reach the tag RAMs, whose clocks are already gated for each
+access (Longan-RRU specification, section 10.1). The item stays on the
+sign-off's list of open items. The figure rests on the SRAMs' typical-only
+views and is an estimate.
+
+12.2 Timing margins
+-------------------
+
+The table below gives the thinnest margins of release 1.1 and the run that
+measured each. Setup is at SS and hold at FF, in mode ``func``.
+
+==================================================  ========================  ==========
+Margin                                              Figure                    Run
+==================================================  ========================  ==========
+slice, hold at the scan inputs (``scan_in[3]`` to   +4.4 ps, +4.1 ps after    release_r8
+``u_ingress.sector_data[257]``)                     the ECO
+slice, setup at the scan inputs (same path)         +5.9 ps                   release_r8
+slice, worst functional hold (``in_half[1]`` to     +12.4 ps                  release_r7
+``u_ingress.sector_half[1]``)
+top, setup into ``u_slice5/ret_ready``, block's     +9.8 ps, +6.0 ps after    release_r8
+own run                                             the ECO
+top, setup into ``u_slice5/ret_ready``, flat        +5.8 ps, +2.7 ps after    release_r8
+timing                                              the ECO
+mean clock arrivals of the top and the eight        15.9 ps at SS, 12.3 ps    release_r8
+slices, spread in flat timing                       at FF (plan about 15 ps)
+==================================================  ========================  ==========
+
+In mode ``func`` the slice's worst setup and hold paths start at its scan
+inputs, which carry no data in that mode (run record of release_r7, section
+3). The slice's hold in mode ``shift`` is +4.4 ps as well.
+
+The top's setup into ``ret_ready`` of slice 5 is the tightest margin of the
+release, and after the ECO it is tighter still. The top's hold repair puts
+a buffer of about 40 ps into that input, which took its setup margin, so the
+slice's ``ret_ready`` budget is 700 ps in release 1.1, against 620 ps before
+(Longan-RRU timing budgets, section 3). The ECO slice's timing view at SS asks
+more setup of the same input (its first table entries 59.6 and 60.9 ps,
+against 53.3 and 57.1 ps frozen), so the block ECO loses 3.8 ps in its own
+run and 3.1 ps in flat timing (run record of release_r8, sections 2 and 3).
+
+The spread of the mean clock arrivals is above the 15 ps that the
+Longan-RRU specification, section 13.4, plans, because the gated slices'
+trees differ more between the columns. No check holds the spread to 15 ps.
+The targets check bounds each slice's mean arrival to 50 ps of the top's.
+
+12.3 Register clock gates
+-------------------------
+
+The register clock gates are inferred by synthesis from the RTL's enables,
+so the RTL stays frozen at commit fcc88f2 (Longan-RRU specification,
+sections 10.2 and 17). Two of their effects are known:
+
+- The layout sizes many gates up to ``ICGx8DC`` (0.700 um2), 48 of the
+  slice's 280 and all 170 of the top's. A gate of four bits then costs more
+  area than the multiplexers that it replaced, and saves clock power only
+  (Longan-RRU design review, case G5).
+- Synthesis counts 5,008 gated bits in the slice, 8 more than the 5,000
+  flops that the layout's gates drive. The 8 are the unread diagonal bits
+  of the sector queue's age matrix, which synthesis counts in their
+  positions' gate groups and then removes, so no register is lost (run
+  record of register clock gating, section 2; Longan-RRU design review,
+  case G4).
+
+12.4 Shift timing of the gated registers
+----------------------------------------
+
+The sign-off's own shift sessions hold ``scan_en`` at 1 and still clock
+every register of both levels: 6,518 clock sinks in the slice and 6,257 in
+the top, as in mode ``func``, with no register data pin untimed in the
+timing audit (run record of release_r8, section 4).
+
+OpenSTA, as the flow and flat timing use it, passes no rising edge through
+``ICGx1_ASAP7_75t_R`` while ``SE`` is held at 1, because the constant
+disables the gate's unconditional rising ``CLK`` to ``GCLK`` arc. The
+project's case probe (``scripts/icg_case.tcl``) shows it on one gate and one
+flop. The flat timing's shift sessions therefore hold the gates' test pins
+at 0 instead, which keeps the rising arc and the same clock arrivals. They
+also time the gates' enable checks, which shift does not need.
+
+Every shift path of a register is timed by at least one of these sessions,
+by hold at FF in mode ``func`` on the same tree and paths, or by the scan
+shift simulation through all 37 chains (Longan-RRU specification, section
+14). The change of ``scan_en`` between modes is timed in neither mode. The
+case probe was run on the RVT gate cells only (``ICGx1`` to ``ICGx5`` and
+``ICGx8DC``). The layouts' LVT and SLVT gates were not probed, and the flat
+timing's shift sessions passed on them.
+
+12.5 Mutants and proofs
+-----------------------
+
+The table below gives the mutants of the sign-off command's draw that
+survive in its score, as release_r3 listed them (run record of release_r3,
+section 6). The scores of release_r8 are the same.
+
+==================  ================  ==========================================
+Configuration       Survivors         Shown unobservable by
+==================  ================  ==========================================
+``rru_slice``       7; 98, 103, 109   ``make proof-stream-table`` (98, 103,
+                                      109), no proof for 7
+``rru_slice_eco``   7; 98, 103, 109   as ``rru_slice``
+``longan_rru``      2, 24, 25; 92     ``make proof-stream-table``
+``longan_rru_eco``  2, 25, 26; 92     ``make proof-stream-table``
+==================  ================  ==========================================
+
+Slice mutant 7 holds the read enable pin of tag copy B high while its read
+clock gate keeps the real enable. It changes no read, and it is not caught
+because the testbench may not look inside the design. The stream table
+survivors count in the score because the command does not run the project's
+proofs. ``make proof-stream-table`` proves each of them unobservable at the
+slice's ports, 109 through list invariants of the link table (run record of
+stream table and queue mutants, section 4).
+
+The sector queue's age bits carry 280 faults, five kinds on each of the 56
+ordered pairs of positions. A probe of hand-mutated RTL finds the testbench
+catching 256 of them in every slice copy. The other 24, in the second pick
+on pairs five to seven positions apart, are proved unobservable at the
+queue's outputs by ``make proof-queue-pairs`` under the slice's credit bound
+(run record of the sector queue age-bit pairs, section 5). ``make
+proof-credit-loop`` proves that bound for every slice, for core resets of
+the length that the Longan-RRU specification, section 9.2, asks for. A core
+reset pulse that falls between two clock edges would break it. Such a pulse
+clears the top, whose synchronizer asserts at once, while the slice, which
+registers its reset port, runs on and frees two positions, and the loop then
+holds ten credits. The minimum reset of 32 ns (section 2) keeps such a pulse
+outside the block's use.
+
+12.6 Models and decks
+---------------------
+
+The SRAM macros have typical views only, so every power and timing figure
+that rests on them is an estimate. The kit has no LVS deck, so the LVS check
+traces metal and vias to the cells' pins and extracts no device (run record
+of release_r8, section 7).
