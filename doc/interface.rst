@@ -60,7 +60,8 @@ Port                Dir  Width        Clock       Meaning
 ``ahb_hready``      in   1            fab_clk     previous transfer complete
 ``ahb_hrdata``      out  32           fab_clk     read data, data phase
 ``ahb_hreadyout``   out  1            fab_clk     low for a wait state
-``ahb_hresp``       out  1            fab_clk     always 0 (OKAY)
+``ahb_hresp``       out  1            fab_clk     0 (OKAY) in the frozen design, 1 (ERROR)
+                                                  for unmapped offsets after the metal ECO
 ``scan_en``         in   1            both        scan shift enable, low in ``func``
 ``scan_in``         in   37           both        chain inputs
 ``scan_out``        out  37           both        chain outputs
@@ -265,9 +266,11 @@ The port is an AHB-Lite slave on ``fab_clk``. A transfer is taken in its
 address phase at a rising edge at which ``ahb_hsel``, ``ahb_htrans[1]`` and
 ``ahb_hready`` are high. Every access is a word access at
 ``ahb_haddr[11:2]``. ``ahb_haddr[1:0]`` and ``ahb_hsize`` are ignored, so a
-narrow write acts as a word write. ``ahb_hresp`` is always 0 (OKAY).
-Transfers to CTRL, STATUS and unmapped addresses complete with no wait state.
-Unmapped addresses read 0 and ignore writes.
+narrow write acts as a word write. In the frozen design ``ahb_hresp`` is
+always 0 (OKAY), and transfers to CTRL, STATUS and unmapped addresses
+complete with no wait state. Unmapped addresses read 0 and ignore writes.
+After the metal-only ECO of release 1.2, unmapped addresses answer with the
+ERROR response of section 7.4.
 
 7.2 Register map
 ----------------
@@ -323,6 +326,40 @@ are these:
 
 A counter access while CORE_READY is 0 completes with no wait state. A read
 returns 0 and a clear does nothing.
+
+7.4 ERROR response after the metal ECO
+--------------------------------------
+
+This section holds for the metal-only ECO of release 1.2. The frozen design
+answers OKAY to every transfer, as given in section 7.1. After the ECO, a
+transfer to an unmapped offset (any word of ``ahb_haddr[11:2]`` other than 0,
+1 and 4 to 10) gets the two-cycle ERROR response of AHB-Lite. The register
+map, the timing of mapped transfers and the counter handshake are unchanged.
+
+The table below gives the outputs in each cycle of a transfer to an unmapped
+offset. In its address phase the outputs still belong to the previous
+transfer, or to an idle bus.
+
+=========================  =================  =================  =================
+Cycle                      ``ahb_hreadyout``  ``ahb_hresp``      ``ahb_hrdata``
+=========================  =================  =================  =================
+address phase              previous transfer  previous transfer  previous transfer
+first data-phase cycle     0                  1                  0
+second data-phase cycle    1                  1                  0
+=========================  =================  =================  =================
+
+An unmapped read returns 0 and an unmapped write is ignored. The next address
+phase is taken at the end of the second cycle like any other. A mapped
+transfer there keeps its usual timing, and an unmapped one starts a new ERROR
+response at once. ``ahb_hready`` must be low in the first cycle, as the bus
+returns this port's ``ahb_hreadyout`` during its data phase, and no transfer
+is taken then.
+
+A fabric reset ends the response at the first rising edge of ``fab_clk``
+after ``fab_rst_n`` falls. From that edge until the reset ends,
+``ahb_hreadyout`` is 1 and ``ahb_hresp`` is 0. A transfer to an unmapped
+offset in the first cycle out of reset gets the whole response. The core
+reset does not affect the response.
 
 8 Resets at the ports
 =====================

@@ -2,12 +2,16 @@
 # eco.mk  bank map ECO: patched tree, resynthesis and stride runs
 # ============================================================================
 
-.PHONY: eco-tree eco-synth-slice eco-stride-before eco-stride-after eco-stride
+.PHONY: eco-tree metal-eco-tree eco-synth-slice eco-stride-before eco-stride-after eco-stride
 
 ECO_DIR      := build/eco
 ECO_TREE     := $(ECO_DIR)/tree
 ECO_FOLDERS  := rtl tb constraints designs tests/cases
-ECO_PATCHES   = $(sort $(wildcard eco/*.patch))
+# The bank map ECO's patches, applied in this order. The register port
+# patches of the metal-only ECO stand in eco/register_port/ and stay out of
+# this tree, whose layout still ties ahb_hresp low.
+ECO_PATCHES  := eco/bank_map.patch eco/queue_episode.patch eco/reference_model.patch \
+                eco/slice_stall.patch eco/stride_test.patch
 
 # ----------------------------------------------------------------------------
 # Patched tree
@@ -30,6 +34,29 @@ $(ECO_TREE)/patched: $(ECO_PATCHES) $(eco_sources) eco/eco.mk
 	touch $@
 
 eco-tree: $(ECO_TREE)/patched
+
+# ----------------------------------------------------------------------------
+# Patched tree of the metal-only ECO
+# ----------------------------------------------------------------------------
+
+# The bank map ECO's patches and then the register port's, in this order.
+METAL_ECO_DIR     := build/metal_eco
+METAL_ECO_TREE    := $(METAL_ECO_DIR)/tree
+METAL_ECO_PATCHES := $(ECO_PATCHES) eco/register_port/ahb_regs.patch eco/register_port/bench.patch
+
+$(METAL_ECO_TREE)/patched: $(METAL_ECO_PATCHES) $(eco_sources) eco/eco.mk
+	rm -rf $(METAL_ECO_TREE)
+	mkdir -p $(METAL_ECO_TREE)
+	cp -r --parents $(ECO_FOLDERS) $(METAL_ECO_TREE)
+	for patch_file in $(METAL_ECO_PATCHES); do \
+	  echo "metal-eco-tree: $$patch_file"; \
+	  patch -d $(METAL_ECO_TREE) -p1 --fuzz=0 --batch --no-backup-if-mismatch < $$patch_file || exit 1; \
+	done
+	@if find $(METAL_ECO_TREE) -name '*.rej' -o -name '*.orig' | grep -q .; then \
+	  echo "metal-eco-tree: a patch left a reject"; exit 1; fi
+	touch $@
+
+metal-eco-tree: $(METAL_ECO_TREE)/patched
 
 # File lists $(1) with their sources moved into the tree
 eco_in_tree = sed -e 's,^\(rtl\|tb\)/,$(ECO_TREE)/\1/,' $(1)
