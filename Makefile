@@ -10,11 +10,12 @@ include tools/tools.mk
 -include scripts/handoff.mk
 -include eco/eco.mk
 -include flow/eco.mk
+-include flow/metal_eco.mk
 
 SHELL := /bin/bash
 
 .PHONY: all synth-slice floorplan-slice place-slice cts-slice route-slice final-slice gds-slice \
-        views-slice picture-slice check-floorplan-slice clean-slice
+        views-slice picture-slice check-floorplan-slice check-spares-top check-spares-bad clean-slice
 
 all: place-slice
 
@@ -135,7 +136,8 @@ $(eval $(call slice_stage,2_1_floorplan,2_2_macros:macros))
 $(eval $(call slice_stage,2_2_macros,2_3_taps:taps))
 $(eval $(call slice_stage,2_3_taps,2_4_pdn:pdn))
 $(eval $(call slice_stage,2_4_pdn,2_5_pins:pins))
-$(eval $(call slice_stage,2_5_pins,3_1_scan:scan))
+$(eval $(call slice_stage,2_5_pins,2_6_spares:spares))
+$(eval $(call slice_stage,2_6_spares,3_1_scan:scan))
 $(eval $(call slice_stage,3_1_scan,3_2_place:place))
 $(eval $(call slice_stage,3_2_place,4_1_cts:cts))
 $(eval $(call slice_stage,4_1_cts,4_2_hold:hold))
@@ -145,7 +147,7 @@ $(eval $(call slice_stage,5_2_route,6_final:final))
 
 $(SLICE_DIR)/%.def: $(SLICE_DIR)/%.odb ;
 
-floorplan-slice: $(SLICE_DIR)/2_5_pins.odb
+floorplan-slice: $(SLICE_DIR)/2_6_spares.odb
 place-slice: $(SLICE_DIR)/3_2_place.odb
 cts-slice: $(SLICE_DIR)/4_2_hold.odb
 route-slice: $(SLICE_DIR)/5_2_route.odb
@@ -196,6 +198,24 @@ picture-slice: $(SLICE_DIR)/rru_slice_routed.png
 
 check-floorplan-slice: $(SLICE_DIR)/3_2_place.odb
 	openroad -no_splash -exit scripts/check_floorplan.tcl
+	SPARE_LEVEL=slice SPARE_DEF=$(SLICE_DIR)/3_2_place.def openroad -no_splash -exit scripts/check_spares.tcl
+
+# Spare cells of the block, from its floorplan on: before placement the
+# spare flops' scan inputs are not stitched yet, which the check says.
+TOP_SPARE_DEF      ?= build/longan_rru/5_place.def
+TOP_SPARE_STITCHED ?= 1
+
+check-spares-top:
+	SPARE_LEVEL=top SPARE_DEF=$(TOP_SPARE_DEF) SPARE_STITCHED=$(TOP_SPARE_STITCHED) \
+	  SPARE_EXTRA_LEFS=build/longan_rru/slice/rru_slice.lef openroad -no_splash -exit scripts/check_spares.tcl
+
+# One spare group taken out of a copy of the placed slice
+check-spares-bad: $(SLICE_DIR)/3_2_place.odb
+	mkdir -p build/checks/bad
+	python3 scripts/doctor.py remove-group $(SLICE_DIR)/3_2_place.def build/checks/bad/slice_spares.def spare_5_
+	if SPARE_LEVEL=slice SPARE_DEF=build/checks/bad/slice_spares.def openroad -no_splash -exit scripts/check_spares.tcl; then \
+	  echo "check-spares-bad: the check passed a slice with a spare group missing"; exit 1; \
+	else echo "check-spares-bad: the check failed on the missing group, as it must"; fi
 
 clean-slice:
 	rm -rf $(SLICE_DIR)/*.odb $(SLICE_DIR)/*.def $(SLICE_DIR)/*.stamp $(SLICE_DIR)/*.gds \

@@ -1035,6 +1035,75 @@ buffers are removed and cells are remapped while timing is repaired. The
 sign-off command's size check compares the synthesized netlists with 1.5
 times its cells setting of each level (78,000 and 51,000).
 
+12.5 Spare cells
+----------------
+
+From release 1.2 both levels carry groups of spare cells in their base
+layers, so that a change that arrives after the base masks are made can be
+wired in metal alone (section 16.2). A group is one row of 21 cells of the
+RVT flavour, as the table below lists. Every gate input and each flop's D is
+tied to the group's tie-low cell, and the gate outputs are left open.
+
+===================  =====  ==========================================
+Master               Count  Instance names
+===================  =====  ==========================================
+``SDFHx1``           2      ``spare_<group>_sdfh0``, ``sdfh1``
+``NAND2xp33``        4      ``spare_<group>_nand0`` to ``nand3``
+``NOR2xp33``         4      ``spare_<group>_nor0`` to ``nor3``
+``AOI22xp33``        2      ``spare_<group>_aoi0``, ``aoi1``
+``OAI22xp33``        2      ``spare_<group>_oai0``, ``oai1``
+``INVx1``            4      ``spare_<group>_inv0`` to ``inv3``
+``BUFx2``            2      ``spare_<group>_buf0``, ``buf1``
+``TIELOx1``          1      ``spare_<group>_tie``, on net ``spare_<group>_low``
+===================  =====  ==========================================
+
+A group is 7.07 um long (1.91 um2). Each is placed by query of the rows,
+which stop at the macro halos, in the free room nearest its grid point, as
+the table below gives for both levels.
+
+=======  ======  ==============================================================
+Level    Groups  Grid
+=======  ======  ==============================================================
+slice    0-3     the centre line of the ingress band, at 1/8, 3/8, 5/8 and 7/8
+                 of the width
+slice    4-15    three columns by four rows over the centre column between the
+                 banks' halos; the top row in the output buffer band (the top
+                 20 um), the rows 22.4 um apart; group 14, whose point falls
+                 on the tag RAMs, stands just above them
+block    0-19    two rows of ten along the strip, a quarter of the strip in
+                 from each slice row, on ``core_clk``
+block    20-23   the east end on ``fab_clk``: group 20 at the east edge next to
+                 the ``ahb_hresp`` pin, groups 21 to 23 one group further in at
+                 a quarter, a half and three quarters of the strip's height
+=======  ======  ==============================================================
+
+The spare flops hang on the ungated root of their domain's clock
+(``core_clk``, or ``fab_clk`` in groups 20 to 23), so that the clock tree
+balances them with the other sinks and a change needs no clock edit. They are
+stitched into their domain's chains like every other scan flop, with SE on
+``scan_en`` and SI from the chain, and only D is tied. A change that uses a
+spare flop rewires its D and reads its QN, which also drives the next scan
+input of its chain.
+
+The groups are placed and fixed before global placement. The gates, the tie
+cell and the tie net are marked dont_touch, so that no repair sizes, moves or
+removes them. The flops are left free of that mark, because the clock tree
+builder must connect their clock pins, and their fixed place holds them. The
+floorplan check (``make check-floorplan-slice``, ``make check-spares-top``)
+holds the count of each master at each level, the fixed status, the ties,
+the clock of each group and the places above.
+
+The table below gives the cost of the spare cells.
+
+=============================  =============  ===============
+Item                           Slice          Block strip
+=============================  =============  ===============
+groups                         16             24
+cells                          336            504
+cell area                      30.6 um2       45.8 um2
+utilization                    +0.15 points   +0.02 points
+=============================  =============  ===============
+
 13 Port budgets
 ===============
 

@@ -15,7 +15,7 @@ SLICE_VIEW_DIR ?= build/rru_slice/views
 TOP_SLICE_LEF   := $(TOP_DIR)/slice/rru_slice.lef
 
 TOP_COMMON      = $(TOP_FLOW)/libraries.tcl $(TOP_FLOW)/constraints.tcl flow/common/scan.tcl \
-                  flow/common/clock_gates.tcl \
+                  flow/common/clock_gates.tcl flow/common/spares.tcl \
                   flow/common/hooks.tcl $(wildcard $(FLOW_HOOKS)/*.tcl)
 TOP_SLICE_VIEWS = $(TOP_SLICE_LEF) $(SLICE_VIEW_DIR)/rru_slice_ss.lib $(SLICE_VIEW_DIR)/rru_slice_ff.lib
 TOP_ENV         = TOP_DIR=$(TOP_DIR) TOP_SDC=$(TOP_SDC) SLICE_VIEW_DIR=$(SLICE_VIEW_DIR) \
@@ -73,11 +73,12 @@ endef
 $(eval $(call top_stage,1_synth.v,2_floorplan,floorplan))
 $(eval $(call top_stage,2_floorplan.odb,3_pdn,pdn))
 $(eval $(call top_stage,3_pdn.odb,4_io,io))
-$(eval $(call top_stage,4_io.odb,5_place,place))
+$(eval $(call top_stage,4_io.odb,4_spares,spares))
+$(eval $(call top_stage,4_spares.odb,5_place,place))
 $(eval $(call top_stage,5_place.odb,6_cts,cts))
 $(eval $(call top_stage,6_cts.odb,7_route,route))
 
-floorplan-top: $(TOP_DIR)/4_io.odb
+floorplan-top: $(TOP_DIR)/4_spares.odb
 place-top: $(TOP_DIR)/5_place.odb
 cts-top: $(TOP_DIR)/6_cts.odb
 route-top: $(TOP_DIR)/7_route.odb

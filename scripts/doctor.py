@@ -14,6 +14,7 @@ usage: doctor.py KIND IN OUT [ARGUMENT...]
   widen-rows     DEF: every row holds twice its sites
   move           DEF: component ARGUMENT moves by the second ARGUMENT in um
   move-pin       DEF: pin ARGUMENT moves by the second ARGUMENT in um along x
+  remove-group   DEF: every component whose name begins with ARGUMENT is dropped
   all-slvt       netlist: every RVT and LVT cell becomes its SLVT twin
   shift-clock    clock table: level ARGUMENT arrives later by ARGUMENT ps
   scale-power    power table: every macro of cell ARGUMENT draws ARGUMENT times more
@@ -72,6 +73,20 @@ def move_pin(text, words):
     return text[:start] + pins + text[end:]
 
 
+def remove_group(text, words):
+    prefix = re.escape(words[0])
+    start = text.index("\nCOMPONENTS ")
+    end = text.index("\nEND COMPONENTS", start)
+    components = text[start:end]
+    kept, count = re.subn(r"\n\s*-\s+" + prefix + r"\S*\s[^;]*;", "", components)
+    if count == 0:
+        return text
+    total = int(re.search(r"COMPONENTS\s+(\d+)", kept).group(1))
+    kept = re.sub(r"COMPONENTS\s+\d+", f"COMPONENTS {total - count}", kept, count=1)
+    text = text[:start] + kept + text[end:]
+    return re.sub(r"\(\s*" + prefix + r"\S*\s+\S+\s*\)", "", text)
+
+
 def all_slvt(text, _):
     return re.sub(r"(_ASAP7_75t_)(R|L)\b", r"\1SL", text)
 
@@ -116,7 +131,7 @@ def limit_slew(text, _):
 
 KINDS = {"swap-gate": swap_gate, "cut-clock": cut_clock, "remove-line": remove_line, "replace": replace,
          "widen-rows": widen_rows,
-         "move": move, "move-pin": move_pin, "all-slvt": all_slvt, "shift-clock": shift_clock, "scale-power": scale_power,
+         "move": move, "move-pin": move_pin, "remove-group": remove_group, "all-slvt": all_slvt, "shift-clock": shift_clock, "scale-power": scale_power,
          "limit-slew": limit_slew, "scale-figure": scale_figure}
 
 

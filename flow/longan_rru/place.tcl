@@ -4,7 +4,7 @@
 
 source flow/longan_rru/libraries.tcl
 source flow/common/scan.tcl
-read_db $::env(TOP_DIR)/4_io.odb
+read_db $::env(TOP_DIR)/4_spares.odb
 source flow/longan_rru/constraints.tcl
 
 set reports $::env(TOP_DIR)/reports

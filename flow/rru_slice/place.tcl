@@ -24,6 +24,26 @@ puts "clock gates: [regroup_gated_flops] flops moved to a nearer gate"
 set lengths [stitch_scan_chains $scan_chains $scan_in_port $scan_out_port $sync_first_stage $scan_band]
 puts "scan: chains of $lengths flops"
 
+# A chain's last flop can also feed logic from its QN, so each scan output
+# gets a buffer of its own at the pin, which repair leaves in place.
+set block [ord::get_db_block]
+set buffer_master [[ord::get_db] findMaster $port_buffer]
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set bterm [$block findBTerm "$scan_out_port\[$chain\]"]
+    set chain_net [$bterm getNet]
+    set port_net [odb::dbNet_create $block "${scan_out_port}_port$chain"]
+    set buffer [odb::dbInst_create $block $buffer_master "${scan_out_port}_buffer$chain"]
+    $bterm disconnect
+    $bterm connect $port_net
+    [$buffer findITerm A] connect $chain_net
+    [$buffer findITerm Y] connect $port_net
+    set pin [$bterm getBBox]
+    $buffer setLocation [$pin xMin] [$pin yMin]
+    $buffer setPlacementStatus PLACED
+    $buffer setDoNotTouch 1
+}
+global_connect
+
 # ----------------------------------------------------------------------------
 # Input buffers
 # ----------------------------------------------------------------------------

@@ -7,7 +7,7 @@ source flow/common/scan.tcl
 source flow/rru_slice/settings.tcl
 
 read_platform ss
-read_db [stage_path 2_5_pins odb]
+read_db [stage_path 2_6_spares odb]
 
 set swapped [swap_scan_flops $scan_flop_map $scan_enable_port]
 puts "scan: $swapped flops swapped for scan flops"

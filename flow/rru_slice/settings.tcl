@@ -31,6 +31,18 @@ set flush_tolerance    0.5
 set bank_stack_gap     0.270
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# 16 groups: four along the ingress band and a grid of three by four over
+# the centre column, whose top row lies in the output buffer band along the
+# return edge.
+set spare_ingress_groups 4
+set spare_column_columns 3
+set spare_column_rows    4
+set output_band          20.0
+
+# ----------------------------------------------------------------------------
 # Taps
 # ----------------------------------------------------------------------------
 
