@@ -24,6 +24,17 @@ equiv_slice_reference = $(SYNTH) ref --top rru_slice -G LINES=$(SLICE_LINES) \
 equiv_slice_prove = sed -e 's|@LIBERTY@|$(subst $(check_space),$(check_comma) ,$(strip $(LIBS_SS)))|' \
   -e 's|@THREADS@|$(2)|' $(EQUIV_JOB) > $(1)/job.yaml && cd $(1) && $(EQUIV) --config job.yaml
 
+# Reference of the block RTL with the slices as black boxes, and its proof,
+# as for the slice. $(1): file list, $(2): reference file
+EQUIV_TOP_JOB = tools/equiv_top.yaml
+
+equiv_top_reference = $(SYNTH) ref --top longan_rru --blackbox rru_slice \
+  $(addprefix --lib ,$(LIBS_SS)) --remove-port scan_out --findings $(2).findings -o $(2) \
+  $(shell sed -e 's|//.*||' -e 's|\#.*||' $(1) | grep -v '^[-+]')
+
+equiv_top_prove = sed -e 's|@LIBERTY@|$(subst $(check_space),$(check_comma) ,$(strip $(LIBS_SS)))|' \
+  -e 's|@THREADS@|$(2)|' $(EQUIV_TOP_JOB) > $(1)/job.yaml && cd $(1) && $(EQUIV) --config job.yaml
+
 # ----------------------------------------------------------------------------
 # Simulation
 # ----------------------------------------------------------------------------
