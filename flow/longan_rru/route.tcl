@@ -111,8 +111,10 @@ detailed_route -output_drc $reports/7_route_drc.rpt -verbose 1
 # Hold at the slices' ret_ready pins lies in a window of a few picoseconds
 # between the slice's setup and hold times, which global route estimates
 # cannot place, so it is mended on the extracted routes. Logic is not
-# rebuilt from here on, so no gate reaches a port past its buffer.
-run_hook repair_routed 5 $::env(PLATFORM_DIR)/rcx_patterns.rules
+# rebuilt from here on, so no gate reaches a port past its buffer. Setup
+# aims 10 ps over zero: with the spare groups the strip's paths to column 3
+# closed at 0.1 ps, and sign-off's own extraction reads a few ps apart.
+run_hook repair_routed 5 $::env(PLATFORM_DIR)/rcx_patterns.rules 10
 
 # ============================================================================
 # Fill

@@ -72,4 +72,5 @@ puts "spares: $group groups of [expr {[llength [spare_cells]] / 2}] cells"
 
 global_connect
 
-write_db $::env(TOP_DIR)/4_spares.odb
+write_db  $::env(TOP_DIR)/4_spares.odb
+write_def $::env(TOP_DIR)/4_spares.def
