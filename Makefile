@@ -15,7 +15,8 @@ include tools/tools.mk
 SHELL := /bin/bash
 
 .PHONY: all synth-slice floorplan-slice place-slice cts-slice route-slice final-slice gds-slice \
-        views-slice picture-slice check-floorplan-slice check-spares-top check-spares-bad clean-slice
+        views-slice picture-slice check-floorplan-slice check-spares check-spares-top check-spares-bad \
+        clean-slice
 
 all: place-slice
 
@@ -209,6 +210,11 @@ check-spares-top:
 	SPARE_LEVEL=top SPARE_DEF=$(TOP_SPARE_DEF) SPARE_STITCHED=$(TOP_SPARE_STITCHED) \
 	  SPARE_EXTRA_LEFS=build/longan_rru/slice/rru_slice.lef openroad -no_splash -exit scripts/check_spares.tcl
 
+# Both levels' routed layouts
+check-spares:
+	SPARE_LEVEL=slice SPARE_DEF=$(SLICE_DIR)/6_final.def openroad -no_splash -exit scripts/check_spares.tcl
+	$(MAKE) --no-print-directory check-spares-top TOP_SPARE_DEF=build/longan_rru/8_final.def
+
 # One spare group taken out of a copy of the placed slice
 check-spares-bad: $(SLICE_DIR)/3_2_place.odb
 	mkdir -p build/checks/bad
@@ -228,9 +234,9 @@ clean-slice:
 SIGNOFF_JOBS ?= 8
 CI_OUT       := build/signoff
 
-.PHONY: ci ci-function ci-slice-flow ci-early
+.PHONY: ci ci-function ci-slice-flow ci-early ci-spares-top
 
-ci: ci-function ci-slice-flow ci-early
+ci: ci-function ci-slice-flow ci-early ci-spares-top
 	@echo "ci: all steps passed"
 
 # Lock, design rules, the testbench, its coverage and its mutants; the slice is tested
@@ -243,6 +249,12 @@ ci-function:
 # The slice through global placement, its floorplan check and the proof of
 # the placed netlist against the RTL
 ci-slice-flow: place-slice check-floorplan-slice equiv-slice
+
+# The block's floorplan on the routed slice's views, through its spare
+# groups, which the spare check holds before the chains are stitched
+ci-spares-top: views-slice synth-top
+	$(MAKE) --no-print-directory floorplan-top
+	$(MAKE) --no-print-directory check-spares-top TOP_SPARE_DEF=build/longan_rru/4_spares.def TOP_SPARE_STITCHED=0
 
 # Constraints and taps of each level before routing
 ci-early: place-slice synth-top

@@ -243,7 +243,7 @@ check-targets-bad:
 # ============================================================================
 
 checks: equiv-slice check-reset-x check-scan check-flat-timing check-targets check-bumps-top \
-        port-tables-check
+        port-tables-check check-spares
 
 # SIGNOFF_RECORD=--record writes each whole run's figures to
 # runs/signoff.csv, for the release run whose figures are committed.
@@ -263,6 +263,7 @@ signoff:
 	step $(MAKE) --no-print-directory signoff-one-slice; \
 	step $(MAKE) --no-print-directory gds-top picture-routed-top; \
 	step $(MAKE) --no-print-directory check-bumps-top; \
+	step $(MAKE) --no-print-directory check-spares; \
 	step $(SIGNOFF_RUN) signoff/longan_rru.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/longan_rru; \
 	step $(MAKE) --no-print-directory equiv-slice; \
 	step $(MAKE) --no-print-directory check-reset-x; \
@@ -271,6 +272,7 @@ signoff:
 	step $(MAKE) --no-print-directory check-targets; \
 	step $(MAKE) --no-print-directory port-tables-check; \
 	step $(MAKE) --no-print-directory signoff-eco; \
+	step $(MAKE) --no-print-directory signoff-metal-eco; \
 	if [ $$status -ne 0 ]; then echo "signoff: some steps failed"; fi; exit $$status
 
 # ============================================================================
@@ -433,3 +435,86 @@ proof-queue-pairs: proof-credit-loop
 	  for task in $(QUEUE_FAULTS); do \
 	    grep -q '^FAIL' sector_queue_pairs_$$task/status || { echo "proof-queue-pairs: $$task found no counterexample"; status=1; }; \
 	  done; exit $$status
+
+# ============================================================================
+# Metal-only ECO of the register port
+# ============================================================================
+
+.PHONY: signoff-metal-eco metal-equiv metal-equiv-bad metal-equiv-frozen check-reset-x-metal \
+        check-scan-metal metal-flat-timing
+
+METAL_SIGNOFF   ?= $(SIGNOFF_OUT)/longan_rru_metal_eco
+METAL_TOP_V     ?= $(METAL_SIGNOFF)/layout/final.v
+METAL_SLICE_V   ?= $(SIGNOFF_OUT)/rru_slice_eco/layout/final.v
+METAL_CHECK_DIR := $(CHECK_DIR)/metal
+METAL_REAL_DIR   = $(shell readlink -f build)/checks/metal
+
+# The patched tree, the spare-only synthesis and its plan, the change wired
+# on the block's routed database, its whole sign-off run and the project's
+# own checks of it. Steps run on after a failure.
+signoff-metal-eco:
+	@mkdir -p $(dir $(SIGNOFF_LOCK))
+	@status=0; \
+	step() { echo "== $$*"; "$$@" || { echo "== FAILED: $$*"; status=1; }; }; \
+	step $(MAKE) --no-print-directory metal-eco-tree metal-eco-synth metal-eco-plan; \
+	step $(MAKE) --no-print-directory metal-eco metal-eco-gds; \
+	step $(SIGNOFF_RUN) signoff/longan_rru_metal_eco.toml -j $(SIGNOFF_JOBS) --out $(METAL_SIGNOFF); \
+	step $(MAKE) --no-print-directory metal-equiv; \
+	step $(MAKE) --no-print-directory check-reset-x-metal; \
+	step $(MAKE) --no-print-directory check-scan-metal; \
+	step $(MAKE) --no-print-directory metal-flat-timing; \
+	if [ $$status -ne 0 ]; then echo "signoff-metal-eco: some steps failed"; fi; exit $$status
+
+# Equivalence of the block's ECO netlist with the patched RTL, the slices
+# compared at their pins. The bank map ECO's block netlist must fail it.
+# $(1): folder under the metal checks, $(2): netlist
+define metal_equiv_run
+	@test -f $(METAL_ECO_DIR)/synth_files.f || { echo "$(METAL_ECO_DIR)/synth_files.f is missing: make metal-eco-synth"; exit 1; }
+	rm -rf $(METAL_CHECK_DIR)/$(1)
+	mkdir -p $(METAL_CHECK_DIR)/$(1)/in
+	$(call equiv_top_reference,$(METAL_ECO_DIR)/synth_files.f,$(METAL_CHECK_DIR)/$(1)/in/reference.v) \
+	  > $(METAL_CHECK_DIR)/$(1)/reference.log 2>&1 || { tail -5 $(METAL_CHECK_DIR)/$(1)/reference.log; exit 1; }
+	python3 scripts/remove_ports.py $(2) $(METAL_CHECK_DIR)/$(1)/in/netlist.v scan_out
+	( $(call equiv_top_prove,$(METAL_REAL_DIR)/$(1),$(CHECK_THREADS)) ) > $(METAL_CHECK_DIR)/$(1)/proof.log 2>&1; \
+	  status=$$?; tail -n 1 $(METAL_CHECK_DIR)/$(1)/proof.log; echo "$(1): exit $$status"; exit $$status
+endef
+
+metal-equiv:
+	$(call metal_equiv_run,equiv,$(METAL_OUT)/9_metal.v)
+
+metal-equiv-bad:
+	if $(MAKE) --no-print-directory metal-equiv-frozen; then \
+	  echo "metal-equiv-bad: the block without the change passed the patched RTL"; exit 1; \
+	else echo "metal-equiv-bad: the block without the change failed the patched RTL, as it must"; fi
+
+metal-equiv-frozen:
+	$(call metal_equiv_run,frozen,$(ECO_TOP_OUT)/8_eco.v)
+
+# Control outputs known after each reset, on the netlists of both levels
+check-reset-x-metal:
+	mkdir -p $(METAL_CHECK_DIR)/reset_x
+	for netlist in $(METAL_TOP_V) $(METAL_SLICE_V); do \
+	  test -f $$netlist || { echo "reset: $$netlist is missing"; exit 1; }; done
+	python3 scripts/liberty_models.py $(METAL_CHECK_DIR)/reset_x/cells.v $(check_std_libs) \
+	  --netlist $(METAL_TOP_V) $(METAL_SLICE_V)
+	{ echo $(METAL_CHECK_DIR)/reset_x/cells.v; ls rtl/sram_models/*.sv; \
+	  printf '%s\n' $(METAL_TOP_V) $(METAL_SLICE_V); echo scripts/reset_x_tb.sv; } > $(METAL_CHECK_DIR)/reset_x/files.f
+	status=0; for start in $(RESET_STARTS); do \
+	  $(call check_sim_netlist,reset_x_tb,$(METAL_CHECK_DIR)/reset_x/files.f,+start=$$start) \
+	    > $(METAL_CHECK_DIR)/reset_x/$$start.log 2>&1 || status=1; \
+	  grep 'reset_x:' $(METAL_CHECK_DIR)/reset_x/$$start.log | tail -n 1; \
+	done; exit $$status
+
+check-scan-metal:
+	$(call scan_run,metal/scan,longan_rru,$(METAL_TOP_V) $(METAL_SLICE_V))
+
+# Flat timing on the parasitics of the ECO slice's and the metal ECO's runs
+metal-flat-timing:
+	@for file in $(SIGNOFF_OUT)/rru_slice_eco/layout/final.v $(SIGNOFF_OUT)/rru_slice_eco/parasitics/SS.spef \
+	    $(SIGNOFF_OUT)/rru_slice_eco/parasitics/FF.spef $(METAL_TOP_V) $(METAL_SIGNOFF)/parasitics/SS.spef \
+	    $(METAL_SIGNOFF)/parasitics/FF.spef; do \
+	  test -s $$file || { echo "metal-flat-timing: no $$file: run the sign-off of both ECO levels first"; exit 1; }; \
+	done
+	$(MAKE) --no-print-directory -j $(FLAT_JOBS) -k check-flat-timing FLAT_DIR=$(METAL_CHECK_DIR)/flat_timing \
+	  SLICE_FINAL_V=$(METAL_SLICE_V) TOP_FINAL_V=$(METAL_TOP_V) \
+	  SLICE_SPEF_DIR=$(SIGNOFF_OUT)/rru_slice_eco/parasitics TOP_SPEF_DIR=$(METAL_SIGNOFF)/parasitics
