@@ -116,7 +116,7 @@ The request side must keep these rules:
 
 The link reaches two sectors per cycle only when traffic is spread over the
 slices, since each slice sends at most one beat per cycle. Until the ECO of
-the specification's section 16, a tag stride of four lines within one slice
+the specification's section 16.1, a tag stride of four lines within one slice
 puts all of that slice's sectors on one bank and halves its rate.
 
 5 Return bus

@@ -87,7 +87,7 @@ Unit                 Content
 Memories, clock gates and synchronizers sit behind the wrappers
 ``data_bank``, ``tag_ram``, ``clock_gate``, ``sync_2ff`` and ``reset_sync``.
 The slice's bank index comes from the module ``bank_map``, which holds no
-other logic, so that the ECO of section 16 changes one small cone.
+other logic, so that the ECO of section 16.1 changes one small cone.
 
 2 Clocks and modes
 ==================
@@ -484,7 +484,7 @@ row       ``{line[6:2], half}``
 ========  =============================
 
 Both halves of a line share a bank, and a stride of four lines puts all of a
-slice's traffic on one bank. The ECO of section 16 replaces the bank function
+slice's traffic on one bank. The ECO of section 16.1 replaces the bank function
 with an XOR fold and keeps the row.
 
 8 Performance
@@ -511,7 +511,7 @@ heads its stream, without contention. The testbench measures it thus:
   because the first half must go first.
 
 The table below gives the design's latency in cycles under these conditions,
-with the bank map of section 7 and after the ECO of section 16.
+with the bank map of section 7 and after the ECO of section 16.1.
 
 ===========================================================  ======  =========
 Case                                                         Map     After ECO
@@ -1271,8 +1271,11 @@ data, order and deadlock. The Longan-RRU protocol models document gives what
 they leave out, what they found and the choices their writer made. Each
 counterexample becomes a directed case of the testbench.
 
-16 ECO
-======
+16 ECOs
+=======
+
+16.1 Bank map
+-------------
 
 After sign-off, the request side's tag stride of four lines piles onto one
 bank (section 7). The ECO changes the slice's bank function to an XOR fold of
@@ -1292,6 +1295,49 @@ unchanged, and all eight instances take it. The frozen RTL and scripts stay as
 they are. The change to ``bank_map`` is a patch that the ECO flow applies to
 a copy. The stride pattern must then give one beat per cycle out of the slice
 that it targets, and flat timing must close again at both levels.
+
+16.2 Register port ERROR response
+---------------------------------
+
+The second change arrives once the base masks are made, so it is wired in
+metal alone through the spare cells of section 12.5. A transfer to an
+unmapped offset of the AHB-Lite port, which is any word of ``haddr[11:2]``
+other than 0, 1 and 4 to 10, gets the two-cycle ERROR response of AHB-Lite
+instead of OKAY. The table below gives the port's outputs in each cycle of
+such a transfer.
+
+=========================================  =================  =============
+Cycle                                      ``ahb_hreadyout``  ``ahb_hresp``
+=========================================  =================  =============
+address phase (``hsel``, ``htrans[1]``     as before          as before
+and ``hready`` high)
+first data-phase cycle                     0                  1
+second data-phase cycle                    1                  1
+=========================================  =================  =============
+
+An unmapped read returns 0 and an unmapped write is ignored, as before.
+Mapped registers and the counter handshake keep their behaviour and timing,
+and a transfer whose address phase falls in the second ERROR cycle is taken
+as normal. Two registers on the fabric reset, ``error_first`` and
+``error_second``, hold the response (``ahb_hreadyout`` is low while
+``error_first`` is set, ``ahb_hresp`` is high while either is). The Longan-RRU
+interface notes, section 7.4, give the port after the change.
+
+The change goes onto the design that carries the bank map ECO, since that is
+the design on the masks: the block's routed database, whose DEF equals the
+frozen block's, with the ECO slices. Its RTL and bench are a patch of their
+own, applied after the bank map patches. The layout stage takes the change's
+gates from a synthesis of the patched block that may use only the spare
+groups' gate masters, maps them by script onto the nearest free spare cells
+of the four east-end groups, and wires them in metal. ``ahb_hresp`` leaves
+its constant driver and is driven through the spare ``BUFx2`` next to its
+pin, and ``ahb_hreadyout``'s port buffer takes the new logic. The changed
+nets are routed again incrementally. No cell is added, moved, sized or
+removed, and a hold miss may be repaired only with spare buffers or
+inverter pairs. Configuration ``longan_rru_metal_eco`` judges the result
+against the block's routed DEF with the base layers, pins, pin order,
+outline and ports kept, and without the frozen block's constant-output
+allowance for ``ahb_hresp``.
 
 17 RTL freeze
 =============

@@ -2,8 +2,8 @@
 # handoff.mk  hand-off views of both levels and the port tables
 # ============================================================================
 
-.PHONY: handoff handoff-frozen handoff-eco handoff-eco-sources \
-        handoff-slice-frozen handoff-top-frozen handoff-slice-eco handoff-top-eco \
+.PHONY: handoff handoff-frozen handoff-eco handoff-eco-sources handoff-metal handoff-metal-sources \
+        handoff-slice-frozen handoff-top-frozen handoff-slice-eco handoff-top-eco handoff-top-metal \
         port-tables port-tables-check port-tables-check-bad
 
 HANDOFF_DIR     := build/handoff
@@ -16,6 +16,7 @@ HANDOFF_SLICE_FROZEN ?= build/rru_slice
 HANDOFF_TOP_FROZEN   ?= build/longan_rru
 HANDOFF_SLICE_ECO    ?= build/eco/rru_slice
 HANDOFF_TOP_ECO      ?= build/eco/longan_rru
+HANDOFF_TOP_METAL    ?= build/metal_eco/longan_rru
 
 # Threads of each session
 $(HANDOFF_DIR)/%: THREADS = $(HANDOFF_THREADS)
@@ -49,6 +50,12 @@ HANDOFF_ECO_SOURCES := $(call handoff_sources,$(HANDOFF_SLICE_ECO),6_eco) \
 
 handoff-eco-sources:
 	$(call handoff_require,eco,$(HANDOFF_ECO_SOURCES),$(HANDOFF_ECO_HINT))
+
+HANDOFF_METAL_SOURCES := $(call handoff_sources,$(HANDOFF_SLICE_ECO),6_eco) \
+                         $(call handoff_sources,$(HANDOFF_TOP_METAL),9_metal)
+
+handoff-metal-sources:
+	$(call handoff_require,metal,$(HANDOFF_METAL_SOURCES),$(HANDOFF_ECO_HINT))
 
 # ----------------------------------------------------------------------------
 # Views of one level and variant
@@ -110,11 +117,13 @@ $(eval $(call handoff_views,rru_slice,frozen,$(HANDOFF_SLICE_FROZEN),6_final,con
 $(eval $(call handoff_views,rru_slice,eco,$(HANDOFF_SLICE_ECO),6_eco,constraints/rru_slice.sdc))
 $(eval $(call handoff_views,longan_rru,frozen,$(HANDOFF_TOP_FROZEN),8_final,constraints/longan_rru.sdc,$(HANDOFF_DIR)/rru_slice/frozen))
 $(eval $(call handoff_views,longan_rru,eco,$(HANDOFF_TOP_ECO),8_eco,constraints/longan_rru.sdc,$(HANDOFF_DIR)/rru_slice/eco))
+$(eval $(call handoff_views,longan_rru,metal,$(HANDOFF_TOP_METAL),9_metal,constraints/longan_rru.sdc,$(HANDOFF_DIR)/rru_slice/eco))
 
 handoff-slice-frozen: $(HANDOFF_VIEWS_rru_slice_frozen)
 handoff-top-frozen: $(HANDOFF_VIEWS_longan_rru_frozen)
 handoff-slice-eco: $(HANDOFF_VIEWS_rru_slice_eco)
 handoff-top-eco: $(HANDOFF_VIEWS_longan_rru_eco)
+handoff-top-metal: $(HANDOFF_VIEWS_longan_rru_metal)
 
 handoff-frozen: handoff-slice-frozen handoff-top-frozen
 	@echo "handoff: frozen views in $(HANDOFF_DIR)/rru_slice/frozen and $(HANDOFF_DIR)/longan_rru/frozen"
@@ -124,7 +133,11 @@ handoff-frozen: handoff-slice-frozen handoff-top-frozen
 handoff-eco: handoff-eco-sources handoff-slice-eco handoff-top-eco
 	@echo "handoff: ECO views in $(HANDOFF_DIR)/rru_slice/eco and $(HANDOFF_DIR)/longan_rru/eco"
 
-handoff: handoff-eco-sources handoff-frozen handoff-eco
+# The metal ECO's block takes the bank map ECO's slice views.
+handoff-metal: handoff-metal-sources handoff-slice-eco handoff-top-metal
+	@echo "handoff: metal ECO views in $(HANDOFF_DIR)/longan_rru/metal"
+
+handoff: handoff-eco-sources handoff-metal-sources handoff-frozen handoff-eco handoff-metal
 
 # ----------------------------------------------------------------------------
 # Port tables

@@ -7,7 +7,7 @@ returns every 64-byte line to its core cluster in request order for each of
 four streams, critical 16-byte chunk first. The block is one top level
 (`longan_rru`) with eight copies of one hardened reorder slice (`rru_slice`),
 each with four 64x256 data banks and two 128x64 tag RAMs: 48 macros in all.
-The bank map ECO of the specification, section 16, is a patch in eco/ and a
+The bank map ECO of the specification, section 16.1, is a patch in eco/ and a
 scripted stage on each level's routed database (flow/eco.mk).
 
 ![Routed block](doc/images/longan_rru_routed.png)
