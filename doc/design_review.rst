@@ -364,3 +364,79 @@ flops among gates of the same clock, enable and test enable, in the budgets
 across the boundary (the top needs 74 ps of the 150 ps that ``ret_ready``
 now leaves it), or in the floorplan arithmetic and the area and channel
 limits.
+
+7 Reading of release 1.2
+========================
+
+Release 1.2 puts spare cells into both levels (specification, section 12.5)
+and takes the register port change through them as a metal-only ECO
+(section 16.2). The plan was read against the requirements before the work,
+for ordinary operation, limits and mode changes, and budgets together. The
+table below lists the findings, each with its failing case, the fix and the
+test or run that covers it.
+
++------+------------------------------------+----------+--------------------------------+---------------------------------+
+| ID   | Failing case                       | Severity | Fix, or reason for none        | Test or run                     |
++======+====================================+==========+================================+=================================+
+| E1   | After the ECO ``ahb_hresp``        | serious  | Spare group 20 stands at the   | Whole sign-off run of           |
+|      | switches and meets a spare gate    |          | east edge next to the          | ``longan_rru_metal_eco``        |
+|      | with no port buffer between,       |          | ``ahb_hresp`` pin, and the ECO | (electrical and structure); its |
+|      | since the layout's port buffering  |          | drives the port through its    | first frozen and structure      |
+|      | skips an output that was constant  |          | ``BUFx2``. The metal ECO's     | checks in the run record of the |
+|      | in the frozen block (synthesis     |          | configuration has no           | metal-only ECO, section 3.      |
+|      | drives it with ``BUFx2`` from a    |          | constant-output allowance.     |                                 |
+|      | tie). The electrical check's port  |          |                                |                                 |
+|      | buffer item fails, and a kept      |          |                                |                                 |
+|      | allowance for ``ahb_hresp``        |          |                                |                                 |
+|      | matches nothing and fails.         |          |                                |                                 |
++------+------------------------------------+----------+--------------------------------+---------------------------------+
+| E2   | Spare scan flops with SE and SI    | serious  | Spare flops are stitched into  | The spare check                 |
+|      | on the tie cell are still taken by |          | their domain's chains like     | (``check_spares.tcl``: SE from  |
+|      | both levels' chain stitchers, so   |          | every scan flop, SE on         | ``scan_en``, SI on a chain),    |
+|      | each loads 0 in shift and every    |          | ``scan_en``, only D on the     | the floorplan check's chain     |
+|      | bit behind it reads 0; if the      |          | tie. The ECO rewires only D    | count, and the scan shift       |
+|      | stitchers skip them, the checks    |          | and reads QN, which still      | simulation of every chain on    |
+|      | count scan flops on no chain.      |          | drives the next scan input.    | the base and on the metal ECO.  |
++------+------------------------------------+----------+--------------------------------+---------------------------------+
+| E3   | The ECO makefile built one tree    | serious  | The bank map ECO's patches are | Whole sign-off runs of          |
+|      | from every patch in eco/ in name   |          | listed in their order. The     | ``longan_rru_eco`` and          |
+|      | order, so a register port patch    |          | register port patches stand in | ``longan_rru_metal_eco`` in one |
+|      | there would enter the bank map     |          | eco/register_port/, and the    | ``make signoff``.               |
+|      | ECO's tree, whose layout ties      |          | metal ECO's tree applies the   |                                 |
+|      | ``ahb_hresp`` low, and fail its    |          | bank map patches and then      |                                 |
+|      | rtl and gatesim checks. The order  |          | those, in an order that        |                                 |
+|      | of the patches would rest on their |          | eco/eco.mk states.             |                                 |
+|      | file names.                        |          |                                |                                 |
++------+------------------------------------+----------+--------------------------------+---------------------------------+
+| E4   | The change needs about 20 gates,   | minor    | The cones take 28 gates (6     | The metal ECO stage's plan and  |
+|      | not 12.                            |          | ``INVx1``, 8 ``NAND2xp33``, 14 | record (run record of the       |
+|      |                                    |          | ``NOR2xp33``), two flops and   | metal-only ECO, section 2).     |
+|      |                                    |          | one ``BUFx2``, which the four  |                                 |
+|      |                                    |          | east-end groups hold.          |                                 |
++------+------------------------------------+----------+--------------------------------+---------------------------------+
+| E5   | Synthesis with the block's cells   | minor    | The change is synthesized from | ``barred_cells.py`` and the     |
+|      | gives gates that no spare group    |          | the patched block with every   | plan's master count.            |
+|      | holds.                             |          | other combinational cell       |                                 |
+|      |                                    |          | barred.                        |                                 |
++------+------------------------------------+----------+--------------------------------+---------------------------------+
+| E6   | The sign-off tools cannot read the | minor    | The frozen start is the routed | The frozen check of             |
+|      | layout tool's database as the      |          | block's DEF.                   | ``longan_rru_metal_eco``.       |
+|      | frozen start.                      |          |                                |                                 |
++------+------------------------------------+----------+--------------------------------+---------------------------------+
+| E7   | A hold miss at FF on the register  | minor    | A miss may be repaired only    | The metal ECO stage's timing    |
+|      | port inputs (+10.2 ps in release   |          | with spare buffers or inverter | at FF and the sign-off run; no  |
+|      | 1.0) could need repair.            |          | pairs.                         | miss arose.                     |
++------+------------------------------------+----------+--------------------------------+---------------------------------+
+| E8   | The four-state reset check ran on  | minor    | It also runs on the ECO's      | ``make check-reset-x-metal``,   |
+|      | the patched RTL only.              |          | netlists of both levels.       | and ``check-reset-x-metal-bad`` |
+|      |                                    |          |                                | on a netlist whose error flop   |
+|      |                                    |          |                                | has no reset.                   |
++------+------------------------------------+----------+--------------------------------+---------------------------------+
+
+Two findings arose during the work. The slice's chain 0 came to end on a
+flop whose QN also feeds logic, so that ``scan_out[0]`` met logic with no
+buffer (the electrical check's port buffer item failed on the first slice
+with spare cells); each scan output now has a buffer of its own. The block
+closed at 0.1 ps of setup at the flow with the spare groups, on the strip's
+paths to column 3; the repair on extracted routes now aims 10 ps over zero.
+Both are in the run record of the spare cell base.

@@ -440,7 +440,7 @@ proof-queue-pairs: proof-credit-loop
 # Metal-only ECO of the register port
 # ============================================================================
 
-.PHONY: signoff-metal-eco metal-equiv metal-equiv-bad metal-equiv-frozen check-reset-x-metal \
+.PHONY: signoff-metal-eco metal-equiv metal-equiv-bad metal-equiv-frozen check-reset-x-metal check-reset-x-metal-bad \
         check-scan-metal metal-flat-timing
 
 METAL_SIGNOFF   ?= $(SIGNOFF_OUT)/longan_rru_metal_eco
@@ -504,6 +504,17 @@ check-reset-x-metal:
 	    > $(METAL_CHECK_DIR)/reset_x/$$start.log 2>&1 || status=1; \
 	  grep 'reset_x:' $(METAL_CHECK_DIR)/reset_x/$$start.log | tail -n 1; \
 	done; exit $$status
+
+# The spare flop of error_first fed from its own output in a copy of the
+# block's netlist, so that no reset reaches ahb_hresp
+check-reset-x-metal-bad:
+	mkdir -p $(METAL_CHECK_DIR)/bad
+	python3 scripts/doctor.py loop-flop $(METAL_TOP_V) $(METAL_CHECK_DIR)/bad/top.v \
+	  $$(awk '$$4 ~ /error_first/ {print $$2}' $(METAL_WORK)/metal_record.txt)
+	if $(MAKE) --no-print-directory check-reset-x-metal METAL_TOP_V=$(METAL_CHECK_DIR)/bad/top.v \
+	     METAL_CHECK_DIR=$(METAL_CHECK_DIR)/bad RESET_STARTS=together; then \
+	  echo "check-reset-x-metal-bad: the check passed a block whose error flop has no reset"; exit 1; \
+	else echo "check-reset-x-metal-bad: the check failed on the flop without reset, as it must"; fi
 
 check-scan-metal:
 	$(call scan_run,metal/scan,longan_rru,$(METAL_TOP_V) $(METAL_SLICE_V))

@@ -15,6 +15,7 @@ usage: doctor.py KIND IN OUT [ARGUMENT...]
   move           DEF: component ARGUMENT moves by the second ARGUMENT in um
   move-pin       DEF: pin ARGUMENT moves by the second ARGUMENT in um along x
   remove-group   DEF: every component whose name begins with ARGUMENT is dropped
+  loop-flop      netlist: flop ARGUMENT takes its own QN at D, so no reset reaches it
   all-slvt       netlist: every RVT and LVT cell becomes its SLVT twin
   shift-clock    clock table: level ARGUMENT arrives later by ARGUMENT ps
   scale-power    power table: every macro of cell ARGUMENT draws ARGUMENT times more
@@ -87,6 +88,17 @@ def remove_group(text, words):
     return re.sub(r"\(\s*" + prefix + r"\S*\s+\S+\s*\)", "", text)
 
 
+def loop_flop(text, words):
+    match = re.search(r"\b" + re.escape(words[0]) + r"\s*\((.*?)\);", text, re.S)
+    if not match:
+        return text
+    output = re.search(r"\.QN\(([^)]*)\)", match.group(1))
+    if not output:
+        return text
+    statement = re.sub(r"\.D\([^)]*\)", f".D({output.group(1)})", match.group(0), count=1)
+    return text[:match.start()] + statement + text[match.end():]
+
+
 def all_slvt(text, _):
     return re.sub(r"(_ASAP7_75t_)(R|L)\b", r"\1SL", text)
 
@@ -131,7 +143,7 @@ def limit_slew(text, _):
 
 KINDS = {"swap-gate": swap_gate, "cut-clock": cut_clock, "remove-line": remove_line, "replace": replace,
          "widen-rows": widen_rows,
-         "move": move, "move-pin": move_pin, "remove-group": remove_group, "all-slvt": all_slvt, "shift-clock": shift_clock, "scale-power": scale_power,
+         "move": move, "move-pin": move_pin, "remove-group": remove_group, "loop-flop": loop_flop, "all-slvt": all_slvt, "shift-clock": shift_clock, "scale-power": scale_power,
          "limit-slew": limit_slew, "scale-figure": scale_figure}
 
 
