@@ -119,7 +119,11 @@ set clock_wire_layer   M5
 # ----------------------------------------------------------------------------
 
 set setup_margin       10.0
-set hold_margin        15.0
+
+# Hold repair on estimates aims 13 ps over zero. At 15 ps the spare groups
+# and the hold buffers took the slice to 57.06% of its core, over the target
+# of 56% within one point; the repair on extracted routes still holds 6 ps.
+set hold_margin        13.0
 
 # Hold inside the slice reads 4 to 6 ps worse in flat timing than alone.
 set routed_hold_margin 6.0
