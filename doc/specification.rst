@@ -1009,7 +1009,7 @@ about 225,000 for the block. Those were synthesis figures, and the layout
 adds clock trees, port buffers, and the buffers of timing, slew and hold
 repair, which the plan did not count. The plan's estimate is corrected to the
 as-placed count of the routed layouts, which the table below breaks down for
-the three releases (runs release_r3, release_r7 and spares_r2, the last
+the three releases (runs release_r3, release_r7 and spares_r3, the last
 in the run record of the spare cell base; taps, fillers and macros
 excluded). ``scripts/cell_count.py`` groups the cells by the names that
 synthesis, repair, the clock tree and the spare stage give them. It counts
@@ -1021,17 +1021,17 @@ neither padded nor cut to meet the estimate.
 Cells                                 Slice 1.0   Slice 1.1   Slice 1.2   Top 1.0     Top 1.1     Top 1.2
 ====================================  ==========  ==========  ==========  ==========  ==========  ==========
 synthesized netlist                   29,829      21,595      21,595      20,595      13,313      13,313
-logic of the netlist after layout     29,387      21,642      21,673      20,761      13,544      13,466
+logic of the netlist after layout     29,387      21,642      21,670      20,761      13,544      13,470
 spare cells                                                   336                                 504
-timing repair buffers                 3,418       2,666       2,790       5,257       5,911       6,039
-slew and wire-length repair buffers               6           3           5,113       7,587       7,195
-hold buffers                          1,925       3,581       3,667       2,615       4,804       2,762
-port buffers                          604         604         609         3,333       3,353       3,354
-clock tree buffers                    264         225         157         253         235         228
-**placed**                            **35,598**  **28,724**  **29,235**  **37,332**  **35,434**  **33,548**
+timing repair buffers                 3,418       2,666       2,738       5,257       5,911       5,990
+slew and wire-length repair buffers               6           3           5,113       7,587       7,476
+hold buffers                          1,925       3,581       3,284       2,615       4,804       3,733
+port buffers                          604         604         609         3,333       3,353       3,355
+clock tree buffers                    264         225         157         253         235         243
+**placed**                            **35,598**  **28,724**  **28,797**  **37,332**  **35,434**  **34,771**
 ====================================  ==========  ==========  ==========  ==========  ==========  ==========
 
-The block of release 1.2 holds 8 x 29,235 + 33,548 = 267,428 placed cells
+The block of release 1.2 holds 8 x 28,797 + 34,771 = 265,147 placed cells
 (265,226 in release 1.1 and 322,116 in release 1.0). The clock gates of
 release 1.1 took the hold multiplexers out of the netlist, and its gated
 registers' clocks arrive through the gates, which the layout's hold repair
