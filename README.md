@@ -8,7 +8,10 @@ four streams, critical 16-byte chunk first. The block is one top level
 (`longan_rru`) with eight copies of one hardened reorder slice (`rru_slice`),
 each with four 64x256 data banks and two 128x64 tag RAMs: 48 macros in all.
 The bank map ECO of the specification, section 16.1, is a patch in eco/ and a
-scripted stage on each level's routed database (flow/eco.mk).
+scripted stage on each level's routed database (flow/eco.mk). From release
+1.2 both levels carry spare cells (section 12.5), and the register port's
+ERROR response (section 16.2) is a metal-only ECO through them
+(flow/metal_eco.mk).
 
 ![Routed block](doc/images/longan_rru_routed.png)
 
@@ -19,8 +22,12 @@ review table in doc/design_review.rst.
 
 ## Releases
 
-Release 1.2 (spare cells in both levels and a metal-only ECO of the register
-port) is in progress and not signed off. Release 1.1 is the signed-off release.
+Release 1.1 is the signed-off release. Release 1.2 (spare cells in both
+levels and a metal-only ECO of the register port) is not signed off yet: its
+spare cell base, the bank map ECO on it, the metal ECO's stage, patch, bench
+and configuration and their checks have landed, with the first layouts and
+sign-off runs in the run records of the spare cell base and of the metal-only
+ECO; its release run has not been made.
 
 | release | commit | run | state |
 |---|---|---|---|
@@ -99,8 +106,10 @@ level. Other targets:
 |---|---|
 | `make place-slice`, `make gds-slice`, `make views-slice` | slice through placement, to GDS, and its LEF and Liberty views |
 | `make place-top`, `make gds-top` | top through placement and to the merged GDS |
-| `make signoff` | both levels to GDS, the whole sign-off run of each, the project's own checks, and then the same for the ECO; `SIGNOFF_RECORD=--record` writes the figures to runs/signoff.csv, and `SIGNOFF_LOCK` names the lock file |
-| `make handoff` | GDS, LEF, Liberty and SPEF at SS, TT and FF, netlists and SDC of both levels, frozen and ECO (`make handoff-frozen` and `make handoff-eco` write one variant) |
+| `make signoff` | both levels to GDS, the whole sign-off run of each, the project's own checks, and then the same for the bank map ECO and the metal ECO; `SIGNOFF_RECORD=--record` writes the figures to runs/signoff.csv, and `SIGNOFF_LOCK` names the lock file |
+| `make handoff` | GDS, LEF, Liberty and SPEF at SS, TT and FF, netlists and SDC of both levels, frozen, bank map ECO and metal ECO (`make handoff-frozen`, `handoff-eco` and `handoff-metal` write one variant) |
+| `make check-spares`, `make check-spares-bad` | the spare groups of both routed levels, and the check failing on a slice with a group taken out |
+| `make metal-eco-tree`, `make metal-eco-plan`, `make metal-eco`, `make signoff-metal-eco` | the metal ECO: patched tree, the change's cones from the spare-only synthesis, the stage on the routed block, and its sign-off run and own checks (`metal-equiv`, `check-reset-x-metal`, `check-scan-metal`, `metal-flat-timing`, each `-bad` where it has one) |
 | `make port-tables` | the generated pin and budget tables in doc/tables |
 | `make eco-tree`, `make eco-layout-slice`, `make eco-top`, `make eco-stride`, `make eco-picture-slice` | the bank map ECO: patched tree, slice ECO, block on the ECO slice, the stride test on the frozen and on the patched RTL, and a picture of the routed ECO slice |
 | `make check-eco-top-def` | the block ECO's DEF against the frozen block's (`check-eco-top-def-bad` shows it failing on a moved pin) |
