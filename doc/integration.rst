@@ -457,3 +457,36 @@ The SRAM macros have typical views only, so every power and timing figure
 that rests on them is an estimate. The kit has no LVS deck, so the LVS check
 traces metal and vias to the cells' pins and extracts no device (run record
 of release_r8, section 7).
+
+12.7 Spare cells and the metal-only ECO
+---------------------------------------
+
+These hold for release 1.2 (Longan-RRU specification, sections 12.5 and
+16.2). Figures are those of the runs in the run records of the spare cell
+base and of the metal-only ECO.
+
+- The fabric domain has only the four east-end groups. The register port
+  change takes 31 of their 80 gates and flops, and 14 of their 16 NOR2
+  gates, so a second change there has two NOR2 gates left and must be mapped
+  onto the NAND2, AOI22 and OAI22 gates and inverters that remain (8, 8, 8
+  and 10). The core domain's 20 strip groups and the slices' 16 groups are
+  unused.
+- The change's cone is synthesized afresh from its inputs, so the address
+  decode and the accept term exist twice, once in the frozen logic and once
+  in the spares (28 gates against the plan's 20).
+- The spare gates are the kit's smallest. The slowest slew of the metal
+  ECO's block is at the D pin of the ``error_first`` flop, 168.5 ps at SS
+  against the limit of 320 ps, and three of the change's nets were routed
+  up to M7.
+- The router rerouted 80 nets for the 51 that the change rewired. The frozen
+  check keeps the base layers, pins and outline, not the other nets' metal,
+  so neighbouring wires moved.
+- The unused spare flops are clocked at every cycle. The 32 of a slice draw
+  38.8 uW at the workload, most of the spare cells' cost in power.
+- The chain stitcher can put the two flops of one group next to each other,
+  QN straight into SI. Hold on such a pair missed by 13 ps on global-route
+  estimates in the block and was mended by the repair on extracted routes.
+- The slice's hold repair on estimates aims 13 ps over zero from release
+  1.2, against 15 ps before, to keep the slice at 56.89% utilization (the
+  target is 56% within one point). Its sign-off setup margin fell from
+  +14.8 ps at 15 ps to +7.5 ps.
