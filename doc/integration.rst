@@ -297,9 +297,9 @@ derives them.
 12 Known weaknesses and limits
 ==============================
 
-The views that this document describes are those of release 1.1 (commit
-d8bf716, run release_r8). Every sign-off configuration of both levels gave
-SIGNOFF PASS in that run, and the block is not signed off on the tag RAM
+The views that this document describes are those of release 1.2 (commit
+de3f060, run release_r9). Every sign-off configuration of both levels and
+both ECOs gave SIGNOFF PASS in that run, and the block is not signed off on the tag RAM
 power target alone. The sections below give the known weaknesses and limits
 of the release, each with its reason. Earlier runs and the figures that they
 gave are kept in the Longan-RRU release history.
@@ -350,6 +350,16 @@ timing                                              the ECO
 mean clock arrivals of the top and the eight        15.9 ps at SS, 12.3 ps    release_r8
 slices, spread in flat timing                       at FF (plan about 15 ps)
 ==================================================  ========================  ==========
+
+The table above is release 1.1's. In release 1.2 (run release_r9) the
+slice has +7.5 ps of setup and +5.0 ps of hold (+12.1 and +3.9 ps after the
+bank map ECO, the thinnest hold of the release), and the block's own run
++17.7 ps and +5.7 ps. Flat timing gives ``u_slice5/ret_ready`` +13.0 ps,
+and its tightest setup, +6.5 ps frozen, +5.9 ps after the bank map ECO and
++5.8 ps after the metal ECO, lies on the register port's counter crossing
+(``u_ahb_regs.counter_index[0]`` to ``held_count[22]``). The mean clock
+arrivals spread by 12.9 ps at SS and 13.7 ps at FF. The block's power at the
+workload is 228.3 mW, 1.7 mW under its limit.
 
 In mode ``func`` the slice's worst setup and hold paths start at its scan
 inputs, which carry no data in that mode (run record of release_r7, section

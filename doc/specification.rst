@@ -1110,7 +1110,11 @@ groups                         16             24
 cells                          336            504
 cell area                      30.6 um2       45.8 um2
 utilization                    +0.15 points   +0.02 points
+power at the workload, TT      0.04 mW        not split
 =============================  =============  ===============
+
+The spare cells' power is nearly all in the spare flops' clock pins, from the
+power check's instance table of run spares_r2.
 
 13 Port budgets
 ===============

@@ -19,10 +19,9 @@ Release  Commit    Release run   State
 =======  ========  ============  ==============================================
 1.0      c3f2c09   release_r3    previous release, still builds from its own
                                  commit
-1.1      d8bf716   release_r8    signed-off release, tag RAM power open
-1.2                none yet      in progress (spare cells in both levels and a
-                                 metal-only ECO of the register port), not
-                                 signed off
+1.1      d8bf716   release_r8    previous release, still builds from its own
+                                 commit
+1.2      de3f060   release_r9    current release, tag RAM power open
 =======  ========  ============  ==============================================
 
 2 Release 1.0
@@ -205,6 +204,23 @@ are the same in both releases.
 4 Release 1.2
 =============
 
-Release 1.2 adds spare cells to both levels and a metal-only ECO of the
-register port. It is in progress, has had no release run and is not signed
-off. Release 1.1 stays the signed-off release.
+Release 1.2 adds 16 groups of 21 spare cells to each slice and 24 to the
+block strip, four of them at the east end on ``fab_clk`` (Longan-RRU
+specification, section 12.5), and takes one change through them as a
+metal-only ECO: unmapped register offsets answer with the two-cycle ERROR
+response (section 16.2). On the way the slice's scan outputs got buffers of
+their own, the block's repair on extracted routes a setup margin of 10 ps,
+and the slice's hold repair on estimates a margin of 13 ps instead of 15 ps,
+which keeps the slice at 56.89% utilization (run record of the spare cell
+base). The bank map ECO was laid out again on the new base, with 11 moved
+cells listed in its frozen table instead of 170. The metal ECO maps 28 gates
+and two flops onto 31 spare cells and rewires 51 nets, with no cell added,
+moved, sized or removed (run record of the metal-only ECO).
+
+Run release_r9 of commit de3f060, from 19:04 to 21:56 UTC, gave SIGNOFF
+PASS in all five configurations, and every project check passed but the
+targets check, on the tag RAM power row alone (run record of release_r9).
+``make handoff`` wrote 55 views. Against release 1.1 the slice's setup
+rose from +5.9 to +7.5 ps, the block's from +9.8 to +17.7 ps, the block's
+own hold fell from +10.6 to +5.7 ps, and the block's power at the workload
+rose from 222.4 to 228.3 mW.

@@ -51,3 +51,8 @@ release_r5,both,0e4a69d,make signoff,,,,,,,stopped in its first run: the slice E
 release_r6,both,4d337c2,make signoff,,,,,,,stopped in its first run: the shift fix of flat timing timed scan_en as data
 release_r7,both,f88c4d4,make signoff,0.0059,0,0.0044,0,0,4714,frozen levels SIGNOFF PASS and flat timing pass; pin table header fails; ECO stages and proof pass; stopped in the ECO's whole runs
 release_r8,both,d8bf716,make signoff,0.0059,0,0.0044,0,0,4714,release 1.1: all four configurations SIGNOFF PASS; every project check passes but targets (tag RAM power); ECO flat timing pass (func SS +2.7 ps); make handoff 44 views
+spares_r1,rru_slice,f514c71,signoff --only logic electrical,,,,0,,4815,first slice with spare cells: structure equiv rtl crossings pass; scan_out[0] meets logic without a buffer; scan outputs buffered
+spares_r2,both,6277451,signoff,0.0148,0,0.0050,0,0,4815,slice 28 checks pass but record; utilization 57.06% over 56% within one point; block flow setup 0.12 ps then +11.06 ps with a 10 ps routed setup margin
+spares_r3,both,c057243,signoff,0.0075,0,0.0050,0,0,4779,slice hold margin 13 ps: utilization 56.89%; slice passes but record (power moved); block flow +13.46 / +8.82 ps
+metal_r1,longan_rru,c057243+,signoff --only,0.0164,0,0.0056,0,0,5212,metal ECO: 31 spares 51 nets; frozen structure equiv rtl electrical slack pass; equivalence reset scan checks pass
+release_r9,both,de3f060,make signoff,0.0075,0,0.0050,0,0,4779,release 1.2: all five configurations SIGNOFF PASS; every project check passes but targets (tag RAM power); metal ECO flat func SS +5.8 ps; make handoff 55 views
