@@ -28,17 +28,17 @@
    } ahb_command_t;
  
    // ==========================================================================
-@@ -284,8 +294,22 @@
+@@ -284,9 +294,23 @@
    bit [31:0]    ahb_result_data    [$];
    bit           ahb_result_aborted [$];
    int           ahb_result_waits   [$];
 +  longint       ahb_result_cycle   [$];
    int           fab_high_edges  = 0;
    int           fab_reset_edges = 0;
-+  longint       fab_release_cycle = 0;
-+
-+  // Pipelined address phase and the response check
+ 
++  // Pipelined transfers and the response check
 +  ahb_command_t ahb_next;
++  longint       fab_release_cycle   = 0;
 +  bit           ahb_next_on         = 1'b0;
 +  bit           ahb_address_ignored = 1'b0;
 +  bit           ahb_next_ignored    = 1'b0;
@@ -48,9 +48,10 @@
 +  bit           ahb_idle_noise      = 1'b0;
 +  int           ahb_error_count     = 0;
 +  int           ahb_okay_count      = 0;
- 
++
    // ==========================================================================
    // Failure
+   // ==========================================================================
 @@ -1059,21 +1083,151 @@
      ahb_result_data.push_back(data);
      ahb_result_aborted.push_back(aborted);
@@ -146,7 +147,7 @@
 +  function automatic string ahb_response_fault(string when);
 +    string expected;
 +    if (ahb_state != AHB_DATA) begin
-+      return $sformatf("AHB-Lite hreadyout %b and hresp %b %s without a data phase, expected 1 and 0",
++      return $sformatf("AHB-Lite hreadyout %b and hresp %b in a cycle without a data phase%s, expected 1 and 0",
 +                       ahb_hreadyout, ahb_hresp, when);
 +    end
 +    if (ahb_current_ignored) begin
@@ -160,9 +161,9 @@
 +    end else begin
 +      expected = "1 and 1 (second ERROR cycle)";
 +    end
-+    return $sformatf("AHB-Lite hreadyout %b and hresp %b %s in data-phase cycle %0d of the %s of %h, expected %s",
-+                     ahb_hreadyout, ahb_hresp, when, ahb_data_cycle + 1,
-+                     ahb_current.write ? "write" : "read", ahb_current.addr, expected);
++    return $sformatf("AHB-Lite hreadyout %b and hresp %b in data-phase cycle %0d of the %s of %h%s, expected %s",
++                     ahb_hreadyout, ahb_hresp, ahb_data_cycle + 1, ahb_current.write ? "write" : "read",
++                     ahb_current.addr, when, expected);
 +  endfunction
 +
 +  // Wait state, ERROR cycle or end of the current data phase
@@ -208,18 +209,19 @@
        ahb_hsel   <= random32();
        ahb_htrans <= random32();
        ahb_hwrite <= random32();
-@@ -1082,53 +1236,77 @@
+@@ -1082,53 +1236,79 @@
      end else if (fab_rst_n !== 1'b1) begin
        fab_high_edges = 0;
        fab_reset_edges++;
 +
 +      // The cycle in which the reset falls may still show the transfer's own
-+      // response, since the port's registers reset at this edge.
++      // response, since the port's registers reset at this edge. The reset
++      // at start-up is not judged, because the registers may hold any value
++      // until the synchronizer has first asserted.
 +      if (ahb_bus_known && !(ahb_hreadyout === 1'b1 && ahb_hresp === 1'b0) &&
 +          !(fab_reset_edges == 1 && ahb_response_fits(ahb_hreadyout, ahb_hresp))) begin
-+        fail(ahb_response_fault("in the fabric reset"));
++        fail(ahb_response_fault(" in the fabric reset"));
 +      end
-+      ahb_bus_known = 1'b1;
 +
        if (ahb_state != AHB_IDLE) begin
          finish_ahb('0, 1'b1);
@@ -238,13 +240,14 @@
 +        if (fab_high_edges == 2) begin
 +          fab_release_cycle = fab_cycle;
 +        end
-+      end
-+
-+      // Response of the cycle that ended
-+      if (!ahb_response_fits(ahb_hreadyout, ahb_hresp)) begin
-+        fail(ahb_response_fault("in a cycle"));
        end
  
++      // Response of the cycle that ended
++      if (!ahb_response_fits(ahb_hreadyout, ahb_hresp)) begin
++        fail(ahb_response_fault(""));
++      end
++      ahb_bus_known = 1'b1;
++
        case (ahb_state)
          AHB_ADDRESS: begin
            if (ahb_hreadyout === 1'b1) begin
@@ -308,7 +311,7 @@
          end else begin
            ahb_bus_idle();
          end
-@@ -1155,6 +1333,7 @@
+@@ -1155,6 +1335,7 @@
      c.addr  = addr;
      c.wdata = wdata;
      c.early = early;
@@ -316,7 +319,7 @@
      ahb_queue.push_back(c);
      while (ahb_done <= index) begin
        @(negedge core_clk);
-@@ -1164,6 +1343,31 @@
+@@ -1164,6 +1345,31 @@
      waits   = ahb_result_waits[index];
    endtask
  
@@ -348,7 +351,7 @@
    task automatic ahb_read(input bit [11:0] addr, output bit [31:0] rdata);
      bit aborted;
      int waits;
-@@ -2761,6 +2965,7 @@
+@@ -2761,6 +2967,7 @@
      command.addr  = ADDR_CTRL;
      command.wdata = 32'h0;
      command.early = 1'b1;
@@ -356,7 +359,7 @@
      ahb_queue.push_back(command);
      ahb_issued++;
      #(reset_hold_ns);
-@@ -3197,6 +3402,319 @@
+@@ -3197,6 +3404,395 @@
      check_counters();
    endtask
  
@@ -371,6 +374,7 @@
 +  task automatic collect_unmapped_words();
 +    bit [9:0] word;
 +    bit       listed;
++
 +    unmapped_words.delete();
 +    unmapped_words.push_back(10'h002);
 +    unmapped_words.push_back(10'h003);
@@ -414,8 +418,10 @@
 +    bit        aborted;
 +    int        index;
 +    longint    done_cycle;
++
 +    ahb_post(chance(50), unmapped_address(), random32(), 1'b0, ISSUE_AFTER, index);
 +    ahb_post(write, addr, wdata, 1'b0, issue, index);
++
 +    ahb_result(index - 1, value, aborted, waits, done_cycle);
 +    ahb_result(index, rdata, aborted, waits, done_cycle);
 +    if (aborted) begin
@@ -434,6 +440,7 @@
 +    longint    done_cycle;
 +    longint    last_cycle;
 +    longint    spacing;
++
 +    spacing = (issue == ISSUE_PIPELINED || issue == ISSUE_ON_ERROR) ? 2 : 3;
 +    for (int k = 0; k < count; k++) begin
 +      ahb_post(chance(50), unmapped_address(), random32(), 1'b0, issue, index);
@@ -491,7 +498,74 @@
 +    if (value !== 32'h0) begin
 +      fail($sformatf("CNT_UNALLOC reads %0d after a clear in the second ERROR cycle", value));
 +    end
++
++    // Events after a clear, with no counter access between
++    after_error(1'b1, counter, random32(), issue, value, waits);
++    model.clear_counter(CNT_UNALLOC);
++    make_unalloc_events(slice);
++    after_error(1'b0, counter, '0, issue, value, waits);
++    if (value !== model.count[CNT_UNALLOC][31:0]) begin
++      fail($sformatf("CNT_UNALLOC reads %0d after a clear and two events, expected %0d", value,
++                     model.count[CNT_UNALLOC]));
++    end
 +    check_counters();
++  endtask
++
++  // Events of one counter's kind, settled in the counter
++  task automatic make_counter_events(int counter);
++    case (counter)
++      CNT_TYPE: begin
++        push_flit(junk_flit(4'd12), 0);
++        flit_queue[flit_queue.size() - 1].valid = 2'b00;
++      end
++      CNT_NOCREDIT: begin
++        stall_slice(1'b0, 1'b1);
++      end
++      CNT_UNALLOC: begin
++        push_pair(make_sector(5, 127, 1'b0, 2'd0), make_sector(5, 126, 1'b1, 2'd0));
++      end
++      CNT_DUPLICATE: begin
++        push_alloc(6, 70, 1, 0, 1'b0, 0);
++        tick(2);
++        push_pair(make_sector(6, 70, 1'b0, 2'd0), make_sector(6, 70, 1'b0, 2'd0));
++        push_single(make_sector(6, 70, 1'b1, 2'd0));
++      end
++      CNT_BUSY: begin
++        push_alloc(7, 71, 2, 0, 1'b0, 0);
++        push_alloc(7, 71, 3, 0, 1'b0, 0);
++        tick(2);
++        push_pair(make_sector(7, 71, 1'b0, 2'd0), make_sector(7, 71, 1'b1, 2'd0));
++      end
++      CNT_POISON: begin
++        push_alloc(4, 72, 0, 0, 1'b0, 0);
++        tick(2);
++        push_pair(make_sector(4, 72, 1'b0, 2'd1), make_sector(4, 72, 1'b1, 2'd1));
++      end
++      default: begin
++        push_alloc(0, 73, 3, 0, 1'b0, 0);
++        tick(2);
++        push_pair(make_sector(0, 73, 1'b0, 2'd2), make_sector(0, 73, 1'b1, 2'd3));
++      end
++    endcase
++    drain(2000);
++    tick(40);
++  endtask
++
++  // Each counter counts again after its clear, with no counter access
++  // between, which a clear held on past its handshake would hide.
++  task automatic counts_after_clear();
++    bit [31:0] value;
++    int        waits;
++    for (int i = 0; i < COUNTERS; i++) begin
++      after_error(1'b1, ADDR_COUNTERS + 12'(4 * i), random32(), ISSUE_ON_ERROR, value, waits);
++      model.clear_counter(i);
++      make_counter_events(i);
++      after_error(1'b0, ADDR_COUNTERS + 12'(4 * i), '0, ISSUE_ON_ERROR, value, waits);
++      if (model.count[i] == 0 || value !== model.count[i][31:0]) begin
++        fail($sformatf("%s reads %0d after a clear and new events, expected %0d (not 0)", counter_name(i),
++                       value, model.count[i]));
++      end
++    end
 +  endtask
 +
 +  // Unmapped transfers held behind the wait states of a counter read
@@ -501,12 +575,15 @@
 +    int        waits;
 +    int        index;
 +    longint    done_cycle;
++
++    // Counter, unmapped, counter, unmapped, CTRL
 +    make_unalloc_events(6);
 +    ahb_post(1'b0, ADDR_COUNTERS + 12'(4 * CNT_UNALLOC), '0, 1'b0, ISSUE_AFTER, index);
 +    ahb_post(1'b1, unmapped_address(), 32'hffff_ffff, 1'b0, ISSUE_PIPELINED, index);
 +    ahb_post(1'b0, ADDR_COUNTERS + 12'(4 * CNT_UNALLOC), '0, 1'b0, ISSUE_PIPELINED, index);
 +    ahb_post(1'b0, unmapped_address(), '0, 1'b0, ISSUE_WITHDRAWN, index);
 +    ahb_post(1'b0, ADDR_CTRL, '0, 1'b0, ISSUE_PIPELINED, index);
++
 +    ahb_result(index - 4, value, aborted, waits, done_cycle);
 +    if (value !== model.count[CNT_UNALLOC][31:0] || waits == 0) begin
 +      fail($sformatf("CNT_UNALLOC reads %0d after %0d wait cycles, expected %0d after one or more",
@@ -653,6 +730,7 @@
 +    // Register and counter transfers against an ERROR response
 +    registers_in_error_cycle(ISSUE_ON_ERROR, 2);
 +    registers_in_error_cycle(ISSUE_PIPELINED, 3);
++    counts_after_clear();
 +    error_behind_counter();
 +
 +    // Fabric reset in each cycle of the response
@@ -668,6 +746,7 @@
 +    // Every mapped register still answers OKAY
 +    make_unalloc_events(7);
 +    check_mapped_okay();
++    clear_counters();
 +    ahb_idle_noise = 1'b0;
 +    $display("ahb_errors: %0d ERROR responses and %0d OKAY transfers checked", ahb_error_count,
 +             ahb_okay_count);
@@ -676,7 +755,7 @@
    // ==========================================================================
    // Main
    // ==========================================================================
-@@ -3266,6 +3784,7 @@
+@@ -3266,6 +3862,7 @@
        "reset_core": run_reset_core();
        "reset_fab":  run_reset_fab();
        "reset_both": run_reset_both();
