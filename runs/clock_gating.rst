@@ -67,7 +67,7 @@ Without a bound synthesis put at most six bits behind a gate, the most that
 deeper, and the later clock at the registers moved the gate's enable check
 earlier by that much. The top took the same bounds: 170 gates over 5,239 bits,
 13,321 cells and 2,380.5 um2, against 20,603 cells and 3,043.9 um2 without
-gates. eqcheck proved the slice's netlist with no bound equal to the RTL
+gates. The equivalence checker proved the slice's netlist with no bound equal to the RTL
 (``scan_en`` held at 0) without hints.
 
 Synthesis's note counts 5,008 gated bits, while the netlist that it writes
