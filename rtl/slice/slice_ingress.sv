@@ -51,11 +51,27 @@ module slice_ingress (
     sector_line   <= in_line;
     sector_half   <= in_half;
     sector_status <= in_status;
-    sector_data   <= in_data;
     take_line     <= alloc_line;
     take_stream   <= alloc_stream;
     take_crit     <= alloc_crit;
-    take_addr     <= alloc_addr;
+  end
+
+  // Sector data and address, held while idle
+  // The narrow fields above load every cycle because they lie in the bank
+  // map ECO's cone. Only these wide ones take an enable, so that synthesis
+  // gates their clock.
+  for (genvar slot = 0; slot < 2; slot++) begin : g_data
+    always_ff @(posedge clk) begin
+      if (in_valid[slot]) begin
+        sector_data[slot] <= in_data[slot];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (alloc_valid) begin
+      take_addr <= alloc_addr;
+    end
   end
 
   // Control bit, quasi-static
