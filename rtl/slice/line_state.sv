@@ -78,6 +78,25 @@ module line_state #(
   assign in_range   = ({25'd0, alloc_line} < LINES);
   assign alloc_take = alloc_valid & in_range & ~allocated[alloc_line];
 
+  // Group enables
+  // Groups of four lines (20 flops) are the largest that fit one gate of at
+  // most 32 bits, so 32 gates and 32 enables gate all 640 flops, where pairs
+  // of lines would cost 64 of each.
+  // The allocation term takes the valid, not alloc_take, which keeps the
+  // 128-way read of allocated off the gates' enables.
+  localparam int GROUP_BITS = 2;
+  localparam int GROUPS     = 128 >> GROUP_BITS;
+
+  logic [GROUPS-1:0] group_enable;
+
+  for (genvar g = 0; g < GROUPS; g++) begin : g_group
+    assign group_enable[g] = !rst_n
+                           || (alloc_valid && alloc_line[6:GROUP_BITS] == g[6-GROUP_BITS:0])
+                           || (free_valid && free_line[6:GROUP_BITS] == g[6-GROUP_BITS:0])
+                           || (leave[0] && sector_line[0][6:GROUP_BITS] == g[6-GROUP_BITS:0])
+                           || (leave[1] && sector_line[1][6:GROUP_BITS] == g[6-GROUP_BITS:0]);
+  end
+
   // Per-line state
   for (genvar l = 0; l < 128; l++) begin : g_line
     if (l < LINES) begin : g_used
@@ -103,13 +122,16 @@ module line_state #(
       // Arrival loop
       // Each line looks only at its own bits and the decoded sector lines.
       // Setting a bit twice is harmless, and an unallocated line stays clear.
+      // Without an event in its group a line's next state is its present one.
       always_ff @(posedge clk) begin
-        if (!rst_n) begin
-          allocated[l] <= 1'b0;
-          arrived[l]   <= 2'b00;
-        end else begin
-          allocated[l] <= (allocated[l] & ~free_select) | alloc_select;
-          arrived[l]   <= (arrived[l] | ((set0 | set1) & {2{allocated[l]}})) & ~{2{free_select}};
+        if (group_enable[l >> GROUP_BITS]) begin
+          if (!rst_n) begin
+            allocated[l] <= 1'b0;
+            arrived[l]   <= 2'b00;
+          end else begin
+            allocated[l] <= (allocated[l] & ~free_select) | alloc_select;
+            arrived[l]   <= (arrived[l] | ((set0 | set1) & {2{allocated[l]}})) & ~{2{free_select}};
+          end
         end
       end
 
@@ -117,12 +139,18 @@ module line_state #(
       assign fresh0 = set0 & ~arrived[l];
       assign fresh1 = set1 & ~arrived[l];
 
+      // The hold term is written as logic, not as a branch, so that the poison
+      // bits share their group's enable instead of taking one each.
       for (genvar h = 0; h < 2; h++) begin : g_half
+        logic poison_next;
+
+        assign poison_next = (fresh0[h] & (sector_status[0] != 2'd0))
+                           | (~fresh0[h] & fresh1[h] & (sector_status[1] != 2'd0))
+                           | (~fresh0[h] & ~fresh1[h] & poisoned[l][h]);
+
         always_ff @(posedge clk) begin
-          if (fresh0[h]) begin
-            poisoned[l][h] <= (sector_status[0] != 2'd0);
-          end else if (fresh1[h]) begin
-            poisoned[l][h] <= (sector_status[1] != 2'd0);
+          if (group_enable[l >> GROUP_BITS]) begin
+            poisoned[l][h] <= poison_next;
           end
         end
       end
