@@ -437,6 +437,32 @@ proof-queue-pairs: proof-credit-loop
 	  done; exit $$status
 
 # ============================================================================
+# Line state group enables against release 1.2
+# ============================================================================
+
+.PHONY: proof-line-state
+
+LINE_PROOF_DIR ?= $(CHECK_DIR)/line_state
+LINE_STATE_BASE := de3f060
+
+# The line state must equal release 1.2's cycle by cycle, and a copy whose
+# group enables miss the free term must fail the same proof.
+proof-line-state:
+	rm -rf $(LINE_PROOF_DIR) && mkdir -p $(LINE_PROOF_DIR)
+	git show $(LINE_STATE_BASE):rtl/slice/line_state.sv \
+	  | sed -e 's/^module line_state /module line_state_before /' > $(LINE_PROOF_DIR)/line_state_before.sv
+	grep -v '|| (free_valid && free_line' rtl/slice/line_state.sv > $(LINE_PROOF_DIR)/line_state_nofree.sv
+	! cmp -s rtl/slice/line_state.sv $(LINE_PROOF_DIR)/line_state_nofree.sv
+	sed -e 's|@BEFORE@|line_state_before.sv|' -e 's|@AFTER@|$(CURDIR)/rtl/slice/line_state.sv|' \
+	  proofs/line_state_hold.ys > $(LINE_PROOF_DIR)/hold.ys
+	sed -e 's|@BEFORE@|line_state_before.sv|' -e 's|@AFTER@|line_state_nofree.sv|' \
+	  proofs/line_state_hold.ys > $(LINE_PROOF_DIR)/nofree.ys
+	cd $(LINE_PROOF_DIR) && yosys -q -l hold.log hold.ys > /dev/null && grep -h "Equivalence successfully proven" hold.log
+	cd $(LINE_PROOF_DIR) && if yosys -q -l nofree.log nofree.ys > /dev/null 2>&1; then \
+	  echo "proof-line-state: the proof passed the enables without the free term"; exit 1; \
+	else echo "proof-line-state: the proof failed on the enables without the free term, as it must"; fi
+
+# ============================================================================
 # Metal-only ECO of the register port
 # ============================================================================
 
