@@ -318,6 +318,15 @@ S6       9      output register   four-way read mux, chunk swap, four-beat
 The first beat of a line that heads its stream is therefore on the return bus
 in cycle 9, against the limit of 13 (section 8).
 
+The input register takes the slot valids, lines, halves and status, and the
+allocation's valid, line, stream and critical chunk, in every cycle. A slot's
+sector data loads only in a cycle in which that slot's ``in_valid`` is set,
+and the allocation address only in a cycle in which ``alloc_valid`` is set,
+so both are held while their valid is low. The sector queue takes a slot's
+data only while the slot's registered valid is set, and the stream table
+takes the address only for an allocation that the line state accepts, so a
+held value is never read.
+
 5.2 Sector queue and banks
 --------------------------
 
@@ -353,6 +362,12 @@ arrived         2      one for each half, set when the half is written,
 poison          2      one for each half, set from status 1, 2 or 3
 next            7      the next line of the same stream in allocation order
 ==============  =====  ======================================================
+
+The allocated, arrived and poison flops of lines 4\ *g* to 4\ *g* + 3 form
+group *g*, and load only in a cycle in which the group has an event: an
+allocation for one of its lines, whether or not it is taken, a free of one of
+its lines, a sector leaving the queue for one of its lines, or the slice's
+reset. In any other cycle no bit of the group can change, so the group holds.
 
 An allocation of a free line sets ``allocated``,
 links the line at the tail of its stream and gives it the stream's next
@@ -759,11 +774,11 @@ cycle. These flops were 5,340 of the slice's 6,518 flops and drew 6.3 mW, and
 release 1.0, typical corner, workload). From release 1.1 the clock of these
 registers is gated.
 
-The gates are inferred by synthesis from the enables that the RTL already
-has, and are not instantiated in the RTL. The RTL therefore stays as
-released at commit fcc88f2, and the testbench, its coverage, the mutants
-that the sign-off command draws from the RTL and the proofs of the project
-all stand unchanged. A register behind a gate loses its hold multiplexer, so
+The gates are inferred by synthesis from the enables of the RTL, and are not
+instantiated in the RTL. Release 1.1 gated only the enables that the RTL
+already had, so its RTL stayed as released at commit fcc88f2, and the
+testbench, its coverage, the mutants that the sign-off command draws from
+the RTL and the proofs of the project stood unchanged. A register behind a gate loses its hold multiplexer, so
 the gate's enable alone decides whether it loads. Synthesis puts in
 ``ICGx1_ASAP7_75t_R``, and the layout's repair sizes each gate for the flops
 and tree behind it.
@@ -795,7 +810,7 @@ that latency from the enable's setup. With 4 to 32 bits it met the clock with
 than its multiplexers did, and saves only clock power.
 
 The table below gives the gated registers of each level in the routed
-layouts.
+layouts of release 1.2.
 
 ==========  =====  ===========  ===============  ============================
 Level       Gates  Gated flops  Ungated flops    Largest gated groups
@@ -810,8 +825,9 @@ top         170    5,239        13               ``u_flit_ingress.buffer_bus``,
 ==========  =====  ===========  ===============  ============================
 
 The smallest gated group is 4 bits. Each 7-bit ``link`` entry of a line gets
-one gate, while the one-bit ``poisoned`` flag of each line keeps its
-multiplexer. No synchronizer flop has an enable, so none is behind a gate.
+one gate. In release 1.2 the one-bit ``poisoned`` flag of each line kept its
+multiplexer, and release 1.3 gates it with its group of lines (section 10.3).
+No synchronizer flop has an enable, so none is behind a gate.
 
 Every gate's test enable (``SE``) is driven by ``scan_en``. Synthesis ties
 the test pin of the gates that it adds low, and the layout's scan stage
@@ -826,6 +842,51 @@ can span a whole array. Before global placement the layout therefore shares
 each enable's flops out again among its gates by place, and after it sets
 each gate at the centre of its own flops, where legalization finds room. The
 clock tree is built through the gates to the flops and balanced over both.
+
+10.3 Enables of release 1.3
+---------------------------
+
+Release 1.3 gives enables to the slice's registers that loaded in every
+cycle, although the workload brings a sector to a slice in about a quarter of
+the cycles. The table below lists them with their enables (sections 5.1 and
+5.3).
+
+=============================  =====  =========================================
+Register                       Flops  Loads when
+=============================  =====  =========================================
+``u_ingress.sector_data``      512    the slot's ``in_valid`` is set
+``u_ingress.take_addr``        52     ``alloc_valid`` is set
+``u_line_state.allocated``,    640    its group of four lines has an
+``arrived``, ``poisoned``             allocation, a free, a sector leaving the
+                                      queue, or the reset
+=============================  =====  =========================================
+
+The lines, halves, status and allocation fields beside the data still load in
+every cycle, because they lie in the cone of the bank map ECO (section 16.1)
+and must keep their slack. A group of four lines holds 20 flops, the most
+that fit behind one gate of 32 bits, so the line state takes 32 gates and 32
+enables. Groups of two lines would take 64 of each, and in synthesis of the
+slice they cost 25 um2 more cell area than groups of four. The allocation term
+of a group's enable is the allocation's valid rather than its acceptance,
+which would put the 128-way read of ``allocated`` before the gates.
+
+Every register keeps its value in every cycle in which it is read, so the
+locked testbench stands. The line state is equal to that of release 1.2 in
+every cycle, which ``make proof-line-state`` proves by induction over the
+registers of both.
+
+Synthesis of the slice gives the figures below before and after these
+enables. The gate counts include the eight macro clock gates (section 10.1).
+
+==============================  ===========  ===========
+Figure                          Release 1.2  Release 1.3
+==============================  ===========  ===========
+clock gates                     288          338
+flops behind a gate             5,000        6,204
+flops without a gate            1,518        314
+cells                           21,601       21,943
+cell area                       10,225 um2   10,258 um2
+==============================  ===========  ===========
 
 11 Scan
 =======
