@@ -438,6 +438,26 @@ Configuration       Survivors         Shown unobservable by
 ``longan_rru_eco``  2, 25, 26; 92     ``make proof-stream-table``
 ==================  ================  ==========================================
 
+The enables of release 1.3 (Longan-RRU specification, section 10.3) change
+the expressions that the draw picks from, so its numbers move. The table
+below gives the survivors of the draws on the RTL of release 1.3. The ECO
+configurations have not been drawn on it yet.
+
+==================  ================  ==========================================
+Configuration       Survivors         Shown unobservable by
+==================  ================  ==========================================
+``rru_slice``       7; 100, 107       ``make proof-stream-table`` (100 and 107
+                                      are the faults of 98 and 103 above), no
+                                      proof for 7
+``longan_rru``      2, 9, 24, 25; 92  ``make proof-stream-table`` (2, 24, 25,
+                                      92), no proof for 9
+==================  ================  ==========================================
+
+Top mutant 9 holds bit 28 of ``u_ingress.take_addr`` at 0 in a cycle without
+an allocation, in place of its held value. The address is read only in the
+cycle after it loads, while ``take_valid`` is set, so the mutant changes no
+output, but the sign-off command's own proof does not finish on it.
+
 Slice mutant 7 holds the read enable pin of tag copy B high while its read
 clock gate keeps the real enable. It changes no read, and it is not caught
 because the testbench may not look inside the design. The stream table
