@@ -3,6 +3,7 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] hooks.tcl]
+source [file join [file dirname [info script]] hold.tcl]
 
 proc read_platform {corner} {
     read_lef $::env(TECH_LEF)

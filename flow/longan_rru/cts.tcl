@@ -269,7 +269,7 @@ report_clock_skew -hold -include_internal_latency >> $reports/6_cts_skew.txt
 
 repair_design
 repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin 10
+repair_hold 10
 detailed_placement
 check_placement -verbose
 

@@ -66,7 +66,7 @@ unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin 10
+repair_hold 10
 
 # Repair that rebuilds logic can tie a new gate straight to an input port,
 # which then has no buffer of its own. Such a port gets one again.
@@ -114,7 +114,9 @@ detailed_route -output_drc $reports/7_route_drc.rpt -verbose 1
 # rebuilt from here on, so no gate reaches a port past its buffer. Setup
 # aims 10 ps over zero: with the spare groups the strip's paths to column 3
 # closed at 0.1 ps, and sign-off's own extraction reads a few ps apart.
+allow_hold_cells 1
 run_hook repair_routed 5 $::env(PLATFORM_DIR)/rcx_patterns.rules 10
+allow_hold_cells 0
 
 # ============================================================================
 # Fill

@@ -39,7 +39,7 @@ unset_case_analysis [get_ports $scan_enable_port]
 repair_design -slew_margin $slew_margin -case_ports
 set_case_analysis 0 [get_ports $scan_enable_port]
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt
 check_placement -verbose

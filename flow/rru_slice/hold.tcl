@@ -20,7 +20,7 @@ report_tns -min
 # Sign-off times each corner alone with OCV derates, and hold in the slice
 # reads a few ps worse in flat timing at the top, so hold is repaired to a
 # margin above zero.
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 check_placement -verbose
 

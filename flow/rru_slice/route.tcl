@@ -20,7 +20,9 @@ detailed_route -output_drc $reports/route_drc.rpt -verbose 1
 # A few port paths met hold on global-route estimates and missed it by up to
 # 1 ps once extracted. Hold is mended on the extracted routes with the margin
 # that flat timing at the top takes from the slice.
+allow_hold_cells 1
 run_hook repair_routed $routed_hold_margin $::env(PLATFORM_DIR)/rcx_patterns.rules
+allow_hold_cells 0
 check_placement -verbose
 
 save_stage 5_2_route
