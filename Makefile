@@ -144,7 +144,8 @@ $(eval $(call slice_stage,3_2_place,4_1_cts:cts))
 $(eval $(call slice_stage,4_1_cts,4_2_hold:hold))
 $(eval $(call slice_stage,4_2_hold,5_1_grt:grt))
 $(eval $(call slice_stage,5_1_grt,5_2_route:route))
-$(eval $(call slice_stage,5_2_route,6_final:final))
+$(eval $(call slice_stage,5_2_route,5_3_recover:recover))
+$(eval $(call slice_stage,5_3_recover,6_final:final))
 
 $(SLICE_DIR)/%.def: $(SLICE_DIR)/%.odb ;
 

@@ -5,7 +5,7 @@
 source flow/common/platform.tcl
 source flow/rru_slice/settings.tcl
 
-load_clocked_stage 5_2_route $hold_corners $clock_wire_layer
+load_clocked_stage 5_3_recover $hold_corners $clock_wire_layer
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 set reports [file join $::env(BUILD_DIR) reports]

@@ -128,6 +128,11 @@ set hold_margin        13.0
 # Hold inside the slice reads 4 to 6 ps worse in flat timing than alone.
 set routed_hold_margin 6.0
 
+# Power recovery after routing resizes cells on paths with more setup slack
+# than this, outside the bank map ECO's cone, which starts at these registers.
+set recover_setup_margin 15.0
+set eco_cone_registers   {u_ingress.sector_line* u_ingress.take_line* u_pick.pick_line*}
+
 # Slews estimated on global routes came out up to 1 ps over the Liberty
 # limit once extracted, so repair aims 10% under it.
 set slew_margin        10

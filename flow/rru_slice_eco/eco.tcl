@@ -2,6 +2,8 @@
 # eco.tcl  database and timing helpers of the slice ECO
 # ============================================================================
 
+source flow/common/eco_round.tcl
+
 proc load_eco_stage {database} {
     read_platform_corners $::eco_corners
     read_db $database
@@ -84,37 +86,6 @@ proc pin_centroid {cell} {
     return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
 }
 
-proc placed_cells {} {
-    set cells {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {[$inst getPlacementStatus] eq "PLACED"} {
-            lappend cells $inst
-        }
-    }
-    return $cells
-}
-
-proc hold_cells {cells} {
-    foreach inst $cells {
-        $inst setPlacementStatus LOCKED
-    }
-}
-
-proc release_cells {cells} {
-    foreach inst $cells {
-        $inst setPlacementStatus PLACED
-    }
-}
-
-proc destroy_wires {nets} {
-    foreach net $nets {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
-    }
-}
-
 proc write_eco_record {path cells nets} {
     set handle [open $path w]
     foreach cell $cells {
@@ -126,28 +97,4 @@ proc write_eco_record {path cells nets} {
         puts $handle "net [$net getName]"
     }
     close $handle
-}
-
-proc cell_masters {cells} {
-    set masters {}
-    foreach inst $cells {
-        dict set masters [$inst getName] [[$inst getMaster] getName]
-    }
-    return $masters
-}
-
-# Cells that are new since, or whose master changed from, the given set
-proc changed_cells {cells masters} {
-    set changed {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        set name [$inst getName]
-        if {![dict exists $masters $name]} {
-            if {[$inst getPlacementStatus] eq "PLACED"} {
-                lappend changed $inst
-            }
-        } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
-            lappend changed $inst
-        }
-    }
-    return $changed
 }

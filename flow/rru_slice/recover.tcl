@@ -1,0 +1,91 @@
+# ============================================================================
+# recover.tcl  slice power recovery on the routed slack
+# ============================================================================
+
+source flow/common/platform.tcl
+source flow/common/eco_round.tcl
+source flow/rru_slice/settings.tcl
+
+load_clocked_stage 5_2_route $hold_corners $clock_wire_layer
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $dont_use_cells
+
+set reports [file join $::env(BUILD_DIR) reports]
+file mkdir $reports
+
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+report_worst_slack -max
+report_worst_slack -min
+
+# ----------------------------------------------------------------------------
+# Cells left alone
+# ----------------------------------------------------------------------------
+
+# The bank map ECO spends the slack of the bank address cone and of the
+# paths from ret_ready, and the top cannot be repaired for it, so recovery
+# leaves those cones alone, with the clock cells, the port buffers, the
+# spares and the hold cells.
+set kept [get_cells -quiet {clk* clockgate* spare_* hold* input* output* scan_out_buffer*}]
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        lappend kept [get_cells [$inst getName]]
+    }
+}
+lappend kept {*}[get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_ports *]]]]
+set cone_starts [get_pins -quiet [lmap pattern $eco_cone_registers {set pattern $pattern/QN}]]
+if {[llength $cone_starts] == 0} {
+    error "recover.tcl: no register matches $eco_cone_registers"
+}
+lappend kept {*}[all_fanout -from $cone_starts -only_cells -flat]
+lappend kept {*}[all_fanout -from [get_ports ret_ready] -only_cells -flat]
+set kept [lsort -unique $kept]
+set_dont_touch $kept
+puts "recover: [llength $kept] cells left alone"
+
+# ----------------------------------------------------------------------------
+# Recovery
+# ----------------------------------------------------------------------------
+
+set frozen_cells   [placed_cells]
+set frozen_masters [cell_masters $frozen_cells]
+
+global_route -start_incremental
+repair_timing -recover_power 100 -setup_margin $recover_setup_margin
+
+# Only the resized cells may move in legalization.
+set changed_cells [changed_cells $frozen_cells $frozen_masters]
+set held_cells [lmap inst $frozen_cells {
+    if {[lsearch -exact $changed_cells $inst] >= 0} { continue }
+    set inst
+}]
+hold_cells $held_cells
+detailed_placement
+release_cells $held_cells
+check_placement -verbose
+
+set touched_nets {}
+foreach cell $changed_cells {
+    foreach iterm [$cell getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+            lappend touched_nets $net
+        }
+    }
+}
+set touched_nets [lsort -unique $touched_nets]
+destroy_wires $touched_nets
+global_route -end_incremental -congestion_report_file $reports/recover_congestion.rpt
+detailed_route -output_drc $reports/recover_drc.rpt -verbose 1
+puts [format "recover: %d cells resized, %d nets rerouted" [llength $changed_cells] [llength $touched_nets]]
+
+# ----------------------------------------------------------------------------
+# Repair on extracted wires
+# ----------------------------------------------------------------------------
+
+allow_hold_cells 1
+run_hook repair_routed $routed_hold_margin $::env(PLATFORM_DIR)/rcx_patterns.rules
+allow_hold_cells 0
+unset_dont_touch $kept
+check_placement -verbose
+
+save_stage 5_3_recover
