@@ -13,7 +13,7 @@ set_dont_use $dont_use_cells
 set reports [file join $::env(BUILD_DIR) reports]
 file mkdir $reports
 
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 report_worst_slack -max
 report_worst_slack -min
 
@@ -36,9 +36,12 @@ set cone_starts [get_pins -quiet [lmap pattern $eco_cone_registers {set pattern 
 if {[llength $cone_starts] == 0} {
     error "recover.tcl: no register matches $eco_cone_registers"
 }
-lappend kept {*}[all_fanout -from $cone_starts -only_cells -flat]
-lappend kept {*}[all_fanout -from [get_ports ret_ready] -only_cells -flat]
-set kept [lsort -unique $kept]
+lappend kept {*}[get_fanout -from $cone_starts -only_cells -flat]
+lappend kept {*}[get_fanout -from [get_ports ret_ready] -only_cells -flat]
+set kept [lsort -unique [lmap cell $kept {
+    if {[get_full_name $cell] eq ""} { continue }
+    set cell
+}]]
 set_dont_touch $kept
 puts "recover: [llength $kept] cells left alone"
 
