@@ -13,10 +13,6 @@ set_dont_use $dont_use_cells
 set reports [file join $::env(BUILD_DIR) reports]
 file mkdir $reports
 
-extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-report_worst_slack -max
-report_worst_slack -min
-
 # ----------------------------------------------------------------------------
 # Cells left alone
 # ----------------------------------------------------------------------------
@@ -38,48 +34,14 @@ if {[llength $cone_starts] == 0} {
 }
 lappend kept {*}[get_fanout -from $cone_starts -only_cells -flat]
 lappend kept {*}[get_fanout -from [get_ports ret_ready] -only_cells -flat]
-set kept [lsort -unique [lmap cell $kept {
-    if {[get_full_name $cell] eq ""} { continue }
-    set cell
-}]]
-set_dont_touch $kept
+set kept [unique_cells $kept]
 puts "recover: [llength $kept] cells left alone"
 
 # ----------------------------------------------------------------------------
 # Recovery
 # ----------------------------------------------------------------------------
 
-set frozen_cells   [placed_cells]
-set frozen_masters [cell_masters $frozen_cells]
-
-global_route -start_incremental
-repair_timing -recover_power 100 -setup_margin $recover_setup_margin
-
-# Only the resized cells may move in legalization.
-set changed_cells [changed_cells $frozen_cells $frozen_masters]
-set held_cells [lmap inst $frozen_cells {
-    if {[lsearch -exact $changed_cells $inst] >= 0} { continue }
-    set inst
-}]
-hold_cells $held_cells
-detailed_placement
-release_cells $held_cells
-check_placement -verbose
-
-set touched_nets {}
-foreach cell $changed_cells {
-    foreach iterm [$cell getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-            lappend touched_nets $net
-        }
-    }
-}
-set touched_nets [lsort -unique $touched_nets]
-destroy_wires $touched_nets
-global_route -end_incremental -congestion_report_file $reports/recover_congestion.rpt
-detailed_route -output_drc $reports/recover_drc.rpt -verbose 1
-puts [format "recover: %d cells resized, %d nets rerouted" [llength $changed_cells] [llength $touched_nets]]
+recover_power_on_slack $kept $recover_setup_margin $reports
 
 # ----------------------------------------------------------------------------
 # Repair on extracted wires
@@ -88,7 +50,6 @@ puts [format "recover: %d cells resized, %d nets rerouted" [llength $changed_cel
 allow_hold_cells 1
 run_hook repair_routed $routed_hold_margin $::env(PLATFORM_DIR)/rcx_patterns.rules
 allow_hold_cells 0
-unset_dont_touch $kept
 check_placement -verbose
 
 save_stage 5_3_recover
