@@ -119,28 +119,6 @@ run_hook repair_routed 5 $::env(PLATFORM_DIR)/rcx_patterns.rules 10
 allow_hold_cells 0
 
 # ============================================================================
-# Power recovery
-# ============================================================================
-
-# Cells on paths with more setup slack than the margin are resized, and
-# the new routes repaired again. The paths into the slices' ret_ready pins
-# stay as they are, since the bank map ECO's slice asks more of them and the
-# ECO's block keeps this layout. Clock cells, port buffers, spares and hold
-# cells stay too.
-source flow/common/eco_round.tcl
-set recover_setup_margin 15.0
-set kept [get_cells -quiet {clk* clock_* *_clock_delay_buffer clockgate* spare_* hold* input* output* port_buffer*}]
-lappend kept {*}[get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_ports *]]]]
-lappend kept {*}[get_fanin -to [get_pins u_slice*/ret_ready] -only_cells -flat]
-set kept [unique_cells $kept]
-puts "recover: [llength $kept] cells left alone"
-recover_power_on_slack $kept $recover_setup_margin $reports
-
-allow_hold_cells 1
-run_hook repair_routed 5 $::env(PLATFORM_DIR)/rcx_patterns.rules 10
-allow_hold_cells 0
-
-# ============================================================================
 # Fill
 # ============================================================================
 
