@@ -72,6 +72,16 @@ foreach {check slack} [list setup $setup hold $hold] {
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded > $out_dir/${name}_setup.rpt
 report_checks -path_delay min -group_path_count 10 -format full_clock_expanded > $out_dir/${name}_hold.rpt
 
+# Hold slack of every endpoint, where the hold gap measurement asks for it
+if {[info exists ::env(FLAT_ENDPOINTS)] && $::env(FLAT_ENDPOINTS) ne ""} {
+    set channel [open $out_dir/${name}_endpoints.tsv w]
+    puts $channel "endpoint\thold_ps"
+    foreach pin [concat [all_registers -data_pins] [all_outputs]] {
+        puts $channel "[string map {\\ {}} [get_full_name $pin]]\t[get_property $pin slack_min]"
+    }
+    close $channel
+}
+
 # ----------------------------------------------------------------------------
 # Clock arrival at the registers
 # ----------------------------------------------------------------------------

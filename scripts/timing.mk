@@ -53,3 +53,44 @@ report-gates:
 .PHONY: report-bus-power
 report-bus-power:
 	python3 scripts/bus_power.py $(TOP_FINAL_V) $(SIGNOFF_OUT)/longan_rru/power/instances.tsv
+
+# ----------------------------------------------------------------------------
+# Power and hold buffer split
+# ----------------------------------------------------------------------------
+
+# Power of each level at the workload by class, and its hold buffers by the
+# path that each sits on, from the sign-off run in SIGNOFF_OUT
+SPLIT_DIR  ?= build/timing2/split
+SPLIT_LIBS  = $(filter-out $(MACRO_LIBS),$(LIBS_TT))
+
+.PHONY: power-split hold-gap
+power-split:
+	@mkdir -p $(SPLIT_DIR)
+	for level in rru_slice longan_rru; do \
+	  python3 scripts/power_split.py $$level $(SIGNOFF_OUT)/$$level/layout/final.v \
+	    $(SIGNOFF_OUT)/$$level/power/instances.tsv $(SPLIT_DIR) $(SPLIT_LIBS) \
+	    --report $(SIGNOFF_OUT)/$$level/report.json || exit 1; \
+	done | tee $(SPLIT_DIR)/split.txt; test $${PIPESTATUS[0]} -eq 0
+
+# Hold slack of every endpoint on placement estimates and extracted routes,
+# at SS and FF, and in flat timing, compared by endpoint class
+GAP_CORNERS := SS FF
+GAP_RUNS    := $(foreach level,rru_slice longan_rru,$(foreach corner,$(GAP_CORNERS),gap-$(level)-$(corner)))
+
+.PHONY: $(GAP_RUNS)
+$(GAP_RUNS): gap-%:
+	@mkdir -p $(SPLIT_DIR)
+	GAP_CORNER=$(word 2,$(subst -, ,$*)) GAP_OUT=$(SPLIT_DIR)/$(subst -,_,$*).tsv \
+	GAP_LIBS="$(LIBS_$(word 2,$(subst -, ,$*))) $(if $(filter longan_rru,$(word 1,$(subst -, ,$*))),$(SLICE_VIEWS)/rru_slice_$(call lc,$(word 2,$(subst -, ,$*))).lib)" \
+	GAP_ODB=$(SIGNOFF_OUT)/$(word 1,$(subst -, ,$*))/layout/final.odb \
+	GAP_SPEF=$(SIGNOFF_OUT)/$(word 1,$(subst -, ,$*))/parasitics/$(word 2,$(subst -, ,$*)).spef \
+	GAP_SDC=constraints/$(word 1,$(subst -, ,$*)).sdc \
+	  openroad -no_splash -exit scripts/hold_gap.tcl > $(SPLIT_DIR)/$(subst -,_,$*).log 2>&1; \
+	  status=$$?; grep '^hold_gap:' $(SPLIT_DIR)/$(subst -,_,$*).log || tail -n 5 $(SPLIT_DIR)/$(subst -,_,$*).log; exit $$status
+
+hold-gap: power-split $(GAP_RUNS)
+	$(MAKE) --no-print-directory -j 2 flat-timing-func_SS flat-timing-func_FF FLAT_DIR=$(SPLIT_DIR)/flat FLAT_ENDPOINTS=1
+	for level in rru_slice longan_rru; do for corner in SS FF; do \
+	  python3 scripts/hold_gap.py $$level $(SPLIT_DIR)/$${level}_endpoints.tsv $(SPLIT_DIR)/$${level}_$$corner.tsv \
+	    $(SPLIT_DIR)/flat/func_$$(echo $$corner | tr A-Z a-z)_endpoints.tsv || exit 1; \
+	done; done | tee $(SPLIT_DIR)/gap.txt; test $${PIPESTATUS[0]} -eq 0
