@@ -27,10 +27,17 @@ BALANCE_MAX_PS = 50.0
 # Power of each level on the workload, from the sign-off power check
 LEVEL_POWER_MAX_MW = {"rru_slice": 25.0, "longan_rru": 230.0}
 MACRO_BUDGET_MW = {"fakeram7_64x256": 2.5, "fakeregfile_128x64": 1.5}
+# Release 1.3 goals: each level's power 5% under its limit, and its hold
+# buffers' area at most 70% of release 1.2's (run release_r9), from the LEF
+# sizes of the cells named hold* in the final DEF
+POWER_GOAL_MW = {"rru_slice": 23.75, "longan_rru": 218.5}
+HOLD_AREA_RELEASE_1_2_UM2 = {"rru_slice": 267.3, "longan_rru": 301.2}
+HOLD_AREA_SHARE = 0.70
+HOLD_BUFFER = re.compile(r"^hold\d+$")
 PHYSICAL_ONLY = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 
 TARGETS = ["utilization", "channels", "slvt", "clocks", "power_workload", "power_one_slice", "power_levels",
-           "clock_slew"]
+           "clock_slew", "power_goals", "hold_area"]
 
 
 class Missing(Exception):
@@ -237,6 +244,44 @@ def power_levels(args):
         limit = LEVEL_POWER_MAX_MW[level]
         ok = ok and power <= limit
         lines.append(f"{level} {power:.1f} mW, at most {limit:.1f} mW")
+    return ok, ", ".join(lines)
+
+
+def power_goals(args):
+    """Power of each level on the workload against the release's goal."""
+    lines, ok = [], True
+    for level, path in (("rru_slice", args.slice_report), ("longan_rru", args.top_report)):
+        figures = json.load(open(need(path))).get("figures", {})
+        if "power_mw" not in figures:
+            raise Missing(f"{path} gives no power_mw")
+        power = float(figures["power_mw"])
+        goal = POWER_GOAL_MW[level]
+        ok = ok and power <= goal
+        lines.append(f"{level} {power:.2f} mW, goal at most {goal:.2f} mW")
+    return ok, ", ".join(lines)
+
+
+def hold_buffer_area(lefs, path):
+    sizes, _, _ = lef_macros(lefs)
+    _, components = def_layout(path)
+    count, area = 0, 0.0
+    for name, master, _ in components:
+        if HOLD_BUFFER.match(name):
+            if master not in sizes:
+                raise Missing(f"no LEF size for {master}")
+            count += 1
+            area += sizes[master][0] * sizes[master][1]
+    return count, area
+
+
+def hold_area(args):
+    """Area of the hold buffers of each final layout against the release's goal."""
+    lines, ok = [], True
+    for level, path in (("rru_slice", args.slice_def), ("longan_rru", args.top_def)):
+        count, area = hold_buffer_area([args.tech_lef] + args.lef, path)
+        goal = HOLD_AREA_SHARE * HOLD_AREA_RELEASE_1_2_UM2[level]
+        ok = ok and area <= goal
+        lines.append(f"{level} {count} hold buffers, {area:.1f} um2, goal at most {goal:.1f} um2")
     return ok, ", ".join(lines)
 
 

@@ -224,6 +224,9 @@ check-targets-bad:
 	python3 scripts/doctor.py limit-slew constraints/longan_rru.sdc $(CHECK_DIR)/bad/longan_rru.sdc
 	python3 scripts/doctor.py scale-figure $(SIGNOFF_OUT)/rru_slice/report.json $(CHECK_DIR)/bad/slice_report.json \
 	  power_mw 1.5
+	python3 scripts/doctor.py scale-figure $(SIGNOFF_OUT)/rru_slice/report.json $(CHECK_DIR)/bad/slice_goal.json \
+	  power_mw 1.2
+	python3 scripts/doctor.py rename-buffers $(SLICE_FINAL_DEF) $(CHECK_DIR)/bad/slice_hold.def rebuffer
 	status=0; for run in \
 	  "utilization --slice-def $(CHECK_DIR)/bad/slice.def" \
 	  "channels --top-def $(CHECK_DIR)/bad/top.def" \
@@ -232,7 +235,9 @@ check-targets-bad:
 	  "power_workload --power-workload $(CHECK_DIR)/bad/workload.tsv" \
 	  "power_one_slice --power-one-slice $(CHECK_DIR)/bad/one_slice.tsv" \
 	  "power_levels --slice-report $(CHECK_DIR)/bad/slice_report.json" \
-	  "clock_slew --sdc $(CHECK_DIR)/bad/longan_rru.sdc"; do \
+	  "clock_slew --sdc $(CHECK_DIR)/bad/longan_rru.sdc" \
+	  "power_goals --slice-report $(CHECK_DIR)/bad/slice_goal.json" \
+	  "hold_area --slice-def $(CHECK_DIR)/bad/slice_hold.def"; do \
 	  set -- $$run; \
 	  if python3 scripts/check_targets.py $(target_inputs) --only $$run; then \
 	    echo "check-targets-bad: $$1 passed a faulty input"; status=1; fi; \

@@ -21,6 +21,7 @@ usage: doctor.py KIND IN OUT [ARGUMENT...]
   scale-power    power table: every macro of cell ARGUMENT draws ARGUMENT times more
   limit-slew     constraints: a clock-path slew limit is added
   scale-figure   sign-off report: figure ARGUMENT is ARGUMENT times larger
+  rename-buffers DEF: every instance named ARGUMENT and a number becomes a hold buffer
 """
 
 import json
@@ -137,11 +138,20 @@ def scale_figure(text, words):
     return json.dumps(report, indent=1) + "\n"
 
 
+def rename_buffers(text, words):
+    """Names every instance that starts with words[0] as a hold buffer."""
+    prefix = words[0]
+    renamed = re.sub(rf"(?m)^(\s*-\s+){re.escape(prefix)}(\d+)\b", r"\1hold9\2", text)
+    if renamed == text:
+        raise SystemExit(f"doctor: no instance starts with {prefix}")
+    return renamed
+
+
 def limit_slew(text, _):
     return text + "\nset_max_transition -clock_path 60 [all_clocks]\n"
 
 
-KINDS = {"swap-gate": swap_gate, "cut-clock": cut_clock, "remove-line": remove_line, "replace": replace,
+KINDS = {"rename-buffers": rename_buffers, "swap-gate": swap_gate, "cut-clock": cut_clock, "remove-line": remove_line, "replace": replace,
          "widen-rows": widen_rows,
          "move": move, "move-pin": move_pin, "remove-group": remove_group, "loop-flop": loop_flop, "all-slvt": all_slvt, "shift-clock": shift_clock, "scale-power": scale_power,
          "limit-slew": limit_slew, "scale-figure": scale_figure}
