@@ -377,8 +377,8 @@ def main(argv):
             fail(f"{report} has no power_mw")
         fixed = figures["power_mw"] - grand * 1e3
         print(f"{level}: power_mw {figures['power_mw']:.3f} mW = table {grand*1e3:.3f} mW + fixed {fixed:.3f} mW; "
-              f"the fixed part and the macros' own {totals['macro'][4]*1e3:.3f} mW move with no layout change, "
-              f"which leaves {(grand - totals['macro'][4])*1e3:.3f} mW")
+              f"the fixed part and the macros' own {totals['macro'][4]*1e3:.3f} mW do not change with this level's layout, "
+              f"which leaves {(grand - totals['macro'][4])*1e3:.3f} mW that can")
         print()
 
     # Hold buffers by path: a buffer's class is that of the endpoints it feeds.
