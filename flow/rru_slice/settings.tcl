@@ -120,12 +120,16 @@ set clock_wire_layer   M5
 
 set setup_margin       10.0
 
-# Hold repair on estimates aims 13 ps over zero. At 15 ps the spare groups
-# and the hold buffers took the slice to 57.06% of its core, over the target
-# of 56% within one point; the repair on extracted routes still holds 6 ps.
+# Hold repair on estimates aims 13 ps over zero, the largest fall from
+# estimated to extracted slack on the release 1.2 slice (13.3 ps at FF, and
+# over 3 ps at only 5% of the endpoints near the margin). An aim of 5 ps
+# left 694 hold cells to the repair on extracted routes, which took 9 ps of
+# setup slack.
 set hold_margin        13.0
 
-# Hold inside the slice reads 4 to 6 ps worse in flat timing than alone.
+# Flat timing at the top reads the slice's own paths as the slice alone
+# does, and the paths from ret_ready up to 9.7 ps worse, all of which keep
+# over 12 ps there.
 set routed_hold_margin 6.0
 
 # Power recovery after routing resizes cells on paths with more setup slack
