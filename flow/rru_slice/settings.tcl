@@ -121,10 +121,10 @@ set clock_wire_layer   M5
 set setup_margin       10.0
 
 # Hold repair on estimates aims 13 ps over zero, the largest fall from
-# estimated to extracted slack on the release 1.2 slice (13.3 ps at FF, and
-# over 3 ps at only 5% of the endpoints near the margin). An aim of 5 ps
-# left 694 hold cells to the repair on extracted routes, which took 9 ps of
-# setup slack.
+# estimated to extracted slack at a register of the release 1.2 slice (13.3
+# ps at FF; over 3 ps at only 5% of the endpoints near the margin). SRAM
+# inputs fell up to 18.1 ps and are mended on the extracted routes. An aim
+# of 5 ps left 694 hold cells to that repair, which took 9 ps of setup.
 set hold_margin        13.0
 
 # Flat timing at the top reads the slice's own paths as the slice alone
