@@ -27,7 +27,7 @@ puts "scan: chains of $lengths flops"
 # A chain's last flop can also feed logic from its QN, so each scan output
 # gets a buffer of its own at the pin, which repair leaves in place.
 set block [ord::get_db_block]
-set buffer_master [[ord::get_db] findMaster $port_buffer]
+set buffer_master [[ord::get_db] findMaster $scan_out_buffer]
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set bterm [$block findBTerm "$scan_out_port\[$chain\]"]
     set chain_net [$bterm getNet]

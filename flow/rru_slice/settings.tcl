@@ -98,6 +98,11 @@ set scan_band          2.70
 
 set place_density      0.60
 set port_buffer        BUFx2_ASAP7_75t_R
+
+# The scan outputs' buffers are kept from repair, and in mode func their
+# budget leaves 200 ps from the chain's last flop to a 10 fF load at SS,
+# which a BUFx2 took 65 ps of.
+set scan_out_buffer    BUFx4_ASAP7_75t_R
 set dont_use_cells     {DFFHQx4_* DFFLQx4_* *x1p*_ASAP7* *xp*_ASAP7*}
 
 # Points either side of the target that a placement before the clock tree and
