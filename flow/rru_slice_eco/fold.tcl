@@ -57,15 +57,23 @@ foreach fold $bank_folds {
         lappend added_cells $cell
     }
 
-    # Output level, one cell for each polarity that the loads take. The fold
-    # reads the registers' own outputs, so the parity of the inversions
-    # between them and the map decides which polarity the XOR gives. A
-    # Verilog netlist has one name space for cells and nets, so the two never
-    # share a name.
-    set outputs {}
+    # Output level, one cell for each polarity that the loads take and each
+    # group of at most fold_group_loads loads, taken in order of their place
+    # along x. The fold reads the registers' own outputs, so the parity of
+    # the inversions between them and the map decides which polarity the
+    # XOR gives. A Verilog netlist has one name space for cells and nets, so
+    # the two never share a name.
+    set by_polarity [dict create]
     foreach move $pin_moves {
         lassign $move load_cell load_pin polarity
-        if {![dict exists $outputs $polarity]} {
+        set x [lindex [[$block findInst $load_cell] getLocation] 0]
+        dict lappend by_polarity $polarity [list $x $load_cell $load_pin]
+    }
+    dict for {polarity loads} $by_polarity {
+        set loads [lsort -integer -index 0 $loads]
+        set groups [expr {([llength $loads] + $fold_group_loads - 1) / $fold_group_loads}]
+        set size [expr {([llength $loads] + $groups - 1) / $groups}]
+        for {set group 0} {$group < $groups} {incr group} {
             if {$polarity == $parity} {
                 set master $out_master
                 set name "$prefix.bank$bit"
@@ -73,18 +81,23 @@ foreach fold $bank_folds {
                 set master $inverted_master
                 set name "$prefix.bank${bit}_n"
             }
+            if {$group > 0} {
+                append name "_$group"
+            }
             set cell [odb::dbInst_create $block [find_master $master] ${name}_xor]
             set net [odb::dbNet_create $block $name]
             [$cell findITerm A] connect [lindex $levels 0]
             [$cell findITerm B] connect [lindex $levels 1]
             [$cell findITerm Y] connect $net
-            dict set outputs $polarity $net
             lappend added_cells $cell
+            foreach load [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]] {
+                lassign $load x load_cell load_pin
+                set iterm [[$block findInst $load_cell] findITerm $load_pin]
+                lappend touched_nets [$iterm getNet]
+                $iterm disconnect
+                $iterm connect $net
+            }
         }
-        set iterm [[$block findInst $load_cell] findITerm $load_pin]
-        lappend touched_nets [$iterm getNet]
-        $iterm disconnect
-        $iterm connect [dict get $outputs $polarity]
     }
 }
 

@@ -24,3 +24,7 @@ set eco_corners        {ss ff}
 # flow's margin. Just under zero, repair mends only what misses and pads no
 # path that the fold did not touch.
 set eco_hold_margin    -0.1
+
+# A fold output cell drives at most this many of the map's loads. One XOR
+# for a dozen loads spread over the slice took 120 ps at SS.
+set fold_group_loads   4
