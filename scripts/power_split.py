@@ -365,7 +365,7 @@ def main(argv):
     for kind in CLASSES:
         count, area, dynamic, leakage, total = totals[kind]
         rows_out.append([kind, count, f"{area:.1f}", f"{dynamic*1e3:.3f}", f"{leakage*1e3:.3f}",
-                         f"{total*1e3:.3f}", f"{100*total/grand:.1f}%"])
+                         f"{total*1e3:.3f}", f"{100*total/grand:.1f}%" if grand else "n/a"])
     leak = sum(entry[3] for entry in totals.values())
     rows_out.append(["table total", sum(e[0] for e in totals.values()), f"{sum(e[1] for e in totals.values()):.1f}",
                      f"{(grand-leak)*1e3:.3f}", f"{leak*1e3:.3f}", f"{grand*1e3:.3f}", "100%"])
