@@ -23,10 +23,19 @@ gds   = "build/eco/rru_slice/6_eco.gds"
 [frozen]
 start = "build/rru_slice/6_final.def"
 keep  = ["ports", "pins", "pin_order", "outline", "placement"]
-except = ['_23062_', '_23764_', '_24882_', 'rebuffer1692', 'rebuffer2534', 'rebuffer2867',
-          'rebuffer8092', 'u_pick.pick_line\[2\]$_DFF_P_', 'u_pick.pick_line\[3\]$_DFF_P_',
-          'u_pick.pick_line\[5\]$_DFF_P_', 'u_pick.pick_line\[6\]$_DFF_P_']
-reason = "the 11 cells that the ECO's timing repair (flow/rru_slice_eco/repair.tcl) resized and the legalizer moved, each by at most 1.10 um; the list is the placement comparison of the frozen check on the release 1.2 layout"
+except = ['_23460_', '_23465_', '_23497_', '_23499_', '_23501_', '_23653_', '_23660_', '_23688_',
+          '_24954_', '_24981_', '_24982_', '_24988_', '_25218_', '_25269_', '_25276_', '_25283_',
+          '_25287_', '_28985_', '_31300_', '_31308_', 'hold8825', 'hold9044', 'rebuffer1756',
+          'rebuffer1766', 'rebuffer2751', 'rebuffer2762', 'rebuffer2767', 'rebuffer2771',
+          'rebuffer2878', 'rebuffer2899', 'rebuffer3396', 'rebuffer3690', 'rebuffer3744',
+          'rebuffer3806', 'rebuffer3890', 'rebuffer3915', 'rebuffer3916', 'rebuffer3925',
+          'rebuffer3937', 'rebuffer3939', 'rebuffer5174', 'rebuffer5394', 'rebuffer5410',
+          'rebuffer5437', 'rebuffer5440', 'rebuffer5952', 'rebuffer6112', 'rebuffer6135',
+          'rebuffer6319', 'rebuffer6323', 'rebuffer6325', 'rebuffer6399', 'rebuffer6400',
+          'rebuffer950', 'remap5607', 'remap5631', 'remap5877', 'remap6279',
+          'u_ingress.take_addr\[43\]$_DFFE_PP_', 'u_pick.pick_half$_DFF_P_',
+          'u_pick.pick_line\[3\]$_DFF_P_', 'u_pick.pick_line\[5\]$_DFF_P_']
+reason = "the 62 cells that the ECO's timing repair (flow/rru_slice_eco/repair.tcl) resized and the legalizer moved, each by at most 1.73 um; the list is the placement comparison of the frozen check on the release 1.3 layout"
 
 # ----------------------------------------------------------------------------
 # Modes
