@@ -440,3 +440,75 @@ with spare cells); each scan output now has a buffer of its own. The block
 closed at 0.1 ps of setup at the flow with the spare groups, on the strip's
 paths to column 3; the repair on extracted routes now aims 10 ps over zero.
 Both are in the run record of the spare cell base.
+
+8 Reading of release 1.3
+========================
+
+Release 1.3 recovers power and area at their causes (Longan-RRU
+specification, sections 10.3 and 10.4). Its plan was read against the requirements and
+release 1.2 before the work, for ordinary operation, limits and mode
+changes, and budgets together. The table below lists the findings, each
+with its failing case, the fix and the test or run that covers it. Rows
+whose test is a whole sign-off run are covered once the release run has
+passed.
+
++------+------------------------------------+----------+--------------------------------+---------------------------------+
+| ID   | Failing case                       | Severity | Fix, or reason for none        | Test or run                     |
++======+====================================+==========+================================+=================================+
+| P1   | Recovery to a margin read on the   | serious  | The slice's recovery stage     | The bank map ECO stage on every |
+|      | frozen levels spends the slack     |          | leaves the fanout cones of the | attempt's slice (run record of  |
+|      | that the bank map ECO needs in the |          | line registers that the ECO    | power recovery, sections 4.3    |
+|      | write crossbar select, and the     |          | changes (ingress and pick) and | and 5); whole sign-off runs of  |
+|      | block ECO keeps the frozen block's |          | of ret_ready alone. The top    | rru_slice_eco and               |
+|      | layout, so its top cannot be       |          | has no recovery stage: its     | longan_rru_eco and their flat   |
+|      | repaired for the ECO slice's       |          | repair was taken back at       | timing in make signoff.         |
+|      | ret_ready.                         |          | margins of 15 and 10 ps. On    |                                 |
+|      |                                    |          | the gated RTL the fold missed  |                                 |
+|      |                                    |          | by 190 ps, and each fold       |                                 |
+|      |                                    |          | output now drives at most four |                                 |
+|      |                                    |          | loads.                         |                                 |
++------+------------------------------------+----------+--------------------------------+---------------------------------+
+| P2   | Reordering the chains hangs wire   | serious  | Chains keep their order by     | Power split of the scan shift   |
+|      | on functional QN nets, which       |          | place. Hold repair puts its    | class before and after (run     |
+|      | switch at workload activity and    |          | cells at the scan input (the   | record of power recovery,       |
+|      | slow every path out of those       |          | delay cells at the SI pin),    | sections 2 and 5); scan shift   |
+|      | flops.                             |          | and no chain was reordered.    | simulation; setup at SS in      |
+|      |                                    |          |                                | sign-off.                       |
++------+------------------------------------+----------+--------------------------------+---------------------------------+
+| P3   | Balancing each gate's flops to the | serious  | The clock tree builder and its | Setup at SS on every gate       |
+|      | ungated flops puts the gate's      |          | settings are unchanged, and no | enable in the sign-off runs of  |
+|      | clock pin earlier, and enables     |          | gate pin is moved earlier by   | both levels; power split of the |
+|      | that start at ungated registers    |          | hand. The ingress data enables | clock classes.                  |
+|      | then miss setup at the gate.       |          | start at the slice's in_valid  |                                 |
+|      |                                    |          | and alloc_valid pins, whose    |                                 |
+|      |                                    |          | setup the slice's sign-off     |                                 |
+|      |                                    |          | holds against their 350 ps     |                                 |
+|      |                                    |          | budget; the line state enables |                                 |
+|      |                                    |          | start at the slice's input     |                                 |
+|      |                                    |          | registers.                     |                                 |
++------+------------------------------------+----------+--------------------------------+---------------------------------+
+| P4   | 5% under a power limit asks about  | serious  | The split states the fixed     | Power split of both levels      |
+|      | 10% of what the layout controls,   |          | part (13.0 mW a slice, the     | before any change (section 1 of |
+|      | since power_mw adds the macros'    |          | slices' figures at the top)    | the run record) and the         |
+|      | budgets, and the planned changes   |          | and the changes aim at the     | power_goals target in the       |
+|      | acted only on the repair and hold  |          | free registers and the clock   | targets check.                  |
+|      | classes.                           |          | tree by RTL enables.           |                                 |
++------+------------------------------------+----------+--------------------------------+---------------------------------+
+| M1   | A hold buffer count can be met     | minor    | The goal is the hold buffers'  | hold_area in the targets check, |
+|      | with fewer, larger cells, and      |          | area, 70% of release 1.2's at  | which fails on a faulty copy    |
+|      | release 1.0's count hid short      |          | each level.                    | (check-targets-bad).            |
+|      | paths behind hold multiplexers.    |          |                                |                                 |
++------+------------------------------------+----------+--------------------------------+---------------------------------+
+| M2   | The fixed outline lets the slice   | minor    | Recovery resizes only, and the | utilization in the targets      |
+|      | lose about 380 um2 of cells before |          | utilization target stays 56%   | check.                          |
+|      | its utilization falls under 55%.   |          | within one point.              |                                 |
++------+------------------------------------+----------+--------------------------------+---------------------------------+
+| M3   | Recovery could resize clock gates, | minor    | The recovery stage keeps them, | The recovery stage's kept count |
+|      | tree cells, port buffers and spare |          | and the hold cells, as         | in its log; spare and           |
+|      | cells.                             |          | set_dont_touch.                | electrical checks in sign-off.  |
++------+------------------------------------+----------+--------------------------------+---------------------------------+
+| M4   | Recovery could break hold that was | minor    | The recovery stage repairs     | Hold at SS and FF in both modes |
+|      | met before it.                     |          | hold and setup on the          | in sign-off, and flat timing of |
+|      |                                    |          | extracted routes after it,     | the frozen and ECO levels.      |
+|      |                                    |          | with the delay cells.          |                                 |
++------+------------------------------------+----------+--------------------------------+---------------------------------+

@@ -888,6 +888,43 @@ cells                           21,601       21,943
 cell area                       10,225 um2   10,258 um2
 ==============================  ===========  ===========
 
+10.4 Hold repair and power recovery of release 1.3
+--------------------------------------------------
+
+Hold repair at both levels may use the delay cells ``HB1xp67`` to
+``HB4xp67`` (RVT), which the layout bars elsewhere with the other cells of
+the smallest pins. At FF an ``HB4xp67`` gives 2.4 times the delay of a
+``BUFx2`` in 1.4 times its area, and 1.8 times that of a ``BUFx4`` in the
+same area, so a hold path needs fewer cells and switching nodes. In release 1.2 the block's
+hold chains on ``flit_data`` drew 1.39 mW, and these chains also loaded the
+data paths that setup repair then drove harder.
+
+The slice repairs hold on placement estimates to 13 ps over zero, the
+largest fall from estimated to extracted slack at a register of release
+1.2, and on the extracted routes to 6 ps. Flat timing at the top reads the
+slice's own paths exactly as the slice alone does, and the paths from
+``ret_ready`` up to 9.7 ps worse, all of which keep over 12 ps there.
+
+After detailed routing, a stage of the slice resizes cells on paths with
+over 15 ps of setup slack, on the extracted routes, and then repairs setup
+and hold on those routes again. It leaves alone the clock gates and tree,
+the port buffers, the spare cells, the hold cells, and the fanout cones of
+the ingress and pick line registers and of ``ret_ready``, which the bank
+map ECO needs (section 16.1). The block has no such stage, since its repair
+gave back each change at setup margins of 15 and 10 ps.
+
+The bank map ECO drives each bank map's loads from one fold output cell for
+every four loads, taken in order along the slice's width, since one cell for
+a dozen loads spread over the slice took 120 ps at SS on the release 1.3
+slice.
+
+The scan outputs of the slice are driven by ``BUFx4_ASAP7_75t_R``. In mode
+func their budget leaves 200 ps from a chain's last flop to the 10 fF port
+load at SS, of which a ``BUFx2`` took 65 ps.
+
+The power of each level at the workload and its hold buffers, by class, are
+in the run record of power recovery, sections 1 and 5.
+
 11 Scan
 =======
 
@@ -1415,11 +1452,14 @@ allowance for ``ahb_hresp``.
 17 RTL freeze
 =============
 
-The RTL is frozen at commit fcc88f2, the last commit that changed rtl/. The
-whole sign-off run of the slice on that RTL passed. A later change to the RTL
-needs a reason from a report, a review or a failing test, and is recorded in
-runs/. Release 1.1 changes no RTL: its clock gates come from synthesis
-(section 10.2).
+The RTL is frozen at commit ca36110, the last commit that changed rtl/. It
+gives the slice's free-running registers their enables (section 10.3), for
+the savings that the power split of release 1.2 showed (run record of power
+recovery, section 1). The RTL of releases 1.0 to 1.2 was frozen at commit
+fcc88f2, on which the whole sign-off run of the slice passed. A later change
+to the RTL needs a reason from a report, a review or a failing test, and is
+recorded in runs/. Release 1.1 changed no RTL: its clock gates come from
+synthesis (section 10.2).
 
 The outline joins the limits at freeze. The table below gives the outlines
 of both releases, each at 56% slice utilization, against the die area goals
