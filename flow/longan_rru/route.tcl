@@ -66,7 +66,12 @@ unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 0
-repair_hold 10
+
+# Hold is not repaired on global-route estimates. They put the slices'
+# clock pins about 60 ps earlier than the extracted routes do, and the
+# repair padded the slices' return outputs with 5,915 cells for misses that
+# extraction does not see. The clock tree stage repairs hold on placement
+# estimates, and the rest is mended on the extracted routes below.
 
 # Repair that rebuilds logic can tie a new gate straight to an input port,
 # which then has no buffer of its own. Such a port gets one again.
