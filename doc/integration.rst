@@ -520,3 +520,29 @@ base and of the metal-only ECO.
   1.2, against 15 ps before, to keep the slice at 56.89% utilization (the
   target is 56% within one point). Its sign-off setup margin fell from
   +14.8 ps at 15 ps to +7.5 ps.
+
+12.8 Power recovery of release 1.3
+----------------------------------
+
+These hold for the work of release 1.3 so far (Longan-RRU specification,
+sections 10.3 and 10.4), from the development runs in the run record of
+power recovery. No release run has taken it yet.
+
+- The block has no power recovery stage. Its repair gave every change back
+  at setup margins of 15 and 10 ps, since the resized cells' new wires cost
+  more slack than the margin left.
+- The slice's recovery stage saves little (0.05 mW at the workload on the
+  slice of release 1.2's RTL). Over half of the slice's cells are in the
+  cones that it leaves alone for the bank map ECO.
+- The bank map ECO's stage closes at +1.6 ps of setup at SS on its own
+  timing, and needs an output cell for every four loads of each bank map
+  where release 1.2 needed one; it moves 62 frozen cells where release 1.2
+  moved 11.
+- The chains now begin and end at flops whose clocks arrive up to 51 ps
+  from the slice's mean, so the scan ports' paths in mode func closed only
+  on the extracted routes. Choosing chain ends by clock arrival is not done.
+- The block's hold repair no longer runs on global routes, so any real
+  miss that the clock tree stage's estimates do not see is left to the
+  repair on extracted routes, which reroutes what it changes.
+- Top mutant 9 of the draw on the release 1.3 RTL (section 12.5) has no
+  proof of being unobservable.

@@ -25,13 +25,24 @@ Release 1.2 is commit de3f060, made by run release_r9
 ([run record](runs/release_r9.rst)): all five sign-off configurations
 (`rru_slice`, `longan_rru`, their bank map ECOs and `longan_rru_metal_eco`)
 gave SIGNOFF PASS, and every project check passed but the targets check, on
-the tag RAM power row. Release 1.1 is the previous release. The commits after
-de3f060 change documents and run records, and an extended register port
-bench patch (a counter counting again after its clear), which no release run
-has taken yet.
+the tag RAM power row. It is the release that is signed off. Release 1.1 is
+the previous release.
+
+Release 1.3, a power and area recovery, is under way and has no release run
+yet. Landed so far: the power and hold buffer split of release 1.2 and the
+hold gap measurement (`make power-split`, `make hold-gap`), the release's
+power and hold area goals in the targets check, delay cells in hold repair at
+both levels, a power recovery stage on the routed slice, enables for the
+slice's free-running registers (RTL freeze moved to commit ca36110), bank
+fold outputs split over groups of four loads, and BUFx4 scan output buffers
+in the slice. Their figures, from development runs, are in the
+[run record of power recovery](runs/power_recovery.rst). The extended
+register port bench patch after de3f060 has not been taken by a release run
+either.
 
 | release | commit | run | state |
 |---|---|---|---|
+| 1.3 | none yet | development run dev_r10 | under way, see above |
 | 1.2 | de3f060 | release_r9 | current release, tag RAM power open |
 | 1.1 | d8bf716 | release_r8 ([run record](runs/release_r8.rst)) | previous release, still builds from its own commit |
 | 1.0 | c3f2c09 | release_r3 | first release, still builds from its own commit |
@@ -73,7 +84,9 @@ cycle from one slice (2.17 mW against 1.5 mW), the one row of
 signoff/pending, on which the targets check fails. Both copies of the tag
 table are written at every allocation, and those writes alone cost about
 1.35 mW per RAM, so three attempts missed the target (run record of tag RAM
-power). The design is not signed off on it. What each release closed is in
+power). The design is not signed off on it. The targets check also holds
+release 1.3's goals (each level's power 5% under its limit, and hold buffer
+area 30% under release 1.2's), which release 1.2 misses. What each release closed is in
 the [release history](runs/history.rst), and the known weaknesses and limits,
 with their reasons, are in the integration notes, section 12.
 
