@@ -1091,6 +1091,12 @@ The west edge carries 615 pins. At 0.192 um on each of M4 and M6 they take
 about 60 um, centred on the strip. Each north or south edge carries 1,328
 pins, a group of 332 along the return edge of each of its four slices.
 
+From release 1.3 every signal pin of both levels stands where release 1.2
+put it, in the same order. Release 1.2 placed them from the netlist, and
+with the gated RTL of release 1.3 that placement moved slice pins by up to
+95 um and 3,308 of the block's 3,434 pins. Each level now places its pins
+from a plan written from the release 1.2 layout (``scripts/pin_plan.py``).
+
 The slice routes signals on M1 to M6 and has its supply pins (VDD, VSS) on
 M6. The top routes signals on M1 to M7. M8 and M9 carry the power mesh over
 the whole block and join the slices' M6 supply pins. The block's supply pins
