@@ -290,3 +290,85 @@ coverage          98.4% / 97.9%           98.4% / 98.0%
 The hold buffers by path, against section 2: 1,688 on scan hops
 (99.3 um2), 394 on input ports (30.7 um2), 321 at the SRAM inputs
 (19.4 um2) and 52 elsewhere.
+
+The block was then laid out on that slice's views, and ``signoff run
+--record signoff/longan_rru.toml`` gave SIGNOFF PASS with 29 checks. The
+table below compares it with release 1.2. Its ``power_mw`` adds the eight
+slice figures of dev_r10.
+
+================  ======================  ======================
+Block             Release 1.2 (r9)        dev_r10
+================  ======================  ======================
+power_mw          228.283 mW              206.626 mW
+own table         31.708 mW               28.983 mW
+hold buffers      3733, 301.2 um2         1292, 106.8 um2
+hold power        1.389 mW                0.263 mW
+timing repair     4.330 mW                3.623 mW
+slew repair       12.751 mW               11.967 mW
+clock tree        2.434 mW                2.509 mW
+placed cells      34,771                  32,526
+setup / hold      +17.7 / +5.7 ps         +14.5 / +3.8 ps
+IR drop           1.30%                   1.15%
+mutants           90% / 95%               86.7% / 95%
+================  ======================  ======================
+
+Of the block's hold buffers, 1,133 (95.7 um2) sit on input ports and 86 on
+scan hops. The targets check passed every row but the tag RAM power of
+signoff/pending, with ``power_goals`` at 22.21 and 206.63 mW and
+``hold_area`` at 152.6 and 106.8 um2. Flat timing failed at FF: hold in
+mode func read -3.2 ps and in mode shift -1.6 ps, at ``u_slice7/scan_in[3]``
+(``u_slice3`` -1.5 ps), while the block alone read +3.8 ps. Those are the
+paths from the block's scan inputs into the slices' first chain flops,
+which the flat timing of release 1.2 read at +10.4 ps with the block's hold
+repair on global routes. The port tables check failed too: the slices'
+pins had moved (section 6).
+
+6 Pins of release 1.2 (pins_r1)
+===============================
+
+Both levels placed their signal pins from the netlist. With the gated RTL
+the slice's pins moved by up to 95 um and changed order, and 3,308 of the
+block's 3,434 pins moved with them, which the port tables check of dev_r10
+caught. Release 1.3 keeps the pins and their order, so each level now places
+its pins from a plan that scripts/pin_plan.py wrote from the layouts of
+run release_r9. Laid out again in a folder of its own, the slice's 954
+signal pins came out exactly as in release 1.2, and the block's 3,434 too,
+but for 341 west and east pins whose shapes are 1 nm wider at the die
+edge (70 nm where release 1.2 had 69 nm).
+
+The table below gives these layouts, read with ``signoff run --only``
+(slack, electrical and power) and flat timing at FF in both modes. No
+whole sign-off run has read them yet.
+
+================================  ======================  ======================
+Figure                            Slice                   Block
+================================  ======================  ======================
+power at the workload             21.937 mW               own table 27.751 mW
+setup / hold, func, SS / FF       +1.3 / +1.5 ps          +9.7 / +6.1 ps
+hold buffers                      2018, 143.9 um2         1115, 90.7 um2
+placed cells                      28,216                  31,415
+cell area                         4677.2 um2              4598.8 um2
+flat setup / hold, func FF                                +206.8 / +3.0 ps
+flat setup / hold, shift FF                               +622.9 / +3.2 ps
+================================  ======================  ======================
+
+With the slices at 21.937 mW the block's ``power_mw`` would be about
+203.2 mW. The slice's worst setup and hold paths are both the scan inputs'
+(``scan_in[2]`` to ``u_ingress.sector_data[367]``, and ``scan_in[0]`` to
+``spare_0_sdfh0``), squeezed between the 800 ps input budget of mode func
+and the hold repair at the first flop; the repair on extracted routes
+reached +0.7 ps of its 6 ps aim there. Flat timing's tightest hold into a
+slice was +9.7 ps at ``u_slice3/scan_in[3]``, and its tightest overall the
+block's own ``flit_data`` inputs at +3.0 ps.
+
+7 What stays open
+=================
+
+- A whole ``make signoff`` of the pin plan base, with the bank map and
+  metal-only ECOs on it, and then the release run. dev_r10 took the bank map
+  ECO through ``rru_slice_eco`` (SIGNOFF PASS, 29 checks) and
+  ``longan_rru_eco`` (SIGNOFF PASS, 30 checks) on the layouts of section 5,
+  whose pins had moved; the metal-only ECO was not run on either base.
+- The slice's scan input paths close with under 2 ps in both setup and
+  hold. The chain heads are chosen by place, not by clock arrival.
+- The slice's recovery stage saves 0.05 mW; the block has none.

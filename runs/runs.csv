@@ -56,3 +56,9 @@ spares_r2,both,6277451,signoff,0.0148,0,0.0050,0,0,4815,slice 28 checks pass but
 spares_r3,both,c057243,signoff,0.0075,0,0.0050,0,0,4779,slice hold margin 13 ps: utilization 56.89%; slice passes but record (power moved); block flow +13.46 / +8.82 ps
 metal_r1,longan_rru,c057243+,signoff --only,0.0164,0,0.0056,0,0,5212,metal ECO: 31 spares 51 nets; frozen structure equiv rtl electrical slack pass; equivalence reset scan checks pass
 release_r9,both,de3f060,make signoff,0.0075,0,0.0050,0,0,4779,release 1.2: all five configurations SIGNOFF PASS; every project check passes but targets (tag RAM power); metal ECO flat func SS +5.8 ps; make handoff 55 views
+recovery_h1,both,86702a2,signoff --only,0.0077,0,0.0077,0,0,4659,delay cells in hold repair: slice hold 159.5 um2 and 24.31 mW; block hold 153.5 um2 and own 28.80 mW
+recovery_m1,rru_slice,86702a2+,detailed route,0.0049,0,0.0055,0,0,4650,slice hold margin 5 ps on estimates: routed repair added 694 hold cells and took 9 ps of setup; margin stays 13
+recovery_r1,rru_slice,751a1b7,signoff --only,0.0100,0,0.0090,0,0,4657,recovery stage on routed slice: 1682 cells resized and 0.047 mW saved; bank map ECO stage +9.1 ps
+recovery_t1,longan_rru,4a6563d,flow,0.0123,0,0.0053,0,0,4827,no hold repair on global routes: 1292 hold cells (106.8 um2) in place of 7203 on the gated slice
+dev_r10,both,4a6563d,signoff --record,0.0099,0,0.0055,0,0,4692,gated slice and block SIGNOFF PASS 28 and 29; ECOs PASS 29 and 30; flat FF hold -3.2 ps at slice scan_in; pins moved
+pins_r1,both,9ecb1b4,signoff --only,0.0013,0,0.0015,0,0,4677,pins from release 1.2 plan: slice 21.94 mW; block own 27.75 mW; flat FF hold +3.0 ps

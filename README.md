@@ -32,11 +32,14 @@ Release 1.3, a power and area recovery, is under way and has no release run
 yet. Landed so far: the power and hold buffer split of release 1.2 and the
 hold gap measurement (`make power-split`, `make hold-gap`), the release's
 power and hold area goals in the targets check, delay cells in hold repair at
-both levels, a power recovery stage on the routed slice, enables for the
-slice's free-running registers (RTL freeze moved to commit ca36110), bank
-fold outputs split over groups of four loads, and BUFx4 scan output buffers
-in the slice. Their figures, from development runs, are in the
-[run record of power recovery](runs/power_recovery.rst). The extended
+both levels, no hold repair on the block's global routes, a power recovery
+stage on the routed slice, enables for the slice's free-running registers
+(RTL freeze moved to commit ca36110), bank fold outputs split over groups of
+four loads, BUFx4 scan output buffers in the slice, and both levels' pins
+placed from a plan of release 1.2's pins. In development runs the slice drew
+21.94 mW and the block's own cells 27.75 mW (block about 203 mW), with
+143.9 and 90.7 um2 of hold buffers; the figures and what stays open are in
+the [run record of power recovery](runs/power_recovery.rst). The extended
 register port bench patch after de3f060 has not been taken by a release run
 either.
 
