@@ -89,7 +89,7 @@ SLICE_LINES  ?= 128
 SLICE_FLOW   := flow/rru_slice
 SLICE_LOGS   := $(SLICE_DIR)/logs
 COMMON_TCL   := $(wildcard flow/common/*.tcl) $(wildcard $(FLOW_HOOKS)/*.tcl)
-SLICE_COMMON := $(COMMON_TCL) $(SLICE_FLOW)/settings.tcl
+SLICE_COMMON := $(COMMON_TCL) $(SLICE_FLOW)/settings.tcl $(SLICE_FLOW)/pin_plan.tcl
 
 # Stage scripts find their folder and constraints in the environment.
 $(SLICE_DIR)/%: export BUILD_DIR = $(SLICE_DIR)

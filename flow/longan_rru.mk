@@ -14,7 +14,7 @@ SLICE_VIEW_DIR ?= build/rru_slice/views
 
 TOP_SLICE_LEF   := $(TOP_DIR)/slice/rru_slice.lef
 
-TOP_COMMON      = $(TOP_FLOW)/libraries.tcl $(TOP_FLOW)/constraints.tcl flow/common/scan.tcl flow/common/hold.tcl \
+TOP_COMMON      = $(TOP_FLOW)/libraries.tcl $(TOP_FLOW)/constraints.tcl flow/common/scan.tcl flow/common/hold.tcl $(TOP_FLOW)/pin_plan.tcl \
                   flow/common/clock_gates.tcl flow/common/spares.tcl \
                   flow/common/hooks.tcl $(wildcard $(FLOW_HOOKS)/*.tcl)
 TOP_SLICE_VIEWS = $(TOP_SLICE_LEF) $(SLICE_VIEW_DIR)/rru_slice_ss.lib $(SLICE_VIEW_DIR)/rru_slice_ff.lib

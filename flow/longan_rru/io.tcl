@@ -82,8 +82,15 @@ set_io_pin_constraint -pin_names $east_pins -region right:$strip_edge
 # West and east pins
 # ============================================================================
 
-# Their order along each edge follows a trial placement of the strip.
-place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -corner_avoidance 0 -min_distance 2 -min_distance_in_tracks
+# Their order along each edge followed a trial placement of the strip in
+# release 1.2, and stays so, since the slices' netlists move that placement.
+# The plan is written by scripts/pin_plan.py from the release 1.2 layout.
+source flow/longan_rru/pin_plan.tcl
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND} && [$bterm getFirstPinPlacementStatus] eq "NONE"} {
+    error "io.tcl: the pin plan leaves [$bterm getName] unplaced"
+  }
+}
 
 # ============================================================================
 # Result

@@ -33,8 +33,15 @@ foreach name $all_names {
     }
 }
 
-set_io_pin_constraint -pin_names $strip_names -region bottom:*
-set_io_pin_constraint -pin_names $return_names -region top:*
-place_pins -hor_layers M4 -ver_layers $pin_layer -corner_avoidance 2 -min_distance 2 -min_distance_in_tracks
+# Pins of release 1.2
+# A placement from the netlist would move the pins with every change of the
+# logic, and the block's views, return pins and ECOs rest on them. The plan
+# is written by scripts/pin_plan.py from the release 1.2 layout.
+source flow/rru_slice/pin_plan.tcl
+foreach name $all_names {
+    if {[[[ord::get_db_block] findBTerm $name] getFirstPinPlacementStatus] eq "NONE"} {
+        error "pins.tcl: the pin plan leaves $name unplaced"
+    }
+}
 
 save_stage 2_5_pins
