@@ -450,13 +450,17 @@ Configuration       Survivors         Shown unobservable by
                                       are the faults of 98 and 103 above), no
                                       proof for 7
 ``longan_rru``      2, 9, 24, 25; 92  ``make proof-stream-table`` (2, 24, 25,
-                                      92), no proof for 9
+                                      92), ``make proof-take-address`` (9)
 ==================  ================  ==========================================
 
 Top mutant 9 holds bit 28 of ``u_ingress.take_addr`` at 0 in a cycle without
 an allocation, in place of its held value. The address is read only in the
 cycle after it loads, while ``take_valid`` is set, so the mutant changes no
-output, but the sign-off command's own proof does not finish on it.
+output, but the sign-off command's own proof does not finish on it. ``make
+proof-take-address`` now proves it unobservable. Its induction shows that
+every output of the slice stays the same when the slice's units read a free
+address in each cycle without ``take_valid``, and the same proof fails when
+they read it in every cycle.
 
 Slice mutant 7 holds the read enable pin of tag copy B high while its read
 clock gate keeps the real enable. It changes no read, and it is not caught

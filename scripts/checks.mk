@@ -468,6 +468,31 @@ proof-line-state:
 	else echo "proof-line-state: the proof failed on the enables without the free term, as it must"; fi
 
 # ============================================================================
+# Allocation address unread while take_valid is low
+# ============================================================================
+
+.PHONY: proof-take-address
+
+TAKE_PROOF_DIR ?= $(CHECK_DIR)/take_address
+
+# The slice must give the same outputs when its units read a free address in
+# every cycle without take_valid, and a copy whose units read it in every
+# cycle must fail the same proof on its unproven pairs.
+proof-take-address:
+	rm -rf $(TAKE_PROOF_DIR) && mkdir -p $(TAKE_PROOF_DIR)
+	python3 proofs/free_take_address.py . $(abspath $(TAKE_PROOF_DIR))
+	for copy in free always; do \
+	  sed -e 's|@ROOT@|$(CURDIR)|g' -e 's|@WORK@|$(abspath $(TAKE_PROOF_DIR))|g' -e "s|@FREE@|rru_slice_$$copy|g" \
+	    proofs/take_address.ys > $(TAKE_PROOF_DIR)/$$copy.ys || exit 1; \
+	done
+	cd $(TAKE_PROOF_DIR) && yosys -q -l free.log free.ys > /dev/null && grep -h "Equivalence successfully proven" free.log
+	cd $(TAKE_PROOF_DIR) && if yosys -q -l always.log always.ys > /dev/null 2>&1; then \
+	  echo "proof-take-address: the proof passed the copy that reads the free address in every cycle"; exit 1; \
+	elif grep -q "unproven \$$equiv cells in 'equiv_status -assert'" always.log; then \
+	  echo "proof-take-address: the proof failed on the copy that reads the free address in every cycle, as it must"; \
+	else tail -n 3 always.log; exit 1; fi
+
+# ============================================================================
 # Metal-only ECO of the register port
 # ============================================================================
 
