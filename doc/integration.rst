@@ -460,7 +460,10 @@ output, but the sign-off command's own proof does not finish on it. ``make
 proof-take-address`` now proves it unobservable. Its induction shows that
 every output of the slice stays the same when the slice's units read a free
 address in each cycle without ``take_valid``, and the same proof fails when
-they read it in every cycle.
+they read it in every cycle. It narrows the sector data to two bits, one in
+each half, since no control logic reads the data and the address never
+reaches the data path; at the full 256 bits the induction had not finished
+after 11 minutes.
 
 Slice mutant 7 holds the read enable pin of tag copy B high while its read
 clock gate keeps the real enable. It changes no read, and it is not caught
@@ -548,5 +551,5 @@ power recovery. No release run has taken it yet.
 - The block's hold repair no longer runs on global routes, so any real
   miss that the clock tree stage's estimates do not see is left to the
   repair on extracted routes, which reroutes what it changes.
-- Top mutant 9 of the draw on the release 1.3 RTL (section 12.5) has no
-  proof of being unobservable.
+- Top mutant 9 of the draw on the release 1.3 RTL (section 12.5) is proven
+  unobservable only with the sector data narrowed to two bits.
