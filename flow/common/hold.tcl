@@ -3,8 +3,8 @@
 # ============================================================================
 
 # Hold repair may take the delay cells, which both levels bar elsewhere for
-# their small pins. An HB4xp67 gives the delay of about three BUFx2 in less
-# area, so a hold path needs fewer and smaller cells.
+# their small pins. At FF an HB4xp67 gives 2.4 times the delay of a BUFx2 in
+# 1.4 times its area, so a hold path needs fewer cells.
 set ::hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 proc allow_hold_cells {allow} {
