@@ -28,20 +28,12 @@ gave SIGNOFF PASS, and every project check passed but the targets check, on
 the tag RAM power row. It is the release that is signed off. Release 1.1 is
 the previous release.
 
-Release 1.3, a power and area recovery, is under way and has no release run
-yet. Landed so far: the power and hold buffer split of release 1.2 and the
-hold gap measurement (`make power-split`, `make hold-gap`), the release's
-power and hold area goals in the targets check, delay cells in hold repair at
-both levels, no hold repair on the block's global routes, a power recovery
-stage on the routed slice, enables for the slice's free-running registers
-(RTL freeze moved to commit ca36110), bank fold outputs split over groups of
-four loads, BUFx4 scan output buffers in the slice, and both levels' pins
-placed from a plan of release 1.2's pins. In development runs the slice drew
-21.94 mW and the block's own cells 27.75 mW (block about 203 mW), with
-143.9 and 90.7 um2 of hold buffers; the figures and what stays open are in
-the [run record of power recovery](runs/power_recovery.rst). The extended
-register port bench patch after de3f060 has not been taken by a release run
-either.
+Release 1.3, a power and area recovery, has no release run yet. Its
+changes have landed (power split, hold repair with delay cells, slice power
+recovery, register enables with the RTL freeze at ca36110, pins kept from
+1.2); in development runs the slice drew 21.94 mW and the block about
+203 mW. The [run record of power recovery](runs/power_recovery.rst) gives
+the figures and what stays open.
 
 | release | commit | run | state |
 |---|---|---|---|
