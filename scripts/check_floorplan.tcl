@@ -337,7 +337,7 @@ proc net_sinks {net pin} {
             set inst [$iterm getInst]
             if {[[$iterm getMTerm] getName] eq $pin} {
                 lappend sinks $inst
-            } elseif {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+            } elseif {[regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} {
                 foreach output [$inst getITerms] {
                     if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
                         lappend pending [$output getNet]
