@@ -365,10 +365,14 @@ block's own ``flit_data`` inputs at +3.0 ps.
 =================
 
 - A whole ``make signoff`` of the pin plan base, with the bank map and
-  metal-only ECOs on it, and then the release run. dev_r10 took the bank map
-  ECO through ``rru_slice_eco`` (SIGNOFF PASS, 29 checks) and
-  ``longan_rru_eco`` (SIGNOFF PASS, 30 checks) on the layouts of section 5,
-  whose pins had moved; the metal-only ECO was not run on either base.
+  metal-only ECOs on it, and then the release run. On the layouts of section
+  5, whose pins had moved, dev_r10 gave SIGNOFF PASS for ``rru_slice_eco``
+  (29 checks), ``longan_rru_eco`` (30 checks, its DEF equal to the frozen
+  block's) and ``longan_rru_metal_eco`` (30 checks; 31 spare cells used, 51
+  nets rewired), and the bank map ECO's proof gave EQUIVALENT. Its ECO flat
+  timing failed at FF hold as the frozen one did (-3.1 ps in mode func,
+  -1.5 ps in shift; func SS setup +11.2 ps). The metal ECO's own checks
+  after its sign-off run were not run.
 - The slice's scan input paths close with under 2 ps in both setup and
   hold. The chain heads are chosen by place, not by clock arrival.
 - The slice's recovery stage saves 0.05 mW; the block has none.
