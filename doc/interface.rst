@@ -87,7 +87,7 @@ Port                  Dir  Width        Meaning
 ``in_half``           in   2            half of slot *k*'s sector
 ``in_status``         in   2 x 2        status of slot *k*'s sector
 ``in_data``           in   2 x 256      data of slot *k*'s sector
-``in_credit``         out  2            sectors that left the queue at the last edge, 0 to 2
+``in_credit``         out  2            queue entries freed at the last edge, in arrival order, 0 to 2
 ``alloc_valid``       in   1            an allocation for this slice
 ``alloc_line``        in   7            line to allocate
 ``alloc_stream``      in   2            stream of the line
@@ -117,8 +117,9 @@ Port                  Dir  Width        Meaning
 
 The strip keeps these rules at the slice's ports:
 
-- ``in_valid`` and ``alloc_valid`` are low until the second clock edge after
-  ``core_rst_n`` is seen high.
+- ``in_valid`` and ``alloc_valid`` may first be high in the cycle after the
+  one in which ``core_rst_n`` rises, and the slice takes them from the second
+  clock edge after it rises.
 - ``in_valid[k]`` is high only against a slice credit, so the sector queue
   never holds more than eight sectors.
 - Slot 0 is older than slot 1 in the same cycle.
@@ -232,8 +233,8 @@ Field           Value
 ``ret_error``   1 when the half arrived with status 1, 2 or 3
 ==============  =============================================================
 
-The order of the halves follows ``cfg_crit_first`` at the pick of the first
-beat. The table below gives both beats of a line for each critical chunk.
+The order of the halves follows ``cfg_crit_first`` as sampled at the edge
+before the pick of the first beat. The table below gives both beats of a line for each critical chunk.
 
 ======  ===========  ==================  =====================  ==================
 CRIT    alloc_crit   First beat          ``ret_data`` [127:0]   Second beat
@@ -293,12 +294,16 @@ Offset  Name             Access        Reset    Content
 
 CTRL is reset by the fabric reset only. CRIT_FIRST reaches the slices through
 a two-flop synchronizer and the column registers, within 8 core cycles of the
-end of the write's data phase.
+end of the write's data phase. A first beat picked eight or more core cycles
+after the ``fab_clk`` edge that ends the write's data phase follows the new
+value.
 
 STATUS.CORE_READY is the core domain's reset state seen through a two-flop
 synchronizer on ``fab_clk``. It falls within three ``fab_clk`` edges after
 ``core_rst_n`` falls, and rises within three ``fab_clk`` edges after the core
-reset ends. It is 0 while the fabric domain is in reset.
+reset ends. It is 0 while the fabric domain is in reset, and rises two
+``fab_clk`` edges after the fabric reset ends, while the core domain is out
+of reset.
 
 7.3 Counters
 ------------
@@ -548,6 +553,8 @@ core reset                                  0, never a mix of the two. The trans
                                             the cycle after CORE_READY falls
 counter read that meets a fabric reset      abandoned with the rest of the fabric domain. The next
                                             counter access after the reset completes normally
+counter clear that meets a fabric reset     either acts or not. The next counter access after the
+                                            reset completes normally
 event in the cycle of a clear               either counted after the clear or lost with the counts
                                             before it
 event that would pass 0xFFFFFFFF            counter stays at 0xFFFFFFFF

@@ -421,7 +421,7 @@ is chosen as below.
 The second beat is chosen from the sent bits, not from the control bit, so a
 change of CRIT_FIRST between the two beats of a line, or a fabric reset that
 restores it, can neither repeat nor skip a half. The first beat of each line
-follows the value of ``cfg_crit_first`` at its pick.
+follows ``cfg_crit_first`` as sampled at the edge before its pick.
 
 Picking the second beat frees the line, since both of its halves are then
 sent. The stream's sent bits clear and the next entry moves into the head
