@@ -75,7 +75,7 @@ set_load 10 [all_outputs]
 # Port groups
 # ============================================================================
 
-set strip_inputs   [get_ports {core_rst_n in_valid[*] in_line[*] in_half[*] in_status[*] in_data[*]
+set strip_inputs   [get_ports {core_rst_n in_valid[*] in_line[*] in_half[*] in_status[*] in_data[*] in_stale[*]
                                alloc_valid alloc_line[*] alloc_stream[*] alloc_crit[*] alloc_addr[*]
                                cfg_crit_first}]
 set strip_outputs  [get_ports {in_credit[*] err_unalloc[*] err_duplicate[*] err_busy[*]

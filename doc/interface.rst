@@ -87,6 +87,7 @@ Port                  Dir  Width        Meaning
 ``in_half``           in   2            half of slot *k*'s sector
 ``in_status``         in   2 x 2        status of slot *k*'s sector
 ``in_data``           in   2 x 256      data of slot *k*'s sector
+``in_stale``          in   2            slot *k*'s sector belongs to an earlier use of its line
 ``in_credit``         out  2            queue entries freed at the last edge, in arrival order, 0 to 2
 ``alloc_valid``       in   1            an allocation for this slice
 ``alloc_line``        in   7            line to allocate
@@ -123,6 +124,11 @@ The strip keeps these rules at the slice's ports:
 - ``in_valid[k]`` is high only against a slice credit, so the sector queue
   never holds more than eight sectors.
 - Slot 0 is older than slot 1 in the same cycle.
+- ``in_stale[k]`` is high when the beat with ``ret_last`` of slot *k*'s line
+  was taken in a cycle from the one in which the sector's flit was on the
+  link port up to two cycles before the sector is on ``in_``. The slice
+  itself marks a sector whose line's last beat is taken in the cycle before
+  the sector is on ``in_``, or later, until the sector is checked.
 - ``in_credit`` and every ``err_`` count are registered, and are 0 in reset.
 
 4 Link port
@@ -429,9 +435,10 @@ allocated                                   entry and the stream's sequence coun
 allocation of a busy tag, before the flit   CNT_BUSY, as above
 with the line's last missing half is on
 the link
-allocation from 4 cycles before             taken as a new line
-``ret_valid`` first shows the line's
-last beat
+allocation from 4 cycles before             taken as a new line. A sector of the earlier use that is
+``ret_valid`` first shows the line's        checked before that use's last beat is taken is taken
+last beat                                   into the new line or counted as a duplicate, and one that
+                                            is checked later is dropped (below)
 allocation between those two windows        either
 allocation after the last beat is taken     taken as a new line
 (the request side's rule)
@@ -439,9 +446,13 @@ two allocations of one free tag in          first taken, second counted in CNT_B
 consecutive cycles
 allocation of line ``LINES`` or above       ignored, counted in CNT_BUSY
 (``LINES`` below 128)
+sector sent while a use of its tag is       dropped at S3 once that use's beat with ``ret_last`` has
+allocated, up to and including the cycle    been taken, counted in CNT_UNALLOC, also when the line is
+in which that use's beat with ``ret_last``  allocated again by then and also for a copy of a half that
+is taken                                    arrived already. It never enters a later use
 sector of an earlier use of a tag that is   taken as a half of the new line, or counted as a duplicate
-allocated again                             if that half has arrived. The block cannot tell the uses
-                                            apart, and the link must not send it.
+allocated again, sent after the new         if that half has arrived. The block cannot tell the uses
+allocation                                  apart, and the link must not send it.
 sector for a freed line, not allocated      dropped, counted in CNT_UNALLOC
 again
 ==========================================  ==========================================================
@@ -458,7 +469,8 @@ both halves in one flit                     both taken, the line is complete
 two equal halves in one flit                slot 0 taken, slot 1 dropped and counted in
                                             CNT_DUPLICATE
 half that arrived already, in a later       dropped, counted in CNT_DUPLICATE, stored data and
-flit                                        poison unchanged
+flit, checked while the line is allocated   poison unchanged. Section 9.1 gives a copy that is
+                                            checked after the line's last beat is taken
 half that arrived already and was sent,     dropped, counted in CNT_DUPLICATE (the line is still
 second half not yet sent                    allocated)
 duplicate with a different status           dropped, counted in CNT_DUPLICATE only. ``ret_error``

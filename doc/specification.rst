@@ -285,6 +285,22 @@ sectors can meet the same fault in one cycle. The top adds them, and its own
 CNT_TYPE and CNT_NOCREDIT events, into seven 32-bit saturating counters in
 the core domain. The Longan-RRU interface, section 7, lists the counters.
 
+4.6 Sectors of an earlier use
+-----------------------------
+
+A sector belongs to the use of its line that is allocated when its flit is on
+the port, and that use ends in the cycle in which its beat with ``ret_last``
+is taken. A sector can wait in T1 and the buffer behind flits that wait for
+another slice's credits, and the line can end its use and be allocated again
+in that time. Each column register takes its two slices' last beats as they
+are taken (valid and line), one edge later. T1 and every buffer entry compare
+their sectors with all eight in every cycle and mark a sector whose line's
+last beat was taken, from the cycle in which its flit was on the port. The
+mark follows the sector into the issue register, the column register adds a
+take seen in T3, and the slice receives the mark on ``in_stale``. From the
+cycle before a sector is on the slice's port the slice marks it itself
+(section 5.3).
+
 5 Slice pipeline
 ================
 
@@ -378,9 +394,16 @@ stream and the sequence counter are then unchanged. With ``LINES`` below 128,
 an allocation of a line number at or above ``LINES`` is handled the same way,
 and a sector for such a line is unallocated.
 
+A sector waiting in the slice is marked as one of an earlier use in the same
+way as in the strip (section 4.6). S1 compares its line with the last beats
+taken in the last two cycles, and each queue entry, and each sector at S3,
+with the last beat taken in the last cycle. A marked sector finds its line
+not allocated at S3, whether or not the line is allocated again by then.
+
 At S3 a sector is checked in this order, and counted at most once:
 
-#. The line is not allocated: dropped, counted in CNT_UNALLOC.
+#. The line is not allocated, or the sector is marked: dropped, counted in
+   CNT_UNALLOC.
 #. The half has arrived already: dropped, counted in CNT_DUPLICATE. The stored
    data and poison bit are unchanged.
 #. Otherwise the sector is written, its arrival bit set, and its poison bit
@@ -1312,7 +1335,9 @@ other, which flat timing reports (10.6 ps at SS and 6.4 ps at FF in release
 more between the columns). The offsets that remain decide which ports
 lose hold slack in flat timing, and the layout repairs those ports for hold
 with 0.9 times the larger offset more than the budget asks (at least 1 ps),
-and the other side with 1 ps. A fixed allowance for both sides was tried
+and the other side with 1 ps. This covers every ``core_clk`` port but the
+clock, the core scan chains' ``scan_in`` and ``scan_out`` and ``scan_en``
+included. A fixed allowance for both sides was tried
 first: its 1,900 further hold buffers on the flit inputs raised the static
 drop at the west end of the strip over the block's share. The sign-off
 constraints are unchanged.

@@ -38,6 +38,10 @@ foreach name $all_names {
 # logic, and the block's views, return pins and ECOs rest on them. The plan
 # is written by scripts/pin_plan.py from the release 1.2 layout.
 source flow/rru_slice/pin_plan.tcl
+
+# Pins added since release 1.2, on free tracks beside in_valid
+place_pin -pin_name {in_stale[0]} -layer M5 -location {83.3760 0.0420} -pin_size {0.0240 0.0840}
+place_pin -pin_name {in_stale[1]} -layer M5 -location {83.2800 0.0420} -pin_size {0.0240 0.0840}
 foreach name $all_names {
     if {[[[ord::get_db_block] findBTerm $name] getFirstPinPlacementStatus] eq "NONE"} {
         error "pins.tcl: the pin plan leaves $name unplaced"

@@ -13,6 +13,7 @@ module line_state #(
   input  logic [1:0][6:0]       sector_line,
   input  logic [1:0]            sector_half,
   input  logic [1:0][1:0]       sector_status,
+  input  logic [1:0]            sector_stale,
   output logic [1:0]            sector_new,
 
   // Allocation
@@ -56,14 +57,16 @@ module line_state #(
 
   // Arrival check with forwarding
   // Both leaving sectors read the same flops, so the younger one is also
-  // compared with the older one. Equal halves make it a duplicate.
+  // compared with the older one. Equal halves make it a duplicate. A sector
+  // of an earlier use finds its line freed, whether or not it is allocated
+  // again.
   logic [1:0] present;
   logic [1:0] seen;
   logic       same_half;
   logic [1:0] accept;
 
-  assign present[0] = allocated[sector_line[0]];
-  assign present[1] = allocated[sector_line[1]];
+  assign present[0] = allocated[sector_line[0]] & ~sector_stale[0];
+  assign present[1] = allocated[sector_line[1]] & ~sector_stale[1];
   assign seen[0]    = arrived[sector_line[0]][sector_half[0]];
   assign seen[1]    = arrived[sector_line[1]][sector_half[1]];
   assign same_half  = (sector_line[0] == sector_line[1]) && (sector_half[0] == sector_half[1]);

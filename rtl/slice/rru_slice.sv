@@ -14,6 +14,7 @@ module rru_slice #(
   input  logic [1:0]            in_half,
   input  logic [1:0][1:0]       in_status,
   input  logic [1:0][255:0]     in_data,
+  input  logic [1:0]            in_stale,
   output logic [1:0]            in_credit,
 
   // Tag allocation
@@ -71,6 +72,7 @@ module rru_slice #(
   logic [1:0]        sector_half;
   logic [1:0][1:0]   sector_status;
   logic [1:0][255:0] sector_data;
+  logic [1:0]        sector_stale;
   logic              take_valid;
   logic [6:0]        take_line;
   logic [1:0]        take_stream;
@@ -86,6 +88,7 @@ module rru_slice #(
     .in_half        (in_half),
     .in_status      (in_status),
     .in_data        (in_data),
+    .in_stale       (in_stale),
     .alloc_valid    (alloc_valid),
     .alloc_line     (alloc_line),
     .alloc_stream   (alloc_stream),
@@ -97,6 +100,7 @@ module rru_slice #(
     .sector_half    (sector_half),
     .sector_status  (sector_status),
     .sector_data    (sector_data),
+    .sector_stale   (sector_stale),
     .take_valid     (take_valid),
     .take_line      (take_line),
     .take_stream    (take_stream),
@@ -104,6 +108,49 @@ module rru_slice #(
     .take_addr      (take_addr),
     .crit_first     (crit_first)
   );
+
+  // ==========================================================================
+  // Last beats taken
+  // ==========================================================================
+
+  // A sector that was sent before the beat with ret_last of its line was
+  // taken belongs to that use of the line, and must not be taken into the
+  // next one. The strip marks such sectors up to two cycles before they
+  // reach the slice's port, and the slice marks them from there on, by the
+  // taken last beats of the last two cycles at S1 and of the last cycle in
+  // the queue and at S3.
+  logic       last_taken;
+  logic [6:0] last_taken_line;
+  logic       last_taken_before;
+  logic [6:0] last_taken_before_line;
+  logic       beat_taken;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      last_taken        <= 1'b0;
+      last_taken_before <= 1'b0;
+    end else begin
+      last_taken        <= beat_taken & ret_last;
+      last_taken_before <= last_taken;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (beat_taken & ret_last) begin
+      last_taken_line <= ret_line;
+    end
+    if (last_taken) begin
+      last_taken_before_line <= last_taken_line;
+    end
+  end
+
+  logic [1:0] entry_stale;
+
+  for (genvar slot = 0; slot < 2; slot++) begin : g_entry_stale
+    assign entry_stale[slot] = sector_stale[slot]
+                             | (last_taken && last_taken_line == sector_line[slot])
+                             | (last_taken_before && last_taken_before_line == sector_line[slot]);
+  end
 
   // ==========================================================================
   // S2 sector queue
@@ -115,6 +162,8 @@ module rru_slice #(
   logic [1:0][1:0]   queue_status;
   logic [1:0][1:0]   queue_bank;
   logic [1:0][255:0] queue_data;
+  logic [1:0]        queue_stale;
+  logic [1:0]        leave_stale;
   logic              pick_valid;
   logic [1:0]        pick_bank;
 
@@ -126,6 +175,9 @@ module rru_slice #(
     .in_half      (sector_half),
     .in_status    (sector_status),
     .in_data      (sector_data),
+    .in_stale     (entry_stale),
+    .taken_valid  (last_taken),
+    .taken_line   (last_taken_line),
     .read_valid   (pick_valid),
     .read_bank    (pick_bank),
     .leave        (leave),
@@ -134,12 +186,17 @@ module rru_slice #(
     .leave_status (queue_status),
     .leave_bank   (queue_bank),
     .leave_data   (queue_data),
+    .leave_stale  (queue_stale),
     .credit       (in_credit)
   );
 
   // ==========================================================================
   // S3 bank write and line state
   // ==========================================================================
+
+  for (genvar slot = 0; slot < 2; slot++) begin : g_leave_stale
+    assign leave_stale[slot] = queue_stale[slot] | (last_taken && last_taken_line == queue_line[slot]);
+  end
 
   logic [1:0]        sector_new;
   logic              alloc_take;
@@ -234,6 +291,7 @@ module rru_slice #(
     .sector_line      (queue_line),
     .sector_half      (queue_half),
     .sector_status    (queue_status),
+    .sector_stale     (leave_stale),
     .sector_new       (sector_new),
     .alloc_valid      (take_valid),
     .alloc_line       (take_line),
@@ -326,8 +384,6 @@ module rru_slice #(
   // ==========================================================================
   // S4 release pick
   // ==========================================================================
-
-  logic beat_taken;
 
   release_pick u_pick (
     .clk          (core_clk),

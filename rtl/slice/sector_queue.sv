@@ -12,6 +12,11 @@ module sector_queue (
   input  logic [1:0]            in_half,
   input  logic [1:0][1:0]       in_status,
   input  logic [1:0][255:0]     in_data,
+  input  logic [1:0]            in_stale,
+
+  // Last beat taken at the last edge
+  input  logic                  taken_valid,
+  input  logic [6:0]            taken_line,
 
   // Bank taken by the beat read
   input  logic                  read_valid,
@@ -24,6 +29,7 @@ module sector_queue (
   output logic [1:0][1:0]       leave_status,
   output logic [1:0][1:0]       leave_bank,
   output logic [1:0][255:0]     leave_data,
+  output logic [1:0]            leave_stale,
   output logic [1:0]            credit
 );
 
@@ -36,6 +42,7 @@ module sector_queue (
   logic [DEPTH-1:0][6:0]       line;
   logic [DEPTH-1:0]            half;
   logic [DEPTH-1:0][1:0]       status;
+  logic [DEPTH-1:0]            stale;
   logic [255:0]                lane_store [2][4];
 
   // older[i][j] is set when the sector at position i entered before the one
@@ -110,6 +117,20 @@ module sector_queue (
     assign lane_in_data[lane]   = from_slot0 ? in_data[0] : in_data[1];
   end
 
+  // Sectors of an earlier use
+  // A waiting sector is marked once the last beat of its line is taken.
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < DEPTH; e++) begin
+      if (fill0[e]) begin
+        stale[e] <= in_stale[0];
+      end else if (fill1[e]) begin
+        stale[e] <= in_stale[1];
+      end else if (taken_valid && line[e] == taken_line) begin
+        stale[e] <= 1'b1;
+      end
+    end
+  end
+
   // Data is stored inverted, so that the inverting outputs of the flops feed
   // the one-hot read ports directly. This saved about 800 inverters.
   always_ff @(posedge clk) begin
@@ -176,17 +197,20 @@ module sector_queue (
     leave_status = '0;
     leave_bank   = '0;
     leave_data   = '0;
+    leave_stale  = '0;
     for (int e = 0; e < DEPTH; e++) begin
       leave_line[0]   |= {7{first[e]}} & line[e];
       leave_half[0]   |= first[e] & half[e];
       leave_status[0] |= {2{first[e]}} & status[e];
       leave_bank[0]   |= {2{first[e]}} & bank[e];
       leave_data[0]   |= {256{first[e]}} & ~lane_store[e % 2][e / 2];
+      leave_stale[0]  |= first[e] & stale[e];
       leave_line[1]   |= {7{second[e]}} & line[e];
       leave_half[1]   |= second[e] & half[e];
       leave_status[1] |= {2{second[e]}} & status[e];
       leave_bank[1]   |= {2{second[e]}} & bank[e];
       leave_data[1]   |= {256{second[e]}} & ~lane_store[e % 2][e / 2];
+      leave_stale[1]  |= second[e] & stale[e];
     end
   end
 

@@ -11,6 +11,7 @@ module slice_ingress (
   input  logic [1:0]            in_half,
   input  logic [1:0][1:0]       in_status,
   input  logic [1:0][255:0]     in_data,
+  input  logic [1:0]            in_stale,
 
   input  logic                  alloc_valid,
   input  logic [6:0]            alloc_line,
@@ -25,6 +26,7 @@ module slice_ingress (
   output logic [1:0]            sector_half,
   output logic [1:0][1:0]       sector_status,
   output logic [1:0][255:0]     sector_data,
+  output logic [1:0]            sector_stale,
 
   output logic                  take_valid,
   output logic [6:0]            take_line,
@@ -51,6 +53,7 @@ module slice_ingress (
     sector_line   <= in_line;
     sector_half   <= in_half;
     sector_status <= in_status;
+    sector_stale  <= in_stale;
     take_line     <= alloc_line;
     take_stream   <= alloc_stream;
     take_crit     <= alloc_crit;

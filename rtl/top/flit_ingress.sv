@@ -18,6 +18,11 @@ module flit_ingress (
   output logic [7:0]         head_hit1,
   output logic               head_unknown,
   output logic [531:0]       head_bus,
+  output logic [1:0]         head_stale,
+
+  // Last beat taken at the last edge, for each slice
+  input  logic [7:0]         last_taken,
+  input  logic [7:0][6:0]    last_taken_line,
 
   // Error event
   output logic               nocredit_event
@@ -165,6 +170,14 @@ module flit_ingress (
     end
   end
 
+  logic [1:0][2:0] t1_slice;
+
+  always_ff @(posedge clk) begin
+    if (flit_busy) begin
+      t1_slice <= {slot1[12:10], slot0[12:10]};
+    end
+  end
+
   // --------------------------------------------------------------------------
   // Flit buffer
   // --------------------------------------------------------------------------
@@ -207,6 +220,44 @@ module flit_ingress (
   end
 
   assign head_bus = buffer_empty ? t1_bus : buffer_bus[read_ptr];
+
+  // --------------------------------------------------------------------------
+  // Sectors of an earlier use
+  // --------------------------------------------------------------------------
+
+  // A flit belongs to the uses of its lines that are allocated when it is on
+  // the port. Each sector held here is marked once the last beat of its line
+  // is taken, from the edge at which it arrives, so that the slice never
+  // takes it into the line's next use.
+  function automatic logic taken_for(logic [2:0] slice, logic [6:0] line);
+    return last_taken[slice] && last_taken_line[slice] == line;
+  endfunction
+
+  logic [1:0]      t1_taken;
+  logic [1:0][2:0] buffer_slice [4];
+  logic [1:0]      buffer_stale [4];
+  logic [1:0]      buffer_taken [4];
+
+  for (genvar k = 0; k < 2; k++) begin : g_t1_taken
+    assign t1_taken[k] = taken_for(t1_slice[k], t1_bus[266 * k +: 7]);
+  end
+
+  for (genvar entry = 0; entry < 4; entry++) begin : g_buffer_taken
+    for (genvar k = 0; k < 2; k++) begin : g_slot
+      assign buffer_taken[entry][k] = taken_for(buffer_slice[entry][k], buffer_bus[entry][266 * k +: 7]);
+    end
+
+    always_ff @(posedge clk) begin
+      if (t1_valid && write_ptr == entry[1:0]) begin
+        buffer_slice[entry] <= t1_slice;
+        buffer_stale[entry] <= t1_taken;
+      end else begin
+        buffer_stale[entry] <= buffer_stale[entry] | buffer_taken[entry];
+      end
+    end
+  end
+
+  assign head_stale = buffer_empty ? t1_taken : (buffer_stale[read_ptr] | buffer_taken[read_ptr]);
 
   // --------------------------------------------------------------------------
   // Invariants

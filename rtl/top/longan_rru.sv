@@ -86,10 +86,14 @@ module longan_rru (
   logic [7:0]           head_hit1;
   logic                 head_unknown;
   logic [531:0]         head_bus;
+  logic [1:0]           head_stale;
+  logic [7:0]           last_taken;
+  logic [7:0][6:0]      last_taken_line;
   logic                 nocredit_event;
   logic                 type_event;
   logic [7:0][1:0]      sector_valid;
   logic [531:0]         sector_bus;
+  logic [1:0]           sector_stale;
   logic [7:0][1:0]      returned_credit;
 
   flit_ingress u_flit_ingress (
@@ -104,6 +108,9 @@ module longan_rru (
     .head_hit1      (head_hit1),
     .head_unknown   (head_unknown),
     .head_bus       (head_bus),
+    .head_stale     (head_stale),
+    .last_taken     (last_taken),
+    .last_taken_line (last_taken_line),
     .nocredit_event (nocredit_event)
   );
 
@@ -115,10 +122,12 @@ module longan_rru (
     .head_hit1       (head_hit1),
     .head_unknown    (head_unknown),
     .head_bus        (head_bus),
+    .head_stale      (head_stale),
     .issue           (issue),
     .returned_credit (returned_credit),
     .sector_valid    (sector_valid),
     .sector_bus      (sector_bus),
+    .sector_stale    (sector_stale),
     .type_event      (type_event)
   );
 
@@ -191,6 +200,7 @@ module longan_rru (
   logic [3:0][1:0]              column_half;
   logic [3:0][1:0][1:0]         column_status;
   logic [3:0][1:0][255:0]       column_data;
+  logic [3:0][1:0]              column_stale;
   logic [3:0][6:0]              column_alloc_line;
   logic [3:0][1:0]              column_alloc_stream;
   logic [3:0][1:0]              column_alloc_crit;
@@ -206,6 +216,7 @@ module longan_rru (
     .north_sector_valid (sector_valid[0]),
     .south_sector_valid (sector_valid[4]),
     .sector_bus         (sector_bus),
+    .sector_stale       (sector_stale),
     .north_alloc        (slice_alloc[0]),
     .south_alloc        (slice_alloc[4]),
     .alloc_line         (alloc_line_q),
@@ -220,6 +231,7 @@ module longan_rru (
     .in_half            (column_half[0]),
     .in_status          (column_status[0]),
     .in_data            (column_data[0]),
+    .in_stale           (column_stale[0]),
     .north_alloc_valid  (slice_alloc_valid[0]),
     .south_alloc_valid  (slice_alloc_valid[4]),
     .slice_alloc_line   (column_alloc_line[0]),
@@ -231,10 +243,22 @@ module longan_rru (
     .south_in_credit    (slice_in_credit[4]),
     .north_errors       (slice_errors[0]),
     .south_errors       (slice_errors[4]),
+    .north_ret_valid    (ret_valid[0]),
+    .north_ret_ready    (ret_ready[0]),
+    .north_ret_last     (ret_last[0]),
+    .north_ret_line     (ret_line[0]),
+    .south_ret_valid    (ret_valid[4]),
+    .south_ret_ready    (ret_ready[4]),
+    .south_ret_last     (ret_last[4]),
+    .south_ret_line     (ret_line[4]),
     .north_credit       (returned_credit[0]),
     .south_credit       (returned_credit[4]),
     .north_error_count  (returned_errors[0]),
-    .south_error_count  (returned_errors[4])
+    .south_error_count  (returned_errors[4]),
+    .north_last_taken      (last_taken[0]),
+    .north_last_taken_line (last_taken_line[0]),
+    .south_last_taken      (last_taken[4]),
+    .south_last_taken_line (last_taken_line[4])
   );
 
   sector_column u_column1 (
@@ -243,6 +267,7 @@ module longan_rru (
     .north_sector_valid (sector_valid[1]),
     .south_sector_valid (sector_valid[5]),
     .sector_bus         (sector_bus),
+    .sector_stale       (sector_stale),
     .north_alloc        (slice_alloc[1]),
     .south_alloc        (slice_alloc[5]),
     .alloc_line         (alloc_line_q),
@@ -257,6 +282,7 @@ module longan_rru (
     .in_half            (column_half[1]),
     .in_status          (column_status[1]),
     .in_data            (column_data[1]),
+    .in_stale           (column_stale[1]),
     .north_alloc_valid  (slice_alloc_valid[1]),
     .south_alloc_valid  (slice_alloc_valid[5]),
     .slice_alloc_line   (column_alloc_line[1]),
@@ -268,10 +294,22 @@ module longan_rru (
     .south_in_credit    (slice_in_credit[5]),
     .north_errors       (slice_errors[1]),
     .south_errors       (slice_errors[5]),
+    .north_ret_valid    (ret_valid[1]),
+    .north_ret_ready    (ret_ready[1]),
+    .north_ret_last     (ret_last[1]),
+    .north_ret_line     (ret_line[1]),
+    .south_ret_valid    (ret_valid[5]),
+    .south_ret_ready    (ret_ready[5]),
+    .south_ret_last     (ret_last[5]),
+    .south_ret_line     (ret_line[5]),
     .north_credit       (returned_credit[1]),
     .south_credit       (returned_credit[5]),
     .north_error_count  (returned_errors[1]),
-    .south_error_count  (returned_errors[5])
+    .south_error_count  (returned_errors[5]),
+    .north_last_taken      (last_taken[1]),
+    .north_last_taken_line (last_taken_line[1]),
+    .south_last_taken      (last_taken[5]),
+    .south_last_taken_line (last_taken_line[5])
   );
 
   sector_column u_column2 (
@@ -280,6 +318,7 @@ module longan_rru (
     .north_sector_valid (sector_valid[2]),
     .south_sector_valid (sector_valid[6]),
     .sector_bus         (sector_bus),
+    .sector_stale       (sector_stale),
     .north_alloc        (slice_alloc[2]),
     .south_alloc        (slice_alloc[6]),
     .alloc_line         (alloc_line_q),
@@ -294,6 +333,7 @@ module longan_rru (
     .in_half            (column_half[2]),
     .in_status          (column_status[2]),
     .in_data            (column_data[2]),
+    .in_stale           (column_stale[2]),
     .north_alloc_valid  (slice_alloc_valid[2]),
     .south_alloc_valid  (slice_alloc_valid[6]),
     .slice_alloc_line   (column_alloc_line[2]),
@@ -305,10 +345,22 @@ module longan_rru (
     .south_in_credit    (slice_in_credit[6]),
     .north_errors       (slice_errors[2]),
     .south_errors       (slice_errors[6]),
+    .north_ret_valid    (ret_valid[2]),
+    .north_ret_ready    (ret_ready[2]),
+    .north_ret_last     (ret_last[2]),
+    .north_ret_line     (ret_line[2]),
+    .south_ret_valid    (ret_valid[6]),
+    .south_ret_ready    (ret_ready[6]),
+    .south_ret_last     (ret_last[6]),
+    .south_ret_line     (ret_line[6]),
     .north_credit       (returned_credit[2]),
     .south_credit       (returned_credit[6]),
     .north_error_count  (returned_errors[2]),
-    .south_error_count  (returned_errors[6])
+    .south_error_count  (returned_errors[6]),
+    .north_last_taken      (last_taken[2]),
+    .north_last_taken_line (last_taken_line[2]),
+    .south_last_taken      (last_taken[6]),
+    .south_last_taken_line (last_taken_line[6])
   );
 
   sector_column u_column3 (
@@ -317,6 +369,7 @@ module longan_rru (
     .north_sector_valid (sector_valid[3]),
     .south_sector_valid (sector_valid[7]),
     .sector_bus         (sector_bus),
+    .sector_stale       (sector_stale),
     .north_alloc        (slice_alloc[3]),
     .south_alloc        (slice_alloc[7]),
     .alloc_line         (alloc_line_q),
@@ -331,6 +384,7 @@ module longan_rru (
     .in_half            (column_half[3]),
     .in_status          (column_status[3]),
     .in_data            (column_data[3]),
+    .in_stale           (column_stale[3]),
     .north_alloc_valid  (slice_alloc_valid[3]),
     .south_alloc_valid  (slice_alloc_valid[7]),
     .slice_alloc_line   (column_alloc_line[3]),
@@ -342,10 +396,22 @@ module longan_rru (
     .south_in_credit    (slice_in_credit[7]),
     .north_errors       (slice_errors[3]),
     .south_errors       (slice_errors[7]),
+    .north_ret_valid    (ret_valid[3]),
+    .north_ret_ready    (ret_ready[3]),
+    .north_ret_last     (ret_last[3]),
+    .north_ret_line     (ret_line[3]),
+    .south_ret_valid    (ret_valid[7]),
+    .south_ret_ready    (ret_ready[7]),
+    .south_ret_last     (ret_last[7]),
+    .south_ret_line     (ret_line[7]),
     .north_credit       (returned_credit[3]),
     .south_credit       (returned_credit[7]),
     .north_error_count  (returned_errors[3]),
-    .south_error_count  (returned_errors[7])
+    .south_error_count  (returned_errors[7]),
+    .north_last_taken      (last_taken[3]),
+    .north_last_taken_line (last_taken_line[3]),
+    .south_last_taken      (last_taken[7]),
+    .south_last_taken_line (last_taken_line[7])
   );
 
   // --------------------------------------------------------------------------
@@ -360,6 +426,7 @@ module longan_rru (
     .in_half        (column_half[0]),
     .in_status      (column_status[0]),
     .in_data        (column_data[0]),
+    .in_stale       (column_stale[0]),
     .in_credit      (slice_in_credit[0]),
     .alloc_valid    (slice_alloc_valid[0]),
     .alloc_line     (column_alloc_line[0]),
@@ -396,6 +463,7 @@ module longan_rru (
     .in_half        (column_half[1]),
     .in_status      (column_status[1]),
     .in_data        (column_data[1]),
+    .in_stale       (column_stale[1]),
     .in_credit      (slice_in_credit[1]),
     .alloc_valid    (slice_alloc_valid[1]),
     .alloc_line     (column_alloc_line[1]),
@@ -432,6 +500,7 @@ module longan_rru (
     .in_half        (column_half[2]),
     .in_status      (column_status[2]),
     .in_data        (column_data[2]),
+    .in_stale       (column_stale[2]),
     .in_credit      (slice_in_credit[2]),
     .alloc_valid    (slice_alloc_valid[2]),
     .alloc_line     (column_alloc_line[2]),
@@ -468,6 +537,7 @@ module longan_rru (
     .in_half        (column_half[3]),
     .in_status      (column_status[3]),
     .in_data        (column_data[3]),
+    .in_stale       (column_stale[3]),
     .in_credit      (slice_in_credit[3]),
     .alloc_valid    (slice_alloc_valid[3]),
     .alloc_line     (column_alloc_line[3]),
@@ -504,6 +574,7 @@ module longan_rru (
     .in_half        (column_half[0]),
     .in_status      (column_status[0]),
     .in_data        (column_data[0]),
+    .in_stale       (column_stale[0]),
     .in_credit      (slice_in_credit[4]),
     .alloc_valid    (slice_alloc_valid[4]),
     .alloc_line     (column_alloc_line[0]),
@@ -540,6 +611,7 @@ module longan_rru (
     .in_half        (column_half[1]),
     .in_status      (column_status[1]),
     .in_data        (column_data[1]),
+    .in_stale       (column_stale[1]),
     .in_credit      (slice_in_credit[5]),
     .alloc_valid    (slice_alloc_valid[5]),
     .alloc_line     (column_alloc_line[1]),
@@ -576,6 +648,7 @@ module longan_rru (
     .in_half        (column_half[2]),
     .in_status      (column_status[2]),
     .in_data        (column_data[2]),
+    .in_stale       (column_stale[2]),
     .in_credit      (slice_in_credit[6]),
     .alloc_valid    (slice_alloc_valid[6]),
     .alloc_line     (column_alloc_line[2]),
@@ -612,6 +685,7 @@ module longan_rru (
     .in_half        (column_half[3]),
     .in_status      (column_status[3]),
     .in_data        (column_data[3]),
+    .in_stale       (column_stale[3]),
     .in_credit      (slice_in_credit[7]),
     .alloc_valid    (slice_alloc_valid[7]),
     .alloc_line     (column_alloc_line[3]),

@@ -10,6 +10,7 @@ module sector_column (
   input  logic [1:0]         north_sector_valid,
   input  logic [1:0]         south_sector_valid,
   input  logic [531:0]       sector_bus,
+  input  logic [1:0]         sector_stale,
   input  logic               north_alloc,
   input  logic               south_alloc,
   input  logic [6:0]         alloc_line,
@@ -26,6 +27,7 @@ module sector_column (
   output logic [1:0]         in_half,
   output logic [1:0][1:0]    in_status,
   output logic [1:0][255:0]  in_data,
+  output logic [1:0]         in_stale,
   output logic               north_alloc_valid,
   output logic               south_alloc_valid,
   output logic [6:0]         slice_alloc_line,
@@ -39,12 +41,24 @@ module sector_column (
   input  logic [1:0]         south_in_credit,
   input  logic [4:0][1:0]    north_errors,
   input  logic [4:0][1:0]    south_errors,
+  input  logic               north_ret_valid,
+  input  logic               north_ret_ready,
+  input  logic               north_ret_last,
+  input  logic [6:0]         north_ret_line,
+  input  logic               south_ret_valid,
+  input  logic               south_ret_ready,
+  input  logic               south_ret_last,
+  input  logic [6:0]         south_ret_line,
 
   // Back along the strip
   output logic [1:0]         north_credit,
   output logic [1:0]         south_credit,
   output logic [4:0][1:0]    north_error_count,
-  output logic [4:0][1:0]    south_error_count
+  output logic [4:0][1:0]    south_error_count,
+  output logic               north_last_taken,
+  output logic [6:0]         north_last_taken_line,
+  output logic               south_last_taken,
+  output logic [6:0]         south_last_taken_line
 );
 
   // --------------------------------------------------------------------------
@@ -62,10 +76,43 @@ module sector_column (
   end
 
   // --------------------------------------------------------------------------
+  // Last beats taken
+  // --------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      north_last_taken <= 1'b0;
+      south_last_taken <= 1'b0;
+    end else begin
+      north_last_taken <= north_ret_valid & north_ret_ready & north_ret_last;
+      south_last_taken <= south_ret_valid & south_ret_ready & south_ret_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (north_ret_valid & north_ret_ready & north_ret_last) begin
+      north_last_taken_line <= north_ret_line;
+    end
+    if (south_ret_valid & south_ret_ready & south_ret_last) begin
+      south_last_taken_line <= south_ret_line;
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // T4 sector register
   // --------------------------------------------------------------------------
 
   logic [531:0] column_bus;
+  logic [1:0]   sector_taken;
+
+  // A sector in T3 whose line's last beat was taken at the last edge is
+  // marked as one of the earlier use.
+  for (genvar k = 0; k < 2; k++) begin : g_taken
+    assign sector_taken[k] = (north_sector_valid[k] && north_last_taken
+                              && north_last_taken_line == sector_bus[266 * k +: 7])
+                           | (south_sector_valid[k] && south_last_taken
+                              && south_last_taken_line == sector_bus[266 * k +: 7]);
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -81,6 +128,7 @@ module sector_column (
   always_ff @(posedge clk) begin
     if (north_sector_valid != 2'b00 || south_sector_valid != 2'b00) begin
       column_bus <= sector_bus;
+      in_stale   <= sector_stale | sector_taken;
     end
   end
 

@@ -12,6 +12,7 @@ module slot_decode (
   input  logic [7:0]         head_hit1,
   input  logic               head_unknown,
   input  logic [531:0]       head_bus,
+  input  logic [1:0]         head_stale,
   output logic               issue,
 
   // Sector credits returned by the slices
@@ -20,6 +21,7 @@ module slot_decode (
   // T3 issue register
   output logic [7:0][1:0]    sector_valid,
   output logic [531:0]       sector_bus,
+  output logic [1:0]         sector_stale,
   output logic               type_event
 );
 
@@ -90,7 +92,8 @@ module slot_decode (
   // The bus register loads every cycle. Its readers only look at it under a
   // sector valid, and the issue signal stays off its 532 bits.
   always_ff @(posedge clk) begin
-    sector_bus <= head_bus;
+    sector_bus   <= head_bus;
+    sector_stale <= head_stale;
   end
 
   // --------------------------------------------------------------------------
