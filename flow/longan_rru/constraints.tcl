@@ -27,9 +27,13 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set input_allowance  [expr {max(1.0, 0.9 * [tcl::mathfunc::max {*}$::strip_offsets])}]
   set output_allowance [expr {max(1.0, -0.9 * [tcl::mathfunc::min {*}$::strip_offsets])}]
   set flat_reference [at_mean_arrival core_clk]
-  set core_in  [get_ports {flit_valid flit_data[*] alloc_* ret_ready[*]}]
+  set core_in  [get_ports {flit_valid flit_data[*] alloc_* ret_ready[*] scan_en}]
   set core_out [get_ports {credit_return ret_valid[*] ret_data[*] ret_line[*] ret_stream[*] ret_seq[*]
                            ret_addr[*] ret_half[*] ret_chunk[*] ret_last[*] ret_error[*]}]
+  for {set chain 0} {$chain < 36} {incr chain} {
+    lappend core_in  [get_ports "scan_in\[$chain\]"]
+    lappend core_out [get_ports "scan_out\[$chain\]"]
+  }
   set_input_delay  {*}$flat_reference -min -$input_allowance  $core_in
   set_output_delay {*}$flat_reference -min -$output_allowance $core_out
 }
