@@ -113,8 +113,8 @@ module line_state #(
       logic [1:0] fresh0;
       logic [1:0] fresh1;
 
-      assign sector0_select = leave[0] && (sector_line[0] == l[6:0]);
-      assign sector1_select = leave[1] && (sector_line[1] == l[6:0]);
+      assign sector0_select = leave[0] && !sector_stale[0] && (sector_line[0] == l[6:0]);
+      assign sector1_select = leave[1] && !sector_stale[1] && (sector_line[1] == l[6:0]);
       assign alloc_select   = alloc_take && (alloc_line == l[6:0]);
       assign free_select    = free_valid && (free_line == l[6:0]);
       assign link_select    = link_write && (link_write_line == l[6:0]);
@@ -125,6 +125,7 @@ module line_state #(
       // Arrival loop
       // Each line looks only at its own bits and the decoded sector lines.
       // Setting a bit twice is harmless, and an unallocated line stays clear.
+      // A marked sector is left out, since its line may be allocated again.
       // Without an event in its group a line's next state is its present one.
       always_ff @(posedge clk) begin
         if (group_enable[l >> GROUP_BITS]) begin
