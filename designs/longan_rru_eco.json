@@ -66,7 +66,8 @@
       "+test=reset_core",
       "+test=reset_fab",
       "+test=reset_both",
-      "+test=prefetch"
+      "+test=prefetch",
+      "+test=stale_copy"
     ]
   },
   "spec": "doc/specification.rst",

@@ -67,6 +67,7 @@
       "+test=reset_fab",
       "+test=reset_both",
       "+test=prefetch",
+      "+test=stale_copy",
       "+test=ahb_errors"
     ]
   },
