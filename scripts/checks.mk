@@ -450,15 +450,20 @@ proof-queue-pairs: proof-credit-loop
 LINE_PROOF_DIR ?= $(CHECK_DIR)/line_state
 LINE_STATE_BASE := de3f060
 
-# The line state must equal release 1.2's cycle by cycle, and a copy whose
-# group enables miss the free term must fail the same proof.
+# With no sector of an earlier use, the line state must equal release 1.2's
+# cycle by cycle, and a copy whose group enables miss the free term must fail
+# the same proof. The marks of such sectors are tied low in both copies.
 proof-line-state:
 	rm -rf $(LINE_PROOF_DIR) && mkdir -p $(LINE_PROOF_DIR)
 	git show $(LINE_STATE_BASE):rtl/slice/line_state.sv \
 	  | sed -e 's/^module line_state /module line_state_before /' > $(LINE_PROOF_DIR)/line_state_before.sv
-	grep -v '|| (free_valid && free_line' rtl/slice/line_state.sv > $(LINE_PROOF_DIR)/line_state_nofree.sv
-	! cmp -s rtl/slice/line_state.sv $(LINE_PROOF_DIR)/line_state_nofree.sv
-	sed -e 's|@BEFORE@|line_state_before.sv|' -e 's|@AFTER@|$(CURDIR)/rtl/slice/line_state.sv|' \
+	sed -e '/^  input  logic \[1:0\] *sector_stale,$$/d' \
+	  -e "s/^  logic \[127:0\]      allocated;$$/  logic [1:0]        sector_stale = 2'b00;\n&/" \
+	  rtl/slice/line_state.sv > $(LINE_PROOF_DIR)/line_state.sv
+	grep -c "sector_stale = 2'b00" $(LINE_PROOF_DIR)/line_state.sv
+	grep -v '|| (free_valid && free_line' $(LINE_PROOF_DIR)/line_state.sv > $(LINE_PROOF_DIR)/line_state_nofree.sv
+	! cmp -s $(LINE_PROOF_DIR)/line_state.sv $(LINE_PROOF_DIR)/line_state_nofree.sv
+	sed -e 's|@BEFORE@|line_state_before.sv|' -e 's|@AFTER@|line_state.sv|' \
 	  proofs/line_state_hold.ys > $(LINE_PROOF_DIR)/hold.ys
 	sed -e 's|@BEFORE@|line_state_before.sv|' -e 's|@AFTER@|line_state_nofree.sv|' \
 	  proofs/line_state_hold.ys > $(LINE_PROOF_DIR)/nofree.ys
