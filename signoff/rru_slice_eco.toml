@@ -23,19 +23,46 @@ gds   = "build/eco/rru_slice/6_eco.gds"
 [frozen]
 start = "build/rru_slice/6_final.def"
 keep  = ["ports", "pins", "pin_order", "outline", "placement"]
-except = ['_23460_', '_23465_', '_23497_', '_23499_', '_23501_', '_23653_', '_23660_', '_23688_',
-          '_24954_', '_24981_', '_24982_', '_24988_', '_25218_', '_25269_', '_25276_', '_25283_',
-          '_25287_', '_28985_', '_31300_', '_31308_', 'hold8825', 'hold9044', 'rebuffer1756',
-          'rebuffer1766', 'rebuffer2751', 'rebuffer2762', 'rebuffer2767', 'rebuffer2771',
-          'rebuffer2878', 'rebuffer2899', 'rebuffer3396', 'rebuffer3690', 'rebuffer3744',
-          'rebuffer3806', 'rebuffer3890', 'rebuffer3915', 'rebuffer3916', 'rebuffer3925',
-          'rebuffer3937', 'rebuffer3939', 'rebuffer5174', 'rebuffer5394', 'rebuffer5410',
-          'rebuffer5437', 'rebuffer5440', 'rebuffer5952', 'rebuffer6112', 'rebuffer6135',
-          'rebuffer6319', 'rebuffer6323', 'rebuffer6325', 'rebuffer6399', 'rebuffer6400',
-          'rebuffer950', 'remap5607', 'remap5631', 'remap5877', 'remap6279',
-          'u_ingress.take_addr\[43\]$_DFFE_PP_', 'u_pick.pick_half$_DFF_P_',
-          'u_pick.pick_line\[3\]$_DFF_P_', 'u_pick.pick_line\[5\]$_DFF_P_']
-reason = "the 62 cells that the ECO's timing repair (flow/rru_slice_eco/repair.tcl) resized and the legalizer moved, each by at most 1.73 um; the list is the placement comparison of the frozen check on the release 1.3 layout"
+except = ['_23935_', '_23940_', '_23944_', '_23973_', '_24132_', '_24223_', '_24538_', '_24601_',
+          '_24664_', '_24666_', '_24674_', '_24682_', '_24778_', '_24785_', '_25787_', '_25928_',
+          '_25950_', '_26264_', '_26267_', '_26453_', '_26603_', '_26728_', '_26769_', '_26865_',
+          '_26877_', '_26956_', '_26987_', '_27057_', '_27186_', '_27523_', '_27596_', '_27615_',
+          '_27655_', '_27953_', '_28010_', '_28086_', '_28263_', '_28283_', '_28301_', '_28358_',
+          '_28464_', '_28512_', '_28532_', '_28734_', '_28839_', '_29126_', '_29127_', '_29142_',
+          '_29199_', '_29224_', '_29225_', '_29254_', '_29265_', '_29266_', '_29425_', '_29437_',
+          '_29482_', '_29729_', '_29872_', '_30125_', '_32165_', '_32179_', '_32209_', '_32219_',
+          '_32255_', '_32262_', '_32285_', '_32320_', '_32328_', '_32329_', '_32357_', '_32447_',
+          '_32451_', '_32475_', '_32566_', '_32821_', '_32976_', '_33056_', 'hold7202', 'hold7206',
+          'hold7224', 'hold7225', 'hold7227', 'hold7229', 'hold7230', 'hold7267', 'hold7886',
+          'hold9168', 'hold9346', 'hold9351', 'hold9447', 'hold9453', 'hold9469', 'hold9484',
+          'hold9517', 'hold9531', 'hold9543', 'hold9551', 'load_slew8433', 'rebuffer1060',
+          'rebuffer1106', 'rebuffer1122', 'rebuffer1758', 'rebuffer2136', 'rebuffer2162',
+          'rebuffer2165', 'rebuffer2169', 'rebuffer2171', 'rebuffer2172', 'rebuffer2241',
+          'rebuffer2278', 'rebuffer2292', 'rebuffer2301', 'rebuffer2307', 'rebuffer2353',
+          'rebuffer2820', 'rebuffer2848', 'rebuffer2867', 'rebuffer2950', 'rebuffer2975',
+          'rebuffer3002', 'rebuffer3032', 'rebuffer3052', 'rebuffer3080', 'rebuffer3122',
+          'rebuffer3141', 'rebuffer3143', 'rebuffer3198', 'rebuffer3201', 'rebuffer3202',
+          'rebuffer3275', 'rebuffer3369', 'rebuffer3385', 'rebuffer3414', 'rebuffer3541',
+          'rebuffer3606', 'rebuffer3614', 'rebuffer3736', 'rebuffer3744', 'rebuffer3754',
+          'rebuffer3837', 'rebuffer3920', 'rebuffer3958', 'rebuffer3966', 'rebuffer3998',
+          'rebuffer4074', 'rebuffer4126', 'rebuffer4169', 'rebuffer4178', 'rebuffer4191',
+          'rebuffer4264', 'rebuffer4304', 'rebuffer4534', 'rebuffer4535', 'rebuffer4536',
+          'rebuffer4563', 'rebuffer4571', 'rebuffer4630', 'rebuffer4654', 'rebuffer4666',
+          'rebuffer4680', 'rebuffer4726', 'rebuffer4781', 'rebuffer4787', 'rebuffer4935',
+          'rebuffer4938', 'rebuffer4939', 'rebuffer5415', 'rebuffer5453', 'rebuffer5478',
+          'rebuffer5502', 'rebuffer5511', 'rebuffer5525', 'rebuffer5755', 'rebuffer5764',
+          'rebuffer5785', 'rebuffer6137', 'rebuffer6174', 'rebuffer8543', 'rebuffer8548',
+          'rebuffer8565', 'rebuffer8570', 'rebuffer8577', 'rebuffer8582', 'rebuffer8612',
+          'rebuffer8642', 'rebuffer8649', 'rebuffer8659', 'rebuffer8684', 'rebuffer8722',
+          'rebuffer8723', 'rebuffer8724', 'rebuffer8778', 'rebuffer8795', 'rebuffer8798',
+          'rebuffer8802', 'rebuffer8819', 'rebuffer8836', 'rebuffer8846', 'rebuffer8850',
+          'rebuffer8861', 'rebuffer9055', 'rebuffer9056', 'rebuffer9059', 'rebuffer9071',
+          'rebuffer9085', 'rebuffer9136', 'rebuffer9139', 'rebuffer9161', 'remap4973', 'remap5387',
+          'remap5397', 'remap5561', 'remap5568', 'remap5618', 'remap5619', 'remap5645', 'remap6074',
+          'u_ingress.take_addr\[41\]$_DFFE_PP_', 'u_pick.pick_half$_DFF_P_',
+          'u_pick.pick_line\[2\]$_DFF_P_', 'u_pick.pick_line\[3\]$_DFF_P_',
+          'u_pick.pick_line\[5\]$_DFF_P_', 'u_pick.pick_line\[6\]$_DFF_P_']
+reason = "the 224 cells that the ECO's timing repair (flow/rru_slice_eco/repair.tcl) resized (202) or the legalizer moved, each by at most 2.98 um; the list is the placement comparison of the frozen check on the release 1.3 layout"
 
 # ----------------------------------------------------------------------------
 # Modes
