@@ -893,10 +893,10 @@ slice they cost 25 um2 more cell area than groups of four. The allocation term
 of a group's enable is the allocation's valid rather than its acceptance,
 which would put the 128-way read of ``allocated`` before the gates.
 
-Every register keeps its value in every cycle in which it is read, so the
-locked testbench stands. The line state is equal to that of release 1.2 in
-every cycle, which ``make proof-line-state`` proves by induction over the
-registers of both.
+Every register keeps its value in every cycle in which it is read. With no
+sector of an earlier use (section 5.3), the line state is equal to that of
+release 1.2 in every cycle, which ``make proof-line-state`` proves by
+induction over the registers of both, with the marks tied low.
 
 Synthesis of the slice gives the figures below before and after these
 enables. The gate counts include the eight macro clock gates (section 10.1).
@@ -1119,6 +1119,8 @@ put it, in the same order. Release 1.2 placed them from the netlist, and
 with the gated RTL of release 1.3 that placement moved slice pins by up to
 95 um and 3,308 of the block's 3,434 pins. Each level now places its pins
 from a plan written from the release 1.2 layout (``scripts/pin_plan.py``).
+The slice's ``in_stale`` pins, which release 1.2 has not, stand on free M5
+tracks beside ``in_valid`` (``flow/rru_slice/pins.tcl``).
 
 The slice routes signals on M1 to M6 and has its supply pins (VDD, VSS) on
 M6. The top routes signals on M1 to M7. M8 and M9 carry the power mesh over

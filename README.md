@@ -105,7 +105,7 @@ and the early sign-off run of each level. Other targets:
 | `make checks` | equivalence, four-state reset, scan shift, flat timing, targets, bumps, port tables and spare cells |
 | `make eco-layout-slice`, `make eco-top`, `make eco-stride` | the bank map ECO on each level and its stride test |
 | `make metal-eco-plan`, `make metal-eco`, `make signoff-metal-eco` | the metal ECO's cones, its stage on the routed block, and its sign-off run and own checks |
-| `make port-tables`, `make proof-stream-table`, `make proof-line-state`, `make model` | generated pin tables, SBY proofs, the line state's equivalence to release 1.2 and Murphi models (the last three outside CI) |
+| `make port-tables`, `make proof-stream-table`, `make proof-line-state`, `make model` | generated pin tables, SBY proofs, the line state's equivalence to release 1.2 with no marked sector and Murphi models (the last three outside CI) |
 | `make proof-take-address` | the proof that no slice output depends on the allocation address in a cycle without `take_valid`, and its failure when the address is free in every cycle (outside CI) |
 
 The checks written for this project have `-bad` targets that show them
