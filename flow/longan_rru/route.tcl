@@ -10,6 +10,12 @@ source flow/longan_rru/constraints.tcl
 
 set reports $::env(TOP_DIR)/reports
 
+# The strip is mostly empty (the block's own cells take under 3% of it), so
+# repairs on routes may buy time with area. At the default price the routed
+# repair stopped 31 ps short on the sector bus to column 3, with 26,000 um2
+# free.
+run_hook opt_config 20
+
 # ============================================================================
 # Global route
 # ============================================================================
