@@ -125,8 +125,12 @@ detailed_route -output_drc $reports/7_route_drc.rpt -verbose 1
 # rebuilt from here on, so no gate reaches a port past its buffer. Setup
 # aims 10 ps over zero: with the spare groups the strip's paths to column 3
 # closed at 0.1 ps, and sign-off's own extraction reads a few ps apart.
+# Hold aims 10 ps over zero as well. Sign-off puts the ports' reference 8 ps
+# later at FF than these routes do, and read ret_ready[4], scan_in[31] and
+# scan_in[15] into the slices 6.4, 5.3 and 5.3 ps under the 5.8, 5.5 and
+# 5.6 ps found here.
 allow_hold_cells 1
-run_hook repair_routed 5 $::env(PLATFORM_DIR)/rcx_patterns.rules 10
+run_hook repair_routed 10 $::env(PLATFORM_DIR)/rcx_patterns.rules 10
 allow_hold_cells 0
 
 # ============================================================================
