@@ -62,3 +62,11 @@ recovery_r1,rru_slice,751a1b7,signoff --only,0.0100,0,0.0090,0,0,4657,recovery s
 recovery_t1,longan_rru,4a6563d,flow,0.0123,0,0.0053,0,0,4827,no hold repair on global routes: 1292 hold cells (106.8 um2) in place of 7203 on the gated slice
 dev_r10,both,4a6563d,signoff --record,0.0099,0,0.0055,0,0,4692,gated slice and block SIGNOFF PASS 28 and 29; ECOs PASS 29 and 30; flat FF hold -3.2 ps at slice scan_in; pins moved
 pins_r1,both,9ecb1b4,signoff --only,0.0013,0,0.0015,0,0,4677,pins from release 1.2 plan: slice 21.94 mW; block own 27.75 mW; flat FF hold +3.0 ps
+stale_s1,rru_slice,9716239,signoff --only,0.0033,0,0.0079,0,0,4658,sector marks in the slice; bank map ECO resizes 202 and moves 224 cells; ECO sign-off +2.6 ps setup and +0.6 ps hold
+stale_t1,longan_rru,7c7d7fd+,flow,0.0107,0,0.0064,0,0,,marks in the strip on slice views without the arrival bit fix
+stale_t2,longan_rru,9716239,signoff --only,-0.0307,-16.539,0.0049,0,0,5161,sector bus to column 3 misses setup by 30 to 37 ps; routed repair stops on its area price
+stale_t3,longan_rru,9716239+,detailed route,,,,,133131,,issue register moved between the banks of columns 1 and 2; router gives up
+stale_t4,longan_rru,9716239+,global place,,,,,,,issue register in a placement region; placer stops with an internal error
+stale_t5,longan_rru,9716239+,clock tree,,,,,,,area price 20 from placement on; slices' clock not balanced within 10 ps
+stale_t6,longan_rru,c9a1a28,signoff --only,0.0092,0,-0.0006,0,0,5104,area price 20 on the route stage: setup met; sign-off hold -0.6 ps at ret_ready[4] into slice 4
+stale_t7,longan_rru,5875a3a,signoff --only,0.0092,0,0.0073,0,0,5106,routed hold margin 10 ps; block ECO +9.2 / +7.7 ps; flat func SS +9.2 ps and FF hold +5.5 ps

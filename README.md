@@ -28,16 +28,17 @@ gave SIGNOFF PASS, and every project check passed but the targets check, on
 the tag RAM power row. It is the release that is signed off. Release 1.1 is
 the previous release.
 
-Release 1.3, a power and area recovery, has no release run yet. Its
-changes have landed (power split, hold repair with delay cells, slice power
-recovery, register enables with the RTL freeze at ca36110, pins kept from
-1.2); in development runs the slice drew 21.94 mW and the block about
-203 mW. The [run record of power recovery](runs/power_recovery.rst) gives
-the figures and what stays open.
+Release 1.3 is not signed off yet. Its changes have landed: the power and
+area recovery (power split, hold repair with delay cells, slice power
+recovery, register enables, pins kept from 1.2; [run
+record](runs/power_recovery.rst)), and the drop of sector copies that were
+sent for an earlier use of their line, with the flat hold allowance on the
+core scan ports ([run record](runs/stale_copies.rst)). Its release run,
+release_r10 of commit 5875a3a, is under way.
 
 | release | commit | run | state |
 |---|---|---|---|
-| 1.3 | none yet | development run dev_r10 | under way, see above |
+| 1.3 | 5875a3a | release_r10 | release run under way |
 | 1.2 | de3f060 | release_r9 | current release, tag RAM power open |
 | 1.1 | d8bf716 | release_r8 ([run record](runs/release_r8.rst)) | previous release, still builds from its own commit |
 | 1.0 | c3f2c09 | release_r3 | first release, still builds from its own commit |
