@@ -134,6 +134,83 @@ run_hook repair_routed 10 $::env(PLATFORM_DIR)/rcx_patterns.rules 10
 allow_hold_cells 0
 
 # ============================================================================
+# SLVT share
+# ============================================================================
+
+# With area priced low, the repairs on global routes choose SLVT buffers
+# freely, which puts the block over its limit of 28% SLVT cells. SLVT cells
+# with 60 ps or more of setup slack go back to the LVT cell of the same
+# size, which has the same footprint and pins and needs no new wire, the
+# cell with the most slack first, until the share is 26%. A swap that leaves
+# its cell under half that margin is taken back. The clock tree and its
+# gates keep their cells.
+extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+
+set vt_margin    60.0
+set vt_share_max 0.26
+
+proc cell_setup_slack {inst} {
+  set worst 1e9
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      set pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
+      if {[llength $pin]} {
+        set worst [expr {min($worst, [get_property $pin slack_max])}]
+      }
+    }
+  }
+  return $worst
+}
+
+set std_cells 0
+set candidates {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set name [$master getName]
+  if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} $name]} {
+    continue
+  }
+  incr std_cells
+  if {[$inst isDoNotTouch]} {
+    continue
+  }
+  if {![string match *_ASAP7_75t_SL $name] || [string match ICG* $name] || [string match clk* [$inst getName]] ||
+      [string match clock* [$inst getName]]} {
+    continue
+  }
+  set lvt [[ord::get_db] findMaster "[string range $name 0 end-2]L"]
+  if {$lvt ne "NULL"} {
+    lappend candidates [list [cell_setup_slack $inst] $inst $master $lvt]
+  }
+}
+set slvt_cells 0
+foreach inst [$block getInsts] {
+  set name [[$inst getMaster] getName]
+  if {[string match *_ASAP7_75t_SL $name] && ![regexp {^(TAPCELL|FILLER|DECAP)} $name]} {
+    incr slvt_cells
+  }
+}
+set swapped 0
+foreach entry [lsort -real -decreasing -index 0 $candidates] {
+  lassign $entry slack inst slvt lvt
+  if {double($slvt_cells - $swapped) / $std_cells <= $vt_share_max || $slack < $vt_margin} {
+    break
+  }
+  $inst swapMaster $lvt
+  set after [cell_setup_slack $inst]
+  if {$after < $vt_margin / 2} {
+    $inst swapMaster $slvt
+    continue
+  }
+  incr swapped
+}
+puts [format "slvt share: %d of %d SLVT cells swapped to LVT, %.1f%% SLVT of %d cells" \
+  $swapped $slvt_cells [expr {100.0 * ($slvt_cells - $swapped) / $std_cells}] $std_cells]
+report_worst_slack -max
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -violators
+
+# ============================================================================
 # Fill
 # ============================================================================
 
