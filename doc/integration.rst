@@ -297,12 +297,15 @@ derives them.
 12 Known weaknesses and limits
 ==============================
 
-The views that this document describes are those of release 1.2 (commit
-de3f060, run release_r9). Every sign-off configuration of both levels and
-both ECOs gave SIGNOFF PASS in that run, and the block is not signed off on the tag RAM
-power target alone. The sections below give the known weaknesses and limits
-of the release, each with its reason. Earlier runs and the figures that they
-gave are kept in the Longan-RRU release history.
+The signed-off views are those of release 1.2 (commit de3f060, run
+release_r9). Every sign-off configuration of both levels and both ECOs gave
+SIGNOFF PASS in that run, and the block is not signed off on the tag RAM
+power target alone. The figures below are those of run release_r10 (commit
+5875a3a), the whole sign-off run of release 1.3's work, unless a section
+names release 1.2. That run also gave SIGNOFF PASS in every configuration,
+and missed the block's SLVT share (section 12.2). The sections below give
+the known weaknesses and limits, each with its reason. Earlier runs and the
+figures that they gave are kept in the Longan-RRU release history.
 
 12.1 Tag RAM power
 ------------------
@@ -351,7 +354,22 @@ mean clock arrivals of the top and the eight        15.9 ps at SS, 12.3 ps    re
 slices, spread in flat timing                       at FF (plan about 15 ps)
 ==================================================  ========================  ==========
 
-The table above is release 1.1's. In release 1.2 (run release_r9) the
+The table above is release 1.1's. In run release_r10 the slice has +3.3 ps
+of setup and +7.9 ps of hold at its scan inputs (``scan_in[2]`` to
+``u_ingress.sector_data[324]``, ``scan_in[1]`` to ``take_crit[1]``), and the
+slice with the bank map ECO +2.6 ps of setup there and +0.6 ps of hold on a
+scan hop from ``u_streams.head_line[24]`` to ``u_pick.pick_line[4]``, whose
+flop the ECO's repair resized. The block's own run has +9.2 ps of setup, on
+the error counts of column 0 to the east end, and +7.3 ps of hold at
+``ret_ready[3]``. Flat timing gives +9.2 ps of setup at SS and +5.5 ps of
+hold at FF, and the slices' scan inputs, which missed hold by 3.2 ps in run
+dev_r10, have +8.6 ps at ``u_slice7/scan_in[3]``. The block's SLVT share was
+31.1% of its cells against the limit of 28%, since its repairs on routes
+chose SLVT buffers once area was priced low; from commit a037d3a the route
+stage swaps SLVT cells with setup slack to LVT (26.0% in a development run,
+run record of release_r10, section 3).
+
+In release 1.2 (run release_r9) the
 slice has +7.5 ps of setup and +5.0 ps of hold (+12.1 and +3.9 ps after the
 bank map ECO, the thinnest hold of the release), and the block's own run
 +17.7 ps and +5.7 ps. Flat timing gives ``u_slice5/ret_ready`` +13.0 ps,
@@ -440,8 +458,13 @@ Configuration       Survivors         Shown unobservable by
 
 The enables of release 1.3 (Longan-RRU specification, section 10.3) change
 the expressions that the draw picks from, so its numbers move. The table
-below gives the survivors of the draws on the RTL of release 1.3. The ECO
-configurations have not been drawn on it yet.
+below gives the survivors of the draws on the RTL of release 1.3 before the
+sector marks. In run release_r10, on the RTL with the marks, the draws left
+these survivors: slice 7; 101, 108 (96.7% and 90%), block 2, 9, 25, 26; 92
+(86.7% and 95%), slice ECO as the slice, and block ECO 2, 9, 27; 92 (90% and
+95%). Besides 7 and 9 all of them lie in the stream table (lines 91, 104
+and 261), but they were not matched one by one to the faults that ``make
+proof-stream-table`` proves, so their proof is not claimed here.
 
 ==================  ================  ==========================================
 Configuration       Survivors         Shown unobservable by
@@ -457,7 +480,8 @@ Top mutant 9 holds bit 28 of ``u_ingress.take_addr`` at 0 in a cycle without
 an allocation, in place of its held value. The address is read only in the
 cycle after it loads, while ``take_valid`` is set, so the mutant changes no
 output, but the sign-off command's own proof does not finish on it. ``make
-proof-take-address`` now proves it unobservable. Its induction shows that
+proof-take-address`` now proves it unobservable, and ran to its end in one
+go on the RTL with the sector marks. Its induction shows that
 every output of the slice stays the same when the slice's units read a free
 address in each cycle without ``take_valid``, and the same proof fails when
 they read it in every cycle. It narrows the sector data to two bits, one in
@@ -531,9 +555,10 @@ base and of the metal-only ECO.
 12.8 Power recovery of release 1.3
 ----------------------------------
 
-These hold for the work of release 1.3 so far (Longan-RRU specification,
-sections 10.3 and 10.4), from the development runs in the run record of
-power recovery. No release run has taken it yet.
+These hold for the work of release 1.3 (Longan-RRU specification, sections
+10.3 and 10.4), from the development runs in the run record of power
+recovery and from run release_r10, in which the slice drew 21.86 mW and the
+block 206.17 mW at the workload, with 117.1 and 90.5 um2 of hold buffers.
 
 - The block has no power recovery stage. Its repair gave every change back
   at setup margins of 15 and 10 ps, since the resized cells' new wires cost
@@ -541,10 +566,11 @@ power recovery. No release run has taken it yet.
 - The slice's recovery stage saves little (0.05 mW at the workload on the
   slice of release 1.2's RTL). Over half of the slice's cells are in the
   cones that it leaves alone for the bank map ECO.
-- The bank map ECO's stage closes at +1.6 ps of setup at SS on its own
-  timing, and needs an output cell for every four loads of each bank map
-  where release 1.2 needed one; it moves 62 frozen cells where release 1.2
-  moved 11.
+- The bank map ECO's stage closes at +3.5 ps of setup at SS and +0.8 ps
+  of hold at FF on its own timing, and needs an output cell for every four
+  loads of each bank map where release 1.2 needed one. On the layout of
+  run release_r10 it adds 404 cells, resizes 2,876 and moves 224, where
+  release 1.2 moved 11.
 - The chains now begin and end at flops whose clocks arrive up to 51 ps
   from the slice's mean, so the scan ports' paths in mode func closed only
   on the extracted routes. Choosing chain ends by clock arrival is not done.
@@ -553,3 +579,31 @@ power recovery. No release run has taken it yet.
   repair on extracted routes, which reroutes what it changes.
 - Top mutant 9 of the draw on the release 1.3 RTL (section 12.5) is proven
   unobservable only with the sector data narrowed to two bits.
+
+12.9 Sectors of an earlier use
+------------------------------
+
+A sector belongs to the use of its line that is allocated when its flit is
+on the link port (Longan-RRU interface, section 9.1). These hold for the
+marks that carry this to the arrival check (Longan-RRU specification,
+sections 4.6 and 5.3).
+
+- The bench's ``stale_copy`` test makes one copy that waits in a slice's
+  sector queue and one that waits in the flit buffer, each checked 6 to 11
+  cycles after the line's new allocation reaches the slice (2 to 4 under
+  the bank map ECO). A copy on the port in the very cycle of its line's
+  last take, and a copy checked at the edge of that take, are predicted by
+  the reference model but not made by any test.
+- At the slice's own ports, a sector on ``in_`` in the cycle after its
+  line's last beat is taken is marked as one of the earlier use. The strip
+  sends no sector of a line's next use before the fourth cycle after that
+  take, so this holds for every legal use of the block. A slice used
+  without the strip must keep the same rule.
+- A request side that allocates a tag again from four cycles before its
+  last beat is shown (tolerated, section 9.1) has the earlier use's copies
+  that are checked before that beat is taken counted against the new line.
+- The marks add 64 wires from the column registers to the flit buffer at
+  the west end of the strip, where the wiring is densest. The block's
+  routed repair now buys time with area to close the sector bus to column
+  3 (run record of copies of an earlier use, section 3).
+

@@ -70,3 +70,4 @@ stale_t4,longan_rru,9716239+,global place,,,,,,,issue register in a placement re
 stale_t5,longan_rru,9716239+,clock tree,,,,,,,area price 20 from placement on; slices' clock not balanced within 10 ps
 stale_t6,longan_rru,c9a1a28,signoff --only,0.0092,0,-0.0006,0,0,5104,area price 20 on the route stage: setup met; sign-off hold -0.6 ps at ret_ready[4] into slice 4
 stale_t7,longan_rru,5875a3a,signoff --only,0.0092,0,0.0073,0,0,5106,routed hold margin 10 ps; block ECO +9.2 / +7.7 ps; flat func SS +9.2 ps and FF hold +5.5 ps
+stale_t8,longan_rru,a037d3a,signoff --only,0.0092,0,0.0073,0,0,,SLVT cells with 60 ps of slack swapped to LVT after the routed repair: 1791 swapped; 26.0% SLVT; slack and electrical pass

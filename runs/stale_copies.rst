@@ -3,7 +3,7 @@
 .. ============================================================================
 
 ===============================================================================
-Run record: copies of an earlier use and the new layouts (stale_s1 to stale_t7)
+Run record: copies of an earlier use and the new layouts (stale_s1 to stale_t8)
 ===============================================================================
 
 1 Fault and mend
@@ -80,7 +80,9 @@ stale_t4   issue register held in a placement region      placer stopped
 stale_t5   area price of 20% for 1% of the period from    clock balance failed
            placement on
 stale_t6   area price of 20% on the route stage only      +12.7 / +5.5 ps       +9.2 / -0.6 ps
-stale_t7   stale_t6 and a routed hold margin of 10 ps     +11.1 / +10.1 ps
+stale_t7   stale_t6 and a routed hold margin of 10 ps     +11.1 / +10.1 ps      +9.2 / +7.3 ps
+stale_t8   stale_t7 and SLVT cells with slack swapped to  +11.1 / +10.2 ps      +9.2 / +7.3 ps
+           LVT after the routed repair
 =========  =============================================  ====================  ====================
 
 In stale_t2 the sector bus from the issue register at the west end to the
@@ -103,12 +105,20 @@ Sign-off then read hold at FF 6.4 ps under the flow on the ports into the
 slices: ``ret_ready[4]`` -0.6 ps (flow +5.8 ps), ``scan_in[31]`` +0.2 ps
 (+5.5) and ``scan_in[15]`` +0.3 ps (+5.6). It takes the ports' reference at
 FF 8 ps later than the flow's extraction does (343.0 against 335.2 ps). The
-routed repair now aims hold 10 ps over zero (stale_t7).
+routed repair now aims hold 10 ps over zero (stale_t7), and sign-off then
+read +9.2 ps setup and +7.3 ps hold, and +9.2 and +7.7 ps for the block
+with the bank map ECO's slice.
+
+Run release_r10 of stale_t7's commit then found the block at 31.1% SLVT
+cells against the limit of 28% (run record of release_r10, section 3). The
+route stage now swaps SLVT cells with 60 ps or more of setup slack to LVT
+after its routed repair (stale_t8): 1,791 cells, which leaves 26.0%, with
+sign-off's slack and electrical checks as in stale_t7.
 
 The slice (stale_s1) routed at +5.6 ps setup and +4.6 ps hold in the flow,
-and sign-off read +3.3 and +7.9 ps. The bank map ECO on it resized 202
-cells and moved 224 in all, each by at most 2.98 um, so the frozen check's
-list of moved cells was written again from that run. Its own stage timing
+and sign-off read +3.3 and +7.9 ps. The bank map ECO on it adds 404
+cells, resizes 2,876 and moves 224, each by at most 2.98 um, so the frozen
+check's list of moved cells was written again from that run. Its own stage timing
 is +3.5 ps setup at SS and +0.8 ps hold at FF, and sign-off read +2.6 and
 +0.6 ps.
 
