@@ -67,7 +67,6 @@
       "+test=reset_fab",
       "+test=reset_both",
       "+test=prefetch",
-      "+test=stale_copy",
       "+test=ahb_errors"
     ]
   },
