@@ -302,8 +302,10 @@ release_r9). Every sign-off configuration of both levels and both ECOs gave
 SIGNOFF PASS in that run, and the block is not signed off on the tag RAM
 power target alone. The figures below are those of run release_r10 (commit
 5875a3a), the whole sign-off run of release 1.3's work, unless a section
-names release 1.2. That run also gave SIGNOFF PASS in every configuration,
-and missed the block's SLVT share (section 12.2). The sections below give
+names release 1.2. That run gave SIGNOFF PASS in four configurations, and
+the metal ECO's run failed only its design check, on a bench of 13 runs
+where 12 are allowed (mended in commit 9f753d2). It also missed the block's
+SLVT share (section 12.2). The sections below give
 the known weaknesses and limits, each with its reason. Earlier runs and the
 figures that they gave are kept in the Longan-RRU release history.
 

@@ -224,3 +224,21 @@ targets check, on the tag RAM power row alone (run record of release_r9).
 rose from +5.9 to +7.5 ps, the block's from +9.8 to +17.7 ps, the block's
 own hold fell from +10.6 to +5.7 ps, and the block's power at the workload
 rose from 222.4 to 228.3 mW.
+
+5 Release 1.3, not yet made
+===========================
+
+Release 1.3 recovers power and area (run record of power recovery), drops
+sector copies that were sent for an earlier use of their line, and gives
+the flat hold allowance to the block's core scan ports (run record of
+copies of an earlier use).
+
+Run release_r10 of commit 5875a3a, from 13:14 to 16:44 UTC, gave SIGNOFF
+PASS in four configurations. The metal ECO's whole run failed only its
+design check, on a bench of 13 runs where 12 are allowed, and of the
+project's checks only the targets check failed, on the tag RAM power row
+and on the block's SLVT share, 31.1% against 28% (run record of
+release_r10). Commit 5875a3a is therefore not a release. Against release 1.2 the slice's power at the workload fell
+from 24.6 to 21.9 mW and the block's from 228.3 to 206.2 mW. Commit a037d3a
+mends the SLVT share (26.0% in a development run) and commit 9f753d2 the
+metal ECO's bench; release 1.3 waits for a release run of 9f753d2.
