@@ -449,7 +449,8 @@ allocation of line ``LINES`` or above       ignored, counted in CNT_BUSY
 sector sent while a use of its tag is       dropped at S3 once that use's beat with ``ret_last`` has
 allocated, up to and including the cycle    been taken, counted in CNT_UNALLOC, also when the line is
 in which that use's beat with ``ret_last``  allocated again by then and also for a copy of a half that
-is taken                                    arrived already. It never enters a later use
+is taken                                    arrived already. It never enters a use that is allocated
+                                            after that take.
 sector of an earlier use of a tag that is   taken as a half of the new line, or counted as a duplicate
 allocated again, sent after the new         if that half has arrived. The block cannot tell the uses
 allocation                                  apart, and the link must not send it.
