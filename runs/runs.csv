@@ -71,3 +71,5 @@ stale_t5,longan_rru,9716239+,clock tree,,,,,,,area price 20 from placement on; s
 stale_t6,longan_rru,c9a1a28,signoff --only,0.0092,0,-0.0006,0,0,5104,area price 20 on the route stage: setup met; sign-off hold -0.6 ps at ret_ready[4] into slice 4
 stale_t7,longan_rru,5875a3a,signoff --only,0.0092,0,0.0073,0,0,5106,routed hold margin 10 ps; block ECO +9.2 / +7.7 ps; flat func SS +9.2 ps and FF hold +5.5 ps
 stale_t8,longan_rru,a037d3a,signoff --only,0.0092,0,0.0073,0,0,,SLVT cells with 60 ps of slack swapped to LVT after the routed repair: 1791 swapped; 26.0% SLVT; slack and electrical pass
+release_r10,both,5875a3a,make signoff,0.0033,0,0.0073,0,0,4689,four configurations SIGNOFF PASS; metal ECO fails design on 13 bench runs; targets fail on tag RAM power and block SLVT 31.1%
+release_r11,both,a5de0dd,make signoff,0.0033,0,0.0073,0,0,4689,release 1.3: all five configurations SIGNOFF PASS; every project check passes but targets (tag RAM power); block SLVT 26.0%; flat func SS +9.2 ps and FF hold +5.5 ps

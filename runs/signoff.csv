@@ -12,8 +12,8 @@ longan_rru,exceptions,10
 longan_rru,hold_slack_ns,0.007334
 longan_rru,max_delays_ns,1
 longan_rru,period_ns,1
-longan_rru,power_mw,206.173
-longan_rru,setup_slack_ns,0.009205
+longan_rru,power_mw,205.873
+longan_rru,setup_slack_ns,0.009203
 longan_rru,synth_cells,14425
 longan_rru,timed_endpoints,41042
 longan_rru,wire_length_um,829028
@@ -32,8 +32,8 @@ longan_rru_eco,exceptions,10
 longan_rru_eco,hold_slack_ns,0.007733
 longan_rru_eco,max_delays_ns,1
 longan_rru_eco,period_ns,1
-longan_rru_eco,power_mw,207.061
-longan_rru_eco,setup_slack_ns,0.009205
+longan_rru_eco,power_mw,206.76
+longan_rru_eco,setup_slack_ns,0.009203
 longan_rru_eco,synth_cells,14425
 longan_rru_eco,timed_endpoints,41042
 longan_rru_eco,wire_length_um,829028
@@ -52,11 +52,11 @@ longan_rru_metal_eco,exceptions,10
 longan_rru_metal_eco,hold_slack_ns,0.007737
 longan_rru_metal_eco,max_delays_ns,1
 longan_rru_metal_eco,period_ns,1
-longan_rru_metal_eco,power_mw,207.063
-longan_rru_metal_eco,setup_slack_ns,0.009327
+longan_rru_metal_eco,power_mw,206.763
+longan_rru_metal_eco,setup_slack_ns,0.009296
 longan_rru_metal_eco,synth_cells,14360
 longan_rru_metal_eco,timed_endpoints,41048
-longan_rru_metal_eco,wire_length_um,829345
+longan_rru_metal_eco,wire_length_um,829346
 rru_slice,bench_cycles,5278
 rru_slice,bench_head_latency_cycles,11
 rru_slice,bench_link_sectors_per_kcycle,2000
