@@ -297,29 +297,22 @@ derives them.
 12 Known weaknesses and limits
 ==============================
 
-The signed-off views are those of release 1.2 (commit de3f060, run
-release_r9). Every sign-off configuration of both levels and both ECOs gave
-SIGNOFF PASS in that run, and the block is not signed off on the tag RAM
-power target alone. The figures below are those of run release_r10 (commit
-5875a3a), the whole sign-off run of release 1.3's work, unless a section
-names release 1.2. That run gave SIGNOFF PASS in four configurations, and
-the metal ECO's run failed only its design check, on a bench of 13 runs
-where 12 are allowed (mended in commit 9f753d2). It also missed the block's
-SLVT share (section 12.2). The sections below give
-the known weaknesses and limits, each with its reason. Earlier runs and the
-figures that they gave are kept in the Longan-RRU release history.
+The signed-off views are those of release 1.3 (commit a5de0dd, run
+release_r11). Every sign-off configuration of both levels and both ECOs gave
+SIGNOFF PASS in that run, and the block misses the tag RAM power target
+alone. The figures below are that run's unless a section names another. The
+sections give the known weaknesses and limits, each with its reason.
 
 12.1 Tag RAM power
 ------------------
 
 The table below gives the one target that is missed, with its figure and
-the runs and check that gave it.
+the run and check that gave it.
 
 ========================================  ==============  ========  ==================================
 Item                                      Figure          Limit     Source
 ========================================  ==============  ========  ==================================
-tag RAM power, one beat per cycle         2.17 mW         1.5 mW    release_r3, release_r7 and
-                                                                    release_r8, targets check
+tag RAM power, one beat per cycle         2.17 mW         1.5 mW    release_r11, targets check
 ========================================  ==============  ========  ==================================
 
 Both copies of the tag table are written at every allocation, so that
@@ -328,76 +321,68 @@ each RAM. Three changes to the tag table brought the worse copy down from
 the plan's estimate of about 2.7 mW to 2.17 mW: reads only for fills, no
 write for lines loaded at allocation, and lone fills alternated between the
 two copies (run record of tag RAM power at one beat per cycle, sections 2
-and 3). Register clock
-gating does not reach the tag RAMs, whose clocks are already gated for each
-access (Longan-RRU specification, section 10.1). The item stays on the
-sign-off's list of open items. The figure rests on the SRAMs' typical-only
-views and is an estimate.
+and 3). Register clock gating does not reach the tag RAMs, whose clocks are
+already gated for each access (Longan-RRU specification, section 10.1). The
+item stays on the sign-off's list of open items. The figure rests on the
+SRAMs' typical-only views and is an estimate.
 
 12.2 Timing margins
 -------------------
 
-The table below gives the thinnest margins of release 1.1 and the run that
-measured each. Setup is at SS and hold at FF, in mode ``func``.
+The table below gives the thinnest margins of release 1.3. Setup is at SS
+and hold at FF, in mode ``func``, from the sign-off runs and the flat timing
+of run release_r11.
 
-==================================================  ========================  ==========
-Margin                                              Figure                    Run
-==================================================  ========================  ==========
-slice, hold at the scan inputs (``scan_in[3]`` to   +4.4 ps, +4.1 ps after    release_r8
-``u_ingress.sector_data[257]``)                     the ECO
-slice, setup at the scan inputs (same path)         +5.9 ps                   release_r8
-slice, worst functional hold (``in_half[1]`` to     +12.4 ps                  release_r7
-``u_ingress.sector_half[1]``)
-top, setup into ``u_slice5/ret_ready``, block's     +9.8 ps, +6.0 ps after    release_r8
-own run                                             the ECO
-top, setup into ``u_slice5/ret_ready``, flat        +5.8 ps, +2.7 ps after    release_r8
-timing                                              the ECO
-mean clock arrivals of the top and the eight        15.9 ps at SS, 12.3 ps    release_r8
-slices, spread in flat timing                       at FF (plan about 15 ps)
-==================================================  ========================  ==========
-
-The table above is release 1.1's. In run release_r10 the slice has +3.3 ps
-of setup and +7.9 ps of hold at its scan inputs (``scan_in[2]`` to
-``u_ingress.sector_data[324]``, ``scan_in[1]`` to ``take_crit[1]``), and the
-slice with the bank map ECO +2.6 ps of setup there and +0.6 ps of hold on a
-scan hop from ``u_streams.head_line[24]`` to ``u_pick.pick_line[4]``, whose
-flop the ECO's repair resized. The block's own run has +9.2 ps of setup, on
-the error counts of column 0 to the east end, and +7.3 ps of hold at
-``ret_ready[3]``. Flat timing gives +9.2 ps of setup at SS and +5.5 ps of
-hold at FF, and the slices' scan inputs, which missed hold by 3.2 ps in run
-dev_r10, have +8.6 ps at ``u_slice7/scan_in[3]``. The block's SLVT share was
-31.1% of its cells against the limit of 28%, since its repairs on routes
-chose SLVT buffers once area was priced low; from commit a037d3a the route
-stage swaps SLVT cells with setup slack to LVT (26.0% in a development run,
-run record of release_r10, section 3).
-
-In release 1.2 (run release_r9) the
-slice has +7.5 ps of setup and +5.0 ps of hold (+12.1 and +3.9 ps after the
-bank map ECO, the thinnest hold of the release), and the block's own run
-+17.7 ps and +5.7 ps. Flat timing gives ``u_slice5/ret_ready`` +13.0 ps,
-and its tightest setup, +6.5 ps frozen, +5.9 ps after the bank map ECO and
-+5.8 ps after the metal ECO, lies on the register port's counter crossing
-(``u_ahb_regs.counter_index[0]`` to ``held_count[22]``). The mean clock
-arrivals spread by 12.9 ps at SS and 13.7 ps at FF. The block's power at the
-workload is 228.3 mW, 1.7 mW under its limit.
+==================================================  ==============
+Margin                                              Figure
+==================================================  ==============
+slice, setup at the scan inputs (``scan_in[2]`` to  +3.3 ps
+``u_ingress.sector_data[324]``)
+slice, hold at the scan inputs (``scan_in[1]`` to   +7.9 ps
+``u_ingress.take_crit[1]``)
+slice with the bank map ECO, setup at the scan      +2.6 ps
+inputs
+slice with the bank map ECO, hold on a scan hop     +0.6 ps
+(``u_streams.head_line[24]`` to
+``u_pick.pick_line[4]``)
+block's own run, setup (``u_column0``'s error       +9.2 ps
+counts to ``u_error_counters.event_sum[18]``)
+block's own run, hold at ``ret_ready[3]`` into      +7.3 ps
+slice 3
+block with the bank map ECO, own run, setup /       +9.2 / +7.7 ps
+hold
+flat timing, setup (``u_ahb_regs``'s                +9.2 ps
+``counter_index[1]`` to ``held_count[29]``)
+flat timing, hold (``flit_data[286]`` to            +5.5 ps
+``u_flit_ingress.t1_bus[264]``)
+flat timing, hold at a slice input                  +8.6 ps
+(``u_slice7/scan_in[3]``)
+flat timing after the bank map ECO, setup / hold    +9.2 / +0.6 ps
+flat timing after the metal ECO, setup / hold       +9.3 / +0.6 ps
+mean clock arrivals of the top and the eight        13.8 ps at SS,
+slices, spread in flat timing                       6.5 ps at FF
+==================================================  ==============
 
 In mode ``func`` the slice's worst setup and hold paths start at its scan
 inputs, which carry no data in that mode (run record of release_r7, section
-3). The slice's hold in mode ``shift`` is +4.4 ps as well.
+3), and whose chain ends are not chosen by clock arrival (section 12.8).
 
-The top's setup into ``ret_ready`` of slice 5 is the tightest margin of the
-release, and after the ECO it is tighter still. The top's hold repair puts
-a buffer of about 40 ps into that input, which took its setup margin, so the
-slice's ``ret_ready`` budget is 700 ps in release 1.1, against 620 ps before
-(Longan-RRU timing budgets, section 3). The ECO slice's timing view at SS asks
-more setup of the same input (its first table entries 59.6 and 60.9 ps,
-against 53.3 and 57.1 ps frozen), so the block ECO loses 3.8 ps in its own
-run and 3.1 ps in flat timing (run record of release_r8, sections 2 and 3).
+The thinnest hold of the release is the ECO slice's scan hop, whose flop
+the bank map ECO's repair resized. The ECO's hold repair aims just under
+zero (-0.1 ps), so that it pads no path that the fold did not touch, and its
+own stage timing reads +0.8 ps of hold at FF.
 
-The spread of the mean clock arrivals is above the 15 ps that the
-Longan-RRU specification, section 13.4, plans, because the gated slices'
-trees differ more between the columns. No check holds the spread to 15 ps.
-The targets check bounds each slice's mean arrival to 50 ps of the top's.
+Sign-off takes the reference of the block's ports into the slices at FF
+about 8 ps later than the flow's extraction, so the flow reads hold on those
+inputs about 6 ps better than sign-off does. The block's routed hold repair
+therefore aims 10 ps over zero.
+
+The slice's ``ret_ready`` budget is 700 ps (Longan-RRU timing budgets,
+section 3), which leaves room for the hold buffers that the top's repair
+puts into that input. The spread of the mean clock
+arrivals is within the 15 ps that the Longan-RRU specification, section
+13.4, plans. No check holds the spread to 15 ps; the targets check bounds
+each slice's mean arrival to 50 ps of the top's.
 
 12.3 Register clock gates
 -------------------------
@@ -444,46 +429,31 @@ timing's shift sessions passed on them.
 12.5 Mutants and proofs
 -----------------------
 
-The table below gives the mutants of the sign-off command's draw that
-survive in its score, as release_r3 listed them (run record of release_r3,
-section 6). The scores of release_r8 are the same.
+The table below gives the mutants of the sign-off command's draws that
+survive in its score in run release_r11, with the scores of all mutants and
+of the control mutants.
 
-==================  ================  ==========================================
-Configuration       Survivors         Shown unobservable by
-==================  ================  ==========================================
-``rru_slice``       7; 98, 103, 109   ``make proof-stream-table`` (98, 103,
-                                      109), no proof for 7
-``rru_slice_eco``   7; 98, 103, 109   as ``rru_slice``
-``longan_rru``      2, 24, 25; 92     ``make proof-stream-table``
-``longan_rru_eco``  2, 25, 26; 92     ``make proof-stream-table``
-==================  ================  ==========================================
+==================  ====================  ==============  ==================================
+Configuration       Survivors             Scores          Shown unobservable by
+==================  ====================  ==============  ==================================
+``rru_slice``       7; 101, 108           96.7% / 90%     no proof for 7 (below)
+``rru_slice_eco``   7; 101, 108           96.7% / 90%     as ``rru_slice``
+``longan_rru``      2, 9, 25, 26; 92      86.7% / 95%     ``make proof-take-address`` (9)
+``longan_rru_eco``  2, 9, 27; 92          90% / 95%       9 proved on the frozen RTL only
+metal ECO           2, 9, 26, 27; 92      86.7% / 95%     9 proved on the frozen RTL only
+==================  ====================  ==============  ==================================
 
-The enables of release 1.3 (Longan-RRU specification, section 10.3) change
-the expressions that the draw picks from, so its numbers move. The table
-below gives the survivors of the draws on the RTL of release 1.3 before the
-sector marks. In run release_r10, on the RTL with the marks, the draws left
-these survivors: slice 7; 101, 108 (96.7% and 90%), block 2, 9, 25, 26; 92
-(86.7% and 95%), slice ECO as the slice, and block ECO 2, 9, 27; 92 (90% and
-95%). Besides 7 and 9 all of them lie in the stream table (lines 91, 104
-and 261), but they were not matched one by one to the faults that ``make
-proof-stream-table`` proves, so their proof is not claimed here.
-
-==================  ================  ==========================================
-Configuration       Survivors         Shown unobservable by
-==================  ================  ==========================================
-``rru_slice``       7; 100, 107       ``make proof-stream-table`` (100 and 107
-                                      are the faults of 98 and 103 above), no
-                                      proof for 7
-``longan_rru``      2, 9, 24, 25; 92  ``make proof-stream-table`` (2, 24, 25,
-                                      92), ``make proof-take-address`` (9)
-==================  ================  ==========================================
+Besides slice mutant 7 and top mutant 9, every survivor lies in the stream
+table (``rtl/slice/stream_table.sv``, lines 91, 104 and 261). ``make
+proof-stream-table`` proves faults of those expressions unobservable at the
+slice's ports, but the survivors of these draws were not matched one by one
+to the faults that it proves, so their proof is not claimed here.
 
 Top mutant 9 holds bit 28 of ``u_ingress.take_addr`` at 0 in a cycle without
 an allocation, in place of its held value. The address is read only in the
 cycle after it loads, while ``take_valid`` is set, so the mutant changes no
 output, but the sign-off command's own proof does not finish on it. ``make
-proof-take-address`` now proves it unobservable, and ran to its end in one
-go on the RTL with the sector marks. Its induction shows that
+proof-take-address`` proves it unobservable. Its induction shows that
 every output of the slice stays the same when the slice's units read a free
 address in each cycle without ``take_valid``, and the same proof fails when
 they read it in every cycle. It narrows the sector data to two bits, one in
@@ -495,9 +465,7 @@ Slice mutant 7 holds the read enable pin of tag copy B high while its read
 clock gate keeps the real enable. It changes no read, and it is not caught
 because the testbench may not look inside the design. The stream table
 survivors count in the score because the command does not run the project's
-proofs. ``make proof-stream-table`` proves each of them unobservable at the
-slice's ports, 109 through list invariants of the link table (run record of
-stream table and queue mutants, section 4).
+proofs (run record of stream table and queue mutants, section 4).
 
 The sector queue's age bits carry 280 faults, five kinds on each of the 56
 ordered pairs of positions. A probe of hand-mutated RTL finds the testbench
@@ -524,43 +492,45 @@ of release_r8, section 7).
 12.7 Spare cells and the metal-only ECO
 ---------------------------------------
 
-These hold for release 1.2 (Longan-RRU specification, sections 12.5 and
-16.2). Figures are those of the runs in the run records of the spare cell
+These hold for release 1.3 (Longan-RRU specification, sections 12.5 and
+16.2). The counts of spare cells and nets and the slew are those of run
+release_r11; the other figures are from the run records of the spare cell
 base and of the metal-only ECO.
 
 - The fabric domain has only the four east-end groups. The register port
-  change takes 31 of their 80 gates and flops, and 14 of their 16 NOR2
-  gates, so a second change there has two NOR2 gates left and must be mapped
-  onto the NAND2, AOI22 and OAI22 gates and inverters that remain (8, 8, 8
-  and 10). The core domain's 20 strip groups and the slices' 16 groups are
-  unused.
+  change takes 29 of their 80 gates, buffers and flops, among them 9 of the
+  16 NOR2 gates and 11 of the 16 NAND2 gates. A second change there has 7
+  NOR2 and 5 NAND2 gates left, with 8 AOI22 and 7 OAI22 gates, 11
+  inverters, 7 buffers and 6 flops. The core domain's 20 strip groups and
+  the slices' 16 groups are unused.
 - The change's cone is synthesized afresh from its inputs, so the address
   decode and the accept term exist twice, once in the frozen logic and once
-  in the spares (28 gates against the plan's 20).
+  in the spares (26 gates against the plan's 20).
 - The spare gates are the kit's smallest. The slowest slew of the metal
-  ECO's block is at the D pin of the ``error_first`` flop, 168.5 ps at SS
-  against the limit of 320 ps, and three of the change's nets were routed
-  up to M7.
-- The router rerouted 80 nets for the 51 that the change rewired. The frozen
-  check keeps the base layers, pins and outline, not the other nets' metal,
-  so neighbouring wires moved.
+  ECO's block at SS is at ``spare_22_nand1/A``, 153.7 ps against the limit
+  of 320 ps, and one of the change's nets is routed up to M7.
+- The router gave 101 nets new wiring: the 48 nets of the change (26 new
+  and 22 rewired) and 53 neighbours. The frozen check keeps the base
+  layers, pins and outline, not the other nets' metal, so neighbouring
+  wires moved.
 - The unused spare flops are clocked at every cycle. The 32 of a slice draw
   38.8 uW at the workload, most of the spare cells' cost in power.
 - The chain stitcher can put the two flops of one group next to each other,
   QN straight into SI. Hold on such a pair missed by 13 ps on global-route
   estimates in the block and was mended by the repair on extracted routes.
-- The slice's hold repair on estimates aims 13 ps over zero from release
-  1.2, against 15 ps before, to keep the slice at 56.89% utilization (the
-  target is 56% within one point). Its sign-off setup margin fell from
-  +14.8 ps at 15 ps to +7.5 ps.
+- The slice's hold repair on estimates aims 13 ps over zero, not 15 ps, to
+  keep the slice within one point of its 56% utilization target. On the
+  spare cell base the slice had +14.8 ps of setup at sign-off with 15 ps
+  and +7.5 ps with 13 ps.
 
 12.8 Power recovery of release 1.3
 ----------------------------------
 
-These hold for the work of release 1.3 (Longan-RRU specification, sections
-10.3 and 10.4), from the development runs in the run record of power
-recovery and from run release_r10, in which the slice drew 21.86 mW and the
-block 206.17 mW at the workload, with 117.1 and 90.5 um2 of hold buffers.
+These hold for the power recovery of release 1.3 (Longan-RRU
+specification, sections 10.3 and 10.4). In run release_r11 the slice drew
+21.86 mW and the block 205.87 mW at the workload, with 117.1 and 90.5 um2
+of hold buffers. Figures of other runs are from the run record of power
+recovery.
 
 - The block has no power recovery stage. Its repair gave every change back
   at setup margins of 15 and 10 ps, since the resized cells' new wires cost
@@ -570,9 +540,15 @@ block 206.17 mW at the workload, with 117.1 and 90.5 um2 of hold buffers.
   cones that it leaves alone for the bank map ECO.
 - The bank map ECO's stage closes at +3.5 ps of setup at SS and +0.8 ps
   of hold at FF on its own timing, and needs an output cell for every four
-  loads of each bank map where release 1.2 needed one. On the layout of
-  run release_r10 it adds 404 cells, resizes 2,876 and moves 224, where
+  loads of each bank map where release 1.2 needed one. In run release_r11
+  it adds 404 cells, resizes 2,876 and moves 224, where
   release 1.2 moved 11.
+- The repairs on the block's routes take SLVT buffers where area is priced
+  low, so the block's route stage swaps SLVT cells that have 60 ps or more
+  of setup slack to the LVT cell of the same footprint after its routed
+  repair, until 26% remain: 1,791 of 10,832 in run release_r11, which
+  leaves 26.0% of 34,774 cells against the limit of 28%. The swap takes no
+  new wire, and sign-off's slack and electrical checks pass after it.
 - The chains now begin and end at flops whose clocks arrive up to 51 ps
   from the slice's mean, so the scan ports' paths in mode func closed only
   on the extracted routes. Choosing chain ends by clock arrival is not done.
@@ -606,6 +582,6 @@ sections 4.6 and 5.3).
   that are checked before that beat is taken counted against the new line.
 - The marks add 64 wires from the column registers to the flit buffer at
   the west end of the strip, where the wiring is densest. The block's
-  routed repair now buys time with area to close the sector bus to column
-  3 (run record of copies of an earlier use, section 3).
+  route stage prices area at 20% so that its repair closes the sector bus
+  to column 3 (run record of copies of an earlier use, section 3).
 

@@ -21,7 +21,9 @@ Release  Commit    Release run   State
                                  commit
 1.1      d8bf716   release_r8    previous release, still builds from its own
                                  commit
-1.2      de3f060   release_r9    current release, tag RAM power open
+1.2      de3f060   release_r9    previous release, still builds from its own
+                                 commit
+1.3      a5de0dd   release_r11   current release, tag RAM power open
 =======  ========  ============  ==============================================
 
 2 Release 1.0
@@ -225,8 +227,8 @@ rose from +5.9 to +7.5 ps, the block's from +9.8 to +17.7 ps, the block's
 own hold fell from +10.6 to +5.7 ps, and the block's power at the workload
 rose from 222.4 to 228.3 mW.
 
-5 Release 1.3, not yet made
-===========================
+5 Release 1.3
+=============
 
 Release 1.3 recovers power and area (run record of power recovery), drops
 sector copies that were sent for an earlier use of their line, and gives
@@ -238,7 +240,17 @@ PASS in four configurations. The metal ECO's whole run failed only its
 design check, on a bench of 13 runs where 12 are allowed, and of the
 project's checks only the targets check failed, on the tag RAM power row
 and on the block's SLVT share, 31.1% against 28% (run record of
-release_r10). Commit 5875a3a is therefore not a release. Against release 1.2 the slice's power at the workload fell
-from 24.6 to 21.9 mW and the block's from 228.3 to 206.2 mW. Commit a037d3a
-mends the SLVT share (26.0% in a development run) and commit 9f753d2 the
-metal ECO's bench; release 1.3 waits for a release run of 9f753d2.
+release_r10). Commit a037d3a swaps SLVT cells with setup slack to LVT after
+the block's routed repair, and commit 9f753d2 keeps the metal ECO's bench
+at 12 runs.
+
+Run release_r11 of commit a5de0dd, from 17:29 to 20:25 UTC, gave SIGNOFF
+PASS in all five configurations, and every project check passed but the
+targets check, on the tag RAM power row alone; the block's SLVT share was
+26.0% (run record of release_r11). Commit a5de0dd is release 1.3. Against
+release 1.2 the slice's power at the workload fell from 24.6 to 21.9 mW and
+the block's from 228.3 to 205.9 mW, and the hold buffers from 267.3 to
+117.1 um2 in the slice and from 301.2 to 90.5 um2 in the block. The slice's
+setup margin fell from +7.5 to +3.3 ps and the block's from +17.7 to
++9.2 ps; the thinnest hold is +0.6 ps, on a scan hop of the slice with the
+bank map ECO.

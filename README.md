@@ -21,40 +21,27 @@ notes in doc/integration.rst and the review table in doc/design_review.rst.
 
 ## Releases
 
-Release 1.2 is commit de3f060, made by run release_r9
-([run record](runs/release_r9.rst)): all five sign-off configurations
+Release 1.3 is commit a5de0dd, made by run release_r11 ([run
+record](runs/release_r11.rst)): all five sign-off configurations
 (`rru_slice`, `longan_rru`, their bank map ECOs and `longan_rru_metal_eco`)
 gave SIGNOFF PASS, and every project check passed but the targets check, on
-the tag RAM power row. It is the release that is signed off. Release 1.1 is
-the previous release.
-
-Release 1.3 is not signed off. Its changes have landed: the power and area
-recovery (power split, hold repair with delay cells, slice power recovery,
-register enables, pins kept from 1.2; [run record](runs/power_recovery.rst)),
-and the drop of sector copies that were sent for an earlier use of their
-line, with the flat hold allowance on the core scan ports ([run
-record](runs/stale_copies.rst)). Its release run, release_r10 of commit
-5875a3a ([run record](runs/release_r10.rst)), gave SIGNOFF PASS in four of
-the five configurations. The metal ECO's run failed only its design check
-(a bench of 13 runs, where 12 are allowed), and of the project's checks only
-the targets check failed, on the tag RAM power row and on the block's SLVT
-share (31.1% against 28%). Both misses are mended: from commit a037d3a the
-block's route stage swaps SLVT cells with setup slack to LVT (26.0% in a
-development run), and commit 9f753d2 keeps the metal ECO's bench at 12 runs
-(its design and bench checks pass on the run's build). A release run of
-9f753d2 is still to be made.
+the tag RAM power row. It is the release that is signed off. It recovers
+power and area ([run record](runs/power_recovery.rst)), and drops sector
+copies that were sent for an earlier use of their line, with the flat hold
+allowance on the core scan ports ([run record](runs/stale_copies.rst)).
+Release 1.2 is the previous release.
 
 | release | commit | run | state |
 |---|---|---|---|
-| 1.3 | 9f753d2 (candidate) | release_r10 of 5875a3a | SLVT share and metal ECO bench count missed, both mended, release run to come |
-| 1.2 | de3f060 | release_r9 | current release, tag RAM power open |
-| 1.1 | d8bf716 | release_r8 ([run record](runs/release_r8.rst)) | previous release, still builds from its own commit |
+| 1.3 | a5de0dd | release_r11 | current release, tag RAM power open |
+| 1.2 | de3f060 | release_r9 ([run record](runs/release_r9.rst)) | previous release, still builds from its own commit |
+| 1.1 | d8bf716 | release_r8 ([run record](runs/release_r8.rst)) | still builds from its own commit |
 | 1.0 | c3f2c09 | release_r3 | first release, still builds from its own commit |
 
 ## Targets
 
 The table below gives each target of the specification's limits against the
-figures of run release_r10 of commit 5875a3a. Release 1.2's figures are in
+figures of run release_r11 of commit a5de0dd. Release 1.2's figures are in
 its [run record](runs/release_r9.rst).
 
 | target | limit | slice (`rru_slice`) | block (`longan_rru`) |
@@ -68,8 +55,8 @@ its [run record](runs/release_r9.rst).
 | outline (die area) | <= 21,700 / 211,000 um2 | 164.16 x 124.47 um | 671.81 x 297.54 um |
 | slice utilization | 56% (one point) | 56.44% | |
 | channels between slices | <= 10 um | | 5.04 um |
-| SLVT share of cells | <= 28% | 14.1% | 31.1% (missed; 26.0% from a037d3a in a development run) |
-| power at the workload, TT | <= 25.0 / 230 mW | 21.9 mW | 206.2 mW |
+| SLVT share of cells | <= 28% | 14.1% | 26.0% |
+| power at the workload, TT | <= 25.0 / 230 mW | 21.9 mW | 205.9 mW |
 | cells as placed | plan about 225,000 | 28,249 a slice | 260,766 |
 | link rate / one-slice rate, sectors per 1,000 cycles | >= 2000 / 1000 | 2000 / 1000 | 2000 / 1000 |
 | head latency | <= 13 cycles | 11 cycles | 11 cycles |
@@ -80,28 +67,24 @@ its [run record](runs/release_r9.rst).
 | flat timing, shift SS / FF (hold) | >= 0 | | +31.1 / +8.1 ps |
 | bank map ECO: stride, sectors per 1,000 cycles / head latency | >= 1000 / <= 13 | 1000 / 10 | 1000 / 10 |
 | bank map ECO: setup / hold, func, SS / FF | >= 0 | +2.6 / +0.6 ps | +9.2 / +7.7 ps, flat +9.2 / +0.6 ps |
-| metal ECO: whole sign-off | SIGNOFF PASS | | FAIL on the design check alone (13 bench runs, at most 12; mended in 9f753d2) |
+| metal ECO: whole sign-off | SIGNOFF PASS | | SIGNOFF PASS |
 | metal ECO: cells added, moved, sized, removed | none | | none (29 spare cells used, 48 nets rewired) |
 | metal ECO: setup / hold, func, SS / FF | >= 0 | | +9.3 / +7.7 ps, flat +9.3 / +0.6 ps |
 
 ## Closed and open
 
-In run release_r10 every limit in the table is met except two. The tag RAM
+In run release_r11 every limit in the table is met but one. The tag RAM
 power at one beat per cycle from one slice (2.17 mW against 1.5 mW) is the
 one row of signoff/pending. Both copies of the tag table are written at
 every allocation, and those writes alone cost about 1.35 mW per RAM, so
-three attempts missed the target (run record of tag RAM power). The block's
-SLVT share (31.1% against 28%) is a miss of that run's layout, whose repairs
-on routes chose SLVT buffers once area was priced low. It is mended from
-commit a037d3a (run record of release_r10, section 3). The metal ECO's
-whole run failed its design check on a bench of 13 runs, one over the limit,
-mended in commit 9f753d2. No whole sign-off run has taken these commits
-yet. The design is not signed off on either. The
-power and hold buffer goals of release 1.3 (each level's power 5% under its
+three attempts missed the target (run record of tag RAM power). The power
+and hold buffer goals of release 1.3 (each level's power 5% under its
 limit, and hold buffer area 30% under release 1.2's) are met: 21.86 and
-206.17 mW, 117.1 and 90.5 um2. What each release closed is in the [release
-history](runs/history.rst), and the known weaknesses and limits, with their
-reasons, are in the integration notes, section 12.
+205.87 mW, 117.1 and 90.5 um2. Every ECO script and patch in the tree
+still runs on this layout, and none is left unused. What each release
+closed is in the [release history](runs/history.rst), and the known
+weaknesses and limits, with their reasons, are in the integration notes,
+section 12.
 
 ## Building and testing
 
