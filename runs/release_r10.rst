@@ -177,7 +177,8 @@ remain. In a development run from the same clock tree (stale_t8) it swapped
 1,791 of 10,832 SLVT cells, the final netlist held 26.0% SLVT by the
 targets check's count, and sign-off's slack and electrical checks gave
 +9.2 ps setup and +7.3 ps hold with no pin over its limits, as before the
-swap. No whole sign-off run has taken that commit yet.
+swap. Run release_r11 of commit a5de0dd was the first whole sign-off run
+to take that commit (run record of release_r11).
 
 4 Not run
 =========
