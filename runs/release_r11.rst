@@ -179,8 +179,8 @@ Both ECOs ran on this layout with every script and patch of eco/ and
 flow/: the bank map ECO's five patches, its fold, repair and final stages on
 the slice and its stage on the block, and the metal ECO's register port
 patches, plan and stage. Each of them changed the tree or the layout that it
-works on, so no ECO script or patch is left unused, and none needed a change
-for this layout.
+works on, so no ECO script or patch is left unused. Since run release_r10
+only the metal ECO's design file changed (its bench of 12 runs).
 
 5 Hand-off
 ==========
