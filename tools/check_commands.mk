@@ -46,5 +46,9 @@ equiv_top_prove = sed -e 's|@LIBERTY@|$(subst $(check_space),$(check_comma) ,$(s
 check_sim_rtl     = $(SIM) --top $(1) -f $(2) --timescale 1ns/1ps --no-assert $(3)
 check_sim_netlist = $(SIM) --top $(1) -f $(2) --timescale 1ns/1ps $(3)
 
+# A bench of the project's own on the RTL, with the RTL's assertions on.
+# $(1): top, $(2): file list, $(3): plusargs
+check_sim_test    = $(SIM) --top $(1) -f $(2) --timescale 1ns/1ps $(3)
+
 # The bench with the macro waveform module beside it as a second top
 check_sim_bench   = $(SIM) --top longan_rru_tb --top macro_dump -f $(1) --timescale 1ns/1ps --no-assert $(2)
