@@ -11,6 +11,7 @@ include tools/tools.mk
 -include eco/eco.mk
 -include flow/eco.mk
 -include flow/metal_eco.mk
+-include tests/tests.mk
 
 SHELL := /bin/bash
 
@@ -235,9 +236,9 @@ clean-slice:
 SIGNOFF_JOBS ?= 8
 CI_OUT       := build/signoff
 
-.PHONY: ci ci-function ci-slice-flow ci-early ci-spares-top
+.PHONY: ci ci-function ci-tests ci-slice-flow ci-early ci-spares-top
 
-ci: ci-function ci-slice-flow ci-early ci-spares-top
+ci: ci-function ci-tests ci-slice-flow ci-early ci-spares-top
 	@echo "ci: all steps passed"
 
 # Lock, design rules, the testbench, its coverage and its mutants; the slice is tested
@@ -246,6 +247,9 @@ ci-function:
 	signoff lock
 	signoff run signoff/longan_rru.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CI_OUT)/ci_top_function
 	signoff run signoff/rru_slice.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(CI_OUT)/ci_slice_function
+
+# The project's own testbenches, each with its run on a faulty copy
+ci-tests: test-slice-lines test-slice-lines-bad
 
 # The slice through global placement, its floorplan check and the proof of
 # the placed netlist against the RTL
