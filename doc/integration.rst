@@ -481,6 +481,23 @@ registers its reset port, runs on and frees two positions, and the loop then
 holds ten credits. The minimum reset of 32 ns (section 2) keeps such a pulse
 outside the block's use.
 
+The command draws its mutants from the RTL as the block builds it, with 128
+lines in every slice, and the locked testbench never builds a slice with
+fewer. A slice with ``LINES`` below 128 has line numbers that name no line,
+whose state bits are constants. ``make test-slice-lines`` runs one slice of
+64 lines at its own ports. It checks every beat of lines 0 to 63 on all four
+streams, counts allocations of lines 64, 95 and 127 in ``err_busy`` with no
+sequence number taken, and counts 11 sectors for lines at or above 64 in
+``err_unalloc`` and in no other count. ``make test-slice-lines-bad`` runs the
+bench on a line state whose absent lines read as allocated, where the
+sectors are taken and the bench fails (11 unallocated sectors expected, 0
+counted). CI runs both. The bench was run at 64 lines only. Where the
+documents give no rule for a slice driven without the strip, it reuses a
+slice credit in the cycle after ``in_credit`` returns it, sums the counts
+over 40 idle cycles, because the slice's count latency is not given, and
+expects both of two equal sectors of an absent line in one cycle to count
+as unallocated.
+
 12.6 Models and decks
 ---------------------
 

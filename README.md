@@ -29,7 +29,9 @@ the tag RAM power row. It is the release that is signed off. It recovers
 power and area ([run record](runs/power_recovery.rst)), and drops sector
 copies that were sent for an earlier use of their line, with the flat hold
 allowance on the core scan ports ([run record](runs/stale_copies.rst)).
-Release 1.2 is the previous release.
+Release 1.2 is the previous release. After release 1.3 the testbench of
+one slice at 64 lines has landed (commit a52b611). It changes no RTL,
+constraint or layout, so release 1.3 stands as signed off.
 
 | release | commit | run | state |
 |---|---|---|---|
@@ -93,16 +95,19 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It runs the lock, design rules, testbench, coverage and mutants of the
-sign-off command on the top, the slice through global placement with its
-floorplan and spare cell checks and the proof of the placed netlist against
-the RTL, the block through its spare cell stage with its spare cell check,
-and the early sign-off run of each level. Other targets:
+sign-off command on the top, the project's testbench of one slice at 64
+lines with its run on a faulty line state, the slice through global
+placement with its floorplan and spare cell checks and the proof of the
+placed netlist against the RTL, the block through its spare cell stage with
+its spare cell check, and the early sign-off run of each level. Other
+targets:
 
 | target | what it does |
 |---|---|
 | `make gds-slice`, `make views-slice`, `make gds-top` | each level to GDS, and the slice's LEF and Liberty views |
 | `make signoff` | both levels to GDS, the whole sign-off run of each and the project's own checks, then the same for the bank map ECO and the metal ECO; `SIGNOFF_RECORD=--record` writes runs/signoff.csv, `SIGNOFF_LOCK` names the lock file |
 | `make handoff` | GDS, LEF, Liberty and SPEF at SS, TT and FF, netlists and SDC of both levels, frozen, bank map ECO and metal ECO (`handoff-frozen`, `handoff-eco`, `handoff-metal`) |
+| `make test-slice-lines`, `make test-slice-lines-bad` | one slice at 64 lines at its own ports, lines at or above 64 included, and the same bench on a line state whose absent lines read as allocated, where it must fail (both in CI) |
 | `make checks` | equivalence, four-state reset, scan shift, flat timing, targets, bumps, port tables and spare cells |
 | `make eco-layout-slice`, `make eco-top`, `make eco-stride` | the bank map ECO on each level and its stride test |
 | `make metal-eco-plan`, `make metal-eco`, `make signoff-metal-eco` | the metal ECO's cones, its stage on the routed block, and its sign-off run and own checks |
